@@ -631,6 +631,17 @@ the flow's crossing check must bound the routed delay of the data words.
      - sys_clk
      - Receive counters
      - ``status_push``
+   * - lane_clk[k]
+     - sys_clk
+     - Matrix mark toggle and 4-bit matrix number, for frame timestamps
+     - Toggle through ``sync_bit``. The number changes with the toggle and
+       then holds for a matrix (54.97 us), and ``handshake_capture`` takes it
+       only after the synchronized toggle has changed
+   * - dec_clk
+     - sys_clk
+     - Line slot record (line, frame, flag, matrix number, arrival offset)
+     - Written before the Gray-coded write line count moves, read only for
+       committed slots
 
 The status snapshots and the slot records are the multi-bit paths without a
 synchronizer of their own. A snapshot is held for 256 source cycles around

@@ -173,8 +173,8 @@ Global registers
    * - 0x0004
      - VERSION
      - R
-     - 0x00010001
-     - Register map version 1.1, major in bits 31:16
+     - 0x00010002
+     - Register map version 1.2, major in bits 31:16
    * - 0x0008
      - GLOBAL_STATUS
      - R
@@ -235,10 +235,12 @@ Global registers
      - 0
      - Free for the host, for example to check the SPI link
    * - 0x0030
-     - TIME_COUNT
-     - Reserved
-     -
-     - sys_clk time counter of the later release, for frame timestamps
+     - TIME_COUNT_LOW
+     - RW
+     - 0
+     - Bits 31:0 of TIME_COUNT, the 64-bit count of sys_clk cycles since
+       reset. A read latches bits 63:32 for TIME_COUNT_HIGH. A write loads
+       the whole counter (Time counter, below)
    * - 0x0034
      - PHY_CONTROL
      - RW
@@ -279,7 +281,7 @@ Global registers
      - R
      - 0
      - Bits 31:16 frames with a bad FCS or RX_ER, bits 15:0 frames outside 64
-       to 1,518 bytes, pushed from the receive clock
+       to 1,518 bytes (1,522 with a VLAN tag), pushed from the receive clock
    * - 0x0050
      - MAC_RX_DROPS
      - R
@@ -287,7 +289,18 @@ Global registers
      - Bits 31:16 unknown unicast frames sent to all four cameras, bits 15:0
        frames dropped for lack of room in the receive FIFO (pushed from the
        receive clock)
-   * - 0x0054 to 0x005C
+   * - 0x0054
+     - TIME_COUNT_HIGH
+     - RW
+     - 0
+     - Read: bits 63:32 latched by the last read of TIME_COUNT_LOW. Write:
+       bits 63:32 for the next load
+   * - 0x0058
+     - MAC_VLAN_DROPS
+     - R
+     - 0
+     - Bits 15:0, received frames whose VID selected no camera
+   * - 0x005C
      - Reserved
      -
      -
@@ -568,15 +581,20 @@ both counters in the same cycle. Every counter wraps.
      - Blank frames started
      - Video port
    * - 0x44
-     - FRAME_TIMESTAMP
-     - Reserved
-     -
-     - Later release
+     - FRAME_TIMESTAMP_LOW
+     - Timestamp bits 31:16
+     - Timestamp bits 15:0
+     - Video port. A read latches FRAME_TIMESTAMP_HIGH and FRAME_INFO
    * - 0x48
      - VLAN_TAG
-     - Reserved
-     -
-     - Later release
+     - Bit 31 enable
+     - PCP in 15:13, VID in 11:0
+     - Host, read and write, reset 0
+   * - 0x4C
+     - FRAME_TIMESTAMP_HIGH
+     - Timestamp bits 63:48
+     - Timestamp bits 47:32
+     - Video port, latched by the read of FRAME_TIMESTAMP_LOW
    * - 0x50
      - UP_FRAMES
      - 32-bit count of good Ethernet frames into the upstream FIFO
@@ -618,6 +636,17 @@ both counters in the same cycle. Every counter wraps.
      - 32-bit count of return packets ended with a terminate block
      -
      - sys_clk
+   * - 0x70
+     - FRAME_INFO
+     - Frame count, every rise of VFV
+     - Timestamp flags (specification, Frame timestamps)
+     - Video port, latched by the read of FRAME_TIMESTAMP_LOW
+   * - 0x74
+     - VLAN_EVENTS
+     - Zero
+     - Camera frames dropped for carrying a VLAN tag while the camera's VLAN
+       is on
+     - sys_clk
 
 .. list-table:: STATUS flags
    :header-rows: 1
@@ -647,6 +676,34 @@ A lock loss is a fall of the locked level and a dropout a fall of link up,
 both counted on sys_clk, so they keep counting while the camera's clock is
 stopped. A partial frame is a camera frame that the port began or ended at a
 switch between video and blank frames.
+
+Frame timestamps and VLAN tags
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port latches the stamp, the flags and the frame count of each frame into
+the three FRAME registers in the cycle VFV rises. A read of
+FRAME_TIMESTAMP_LOW takes the low half and copies FRAME_TIMESTAMP_HIGH and
+FRAME_INFO into read registers in the same cycle, so reading the three in
+the order LOW, HIGH, INFO gives one frame's values even when the next frame
+starts between the reads. The frame count in FRAME_INFO 31:16 and bits 15:8
+of the flags count the same rises of VFV and wrap.
+
+VLAN_TAG is written whole. A write whose VID is 0 or 4,095 stores the enable
+bit as 0, so the camera's VLAN is off and the register reads back with bit 31
+clear. The merge and the downstream side each take the register once per
+frame (interface, VLAN tags).
+
+Time counter
+~~~~~~~~~~~~
+
+TIME_COUNT counts sys_clk cycles from the end of the sys reset and never
+wraps (2^64 cycles of 8 ns are 4,677 years). To read it, the host reads
+TIME_COUNT_LOW and then TIME_COUNT_HIGH. To load it, the host writes
+TIME_COUNT_HIGH and then TIME_COUNT_LOW, and the counter takes both halves
+in the cycle the write of TIME_COUNT_LOW completes and counts on from there.
+Every load increments the 2-bit time base epoch that marks the stamps of
+frames in flight (specification, Frame timestamps). A read of TIME_COUNT_LOW
+in the cycle of a load returns the loaded value's low half.
 
 Stale status
 ~~~~~~~~~~~~
@@ -767,8 +824,16 @@ hardware update can meet.
    * - IRQ_ENABLE written while status bits are set
      - IRQ_N follows within two cycles. The order is free
    * - SOFT_RESET, IRQ_ENABLE, the blank geometry, SCRATCH, PHY_CONTROL,
-       STATIC_ADDRESS_LOW and HIGH, TX_CONTROL and TX_DATA
+       STATIC_ADDRESS_LOW and HIGH, VLAN_TAG, TX_CONTROL and TX_DATA
      - The hardware never writes them, so the order is free
+   * - FRAME_TIMESTAMP_LOW read in the cycle VFV rises
+     - The read takes the frame before or the new frame, all three
+       registers from the same one
+   * - TIME_COUNT_LOW written while a mark or a blank frame's VFV is stamped
+     - A stamp in the cycle of the load takes the loaded value and the new
+       epoch, and a stamp in the cycle before takes the old value and epoch
+   * - VLAN_TAG written while a frame is merged or copied downstream
+     - The frame in progress keeps the value it read at its first byte
    * - Blank geometry written while a frame is sent
      - The port takes the geometry at the start of each frame, so the frame
        in progress keeps the old values

@@ -348,7 +348,8 @@ into the lane FIFO, a 512 x 36 asynchronous FIFO in one block RAM.
    * - 33
      - Break, set on beat 0 of the first matrix after alignment
    * - 35:34
-     - Zero
+     - Matrix number bits 1:0 on beat 0 and bits 3:2 on beat 1 of a matrix
+       (Frame timestamps), zero on other beats
 
 Beats flow only from the first matrix start after alignment. Nothing before
 that matrix start is written.
@@ -395,9 +396,10 @@ consecutive cycles.
      - Beat r carries symbols 4r + s in bits 8s+7:8s. Beat 63 carries
        symbols 252 to 254 in lanes 0 to 2, and lane 3 is zero
    * - tag
-     - 7
-     - Bit 6 break mark, bits 5:0 codeword index in the matrix, constant
-       over the codeword's 64 beats
+     - 11
+     - Bits 10:7 matrix number (Frame timestamps), bit 6 break mark, bits
+       5:0 codeword index in the matrix, constant over the codeword's 64
+       beats
    * - uncorrectable
      - 1
      - Decoder output only, constant over the codeword
@@ -422,7 +424,7 @@ offset of a container byte is 4r + s - 1.
      - Width
      - Meaning
    * - valid, first, last, tag
-     - 1, 1, 1, 7
+     - 1, 1, 1, 11
      - As in the codeword stream
    * - data
      - 32
@@ -521,6 +523,14 @@ dec_clk. A line is written pixel pair by pixel pair at addresses 0 to 1023
    * - lb_flagged
      - 1
      - The line carried flagged bytes, with lb_commit
+   * - lb_matrix
+     - 4
+     - Number of the matrix that holds the first byte of the line's header,
+       with lb_commit
+   * - lb_offset
+     - 13
+     - Arrival word of that byte within its matrix (Frame timestamps), with
+       lb_commit
    * - lb_abort
      - 1
      - Pulse, the line in progress is dropped
@@ -534,7 +544,8 @@ number is not below its active line count, setting the frame status.
 
 A commit takes effect for the port when the write line
 counter, a mod-6 Gray count, has passed through its synchronizer. The slot's
-line number, frame number and flag are written before the count moves, so
+line number, frame number, flag, matrix number and offset are written before
+the count moves, so
 the port reads them only for committed slots.
 
 Payload stream
@@ -727,6 +738,165 @@ the sys side clears the read counter and requests a flush, the dec side clears
 the write counter and its partial line and acknowledges, and the writer then
 starts again at the next video header. Lines that left the decoder after the
 port went blank are thus never sent after recovery.
+
+Frame timestamps
+----------------
+
+Every frame at a video port carries a timestamp: the time at which the first
+symbol of its line 0 reached the camera's lane pins, in TIME_COUNT units
+(sys_clk cycles of 8 ns), within 0.1 us wherever line 0 falls in the
+interleaver matrix. It is not the time at which line 0 leaves the port,
+because the deinterleaver alone moves that by up to 55 us from frame to frame.
+The first symbol of line 0 is the first byte of its video container header.
+
+We get there in three steps. The lane side numbers every matrix start and
+tells sys_clk when it happened. sys_clk stamps each mark with TIME_COUNT in a
+table indexed by the matrix number. The number travels with the matrix
+through the deinterleaver, decoder and demultiplexer, and when line 0's header
+is found the demultiplexer hands the matrix number and the header's arrival
+offset within the matrix to the port with the line. The port adds the offset
+to the mark time of that matrix when it opens the frame.
+
+Matrix numbers and marks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane side keeps a 4-bit matrix number and a mark toggle per camera. At
+every matrix-start beat that the beat packer forms, the number is incremented
+and the toggle inverted in the same lane_clk cycle. Both registers have no
+reset, so neither a lane reset nor a stopped lane clock can make a mark, and
+numbers carry on across dropouts. The number goes into the lane FIFO with the
+matrix: bits 35:34 of beat 0 carry number bits 1:0 and bits 35:34 of beat 1
+carry bits 3:2 (Beats and the lane FIFO). A matrix whose beat 1 is lost is
+broken anyway and is dropped by the deinterleaver.
+
+On sys_clk the toggle passes a two-flop synchronizer, and each change writes
+TIME_COUNT and the time base epoch (below) into entry n of the camera's mark
+table, where n is the lane's number, sampled in the same cycle. The number
+changed together with the toggle, at least two sys_clk cycles before the
+synchronized toggle shows the change, and it then holds for a matrix
+(54.97 us), so it is sampled settled. The mark table has 16 entries of 64
+bits of time and 2 bits of epoch, and no reset.
+
+Marks come one matrix apart, so entry n is written again 16 matrices
+(879.5 us) after it was last written. A frame's line 0 leaves the port at
+most 205 us after its matrix's mark (55 us to the end of the matrix and the
+150 us latency limit). An entry older than 2^16 cycles (524.3 us) therefore
+belongs to an earlier use of the number: its mark was missed, for example
+while the sys side was in reset, and the frame gets no valid stamp.
+
+Number through the decode path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The deinterleaver takes the number from beats 0 and 1 of each matrix and
+keeps it with the matrix. Every codeword of the matrix carries it in tag bits
+10:7 of the codeword stream, through the decoder and descrambler, to the
+demultiplexer. A matrix abandoned on the lane side or in the deinterleaver,
+a reset of either side of the lane FIFO, or a new alignment search only
+removes matrices, and a later matrix still carries its own number, so the
+stamps of later matrices never shift.
+
+Arrival offset of line 0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the demultiplexer accepts the header of a video container whose line
+number is 0, it records the container's first byte: its codeword i (the tag's
+codeword index) and its symbol j within the codeword (j = 1 + the byte's
+offset in the block, since symbol 0 is the pointer byte). Symbol j of
+codeword i arrives at the pins in link word
+
+    w = 97 (j div 3) + 1 + ((j mod 3) 64 + i) div 2
+
+after the matrix's header word (word 0). A matrix has 8,245 words and w is at
+most 8,244, so it takes 13 bits. Counting symbols instead, at 3.33 ns a
+symbol, would leave out the header words and be up to 0.53 us short at the
+end of the matrix (LR-01). For example, line 0's header at block 63, offset
+237 is symbol 238 of codeword 63, word 97 x 79 + 1 + (64 + 63) div 2 = 7,727,
+51.513 us after the mark.
+
+The demultiplexer passes the matrix number and w with the line (lb_matrix,
+lb_offset), and the port takes them from the line's slot record.
+
+The stamp
+~~~~~~~~~
+
+When the port opens a camera frame with the camera's real line 0, it reads
+entry lb_matrix of the mark table and forms
+
+    stamp = mark time + round(w x 5 / 6) - D_CAPTURE
+
+where w x 5 / 6 converts link words of 6.667 ns into 8 ns counts, and
+D_CAPTURE is the fixed delay from the matrix header's last bit at the pins to
+the mark's capture on sys_clk, counted in TIME_COUNT units and set in
+``video_port`` (its derivation and value are given with the capture path in
+the RTL, and the top-level timestamp tests measure the error against the
+camera model's pin record).
+
+.. list-table:: Timestamp error budget
+   :header-rows: 1
+
+   * - Term
+     - ns
+   * - TIME_COUNT resolution
+     - 8
+   * - Synchronizer of the mark toggle, one sys_clk cycle of uncertainty
+     - 8
+   * - Lane word phase at the mark (one lane cycle)
+     - 6.7
+   * - Pair skew, the deskew's 4 lane cycles of range taken as 20 ns
+     - 20
+   * - Crystal offset over one matrix, 200 ppm of 54.97 us
+     - 11
+   * - Rounding of w x 5 / 6
+     - 4
+   * - Total
+     - 57.7
+
+The bound is 100 ns, so 42 ns remain for the error of D_CAPTURE itself.
+
+Flags and special frames
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each frame has a flags word, given on VD after the stamp and in the
+FRAME_INFO register (register map).
+
+.. list-table:: Timestamp flags
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set when
+   * - 0
+     - VALID
+     - The stamp is the arrival of a real line 0, or the VFV rise of a blank
+       frame
+   * - 1
+     - BLANK
+     - The frame is a blank frame. Its stamp is TIME_COUNT in the cycle VFV
+       rose, and VALID is set
+   * - 2
+     - NO_LINE0
+     - The frame has no real line 0: it was joined at a later line after a
+       relock, or its line 0 is a substitute. The stamp is zero
+   * - 3
+     - RELOADED
+     - TIME_COUNT was loaded between the mark of line 0's matrix and the
+       rise of VFV. The stamp is on the old time base and VALID is clear
+   * - 4
+     - NO_MARK
+     - Line 0's mark table entry is older than 2^16 cycles. The stamp is
+       zero and VALID is clear
+   * - 15:8
+     - FRAME_COUNT
+     - Bits 7:0 of the port's frame count, which counts every rise of VFV
+
+Every load of TIME_COUNT increments a 2-bit epoch, and each mark records the
+epoch with its time. A stamp whose mark epoch differs from the epoch when VFV
+rises is RELOADED. Frames in flight across a load, whose mark was taken
+before the load and whose VFV rises after it, therefore carry their stamp on
+the old time base with VALID clear, and the first frame whose matrix starts
+after the load has a valid stamp on the new base. Four loads within 205 us
+would wrap the epoch, and the host must space its loads by more than that.
+A blank frame stamped in the cycle of a load takes the loaded value.
 
 Resets
 ------
