@@ -93,13 +93,13 @@ checks only the VCO range.
      - CLKOP, 5
      - CLKOP, 1
    * - CLKOP_DIV, CLKOP_CPHASE
-     - 5, 4
+     - 4, 3
      - 18, 17
    * - VCO
-     - 25 x 5 x 5 = 625 MHz
+     - 25 x 5 x 4 = 500 MHz
      - 25 x 1 x 18 = 450 MHz
    * - CLKOP
-     - 625 / 5 = 125 MHz, sys_clk
+     - 500 / 4 = 125 MHz, sys_clk
      - 450 / 18 = 25 MHz, feedback only
    * - CLKOS_DIV, CLKOS_CPHASE
      - Not used
@@ -113,13 +113,15 @@ PLL A has no second output. RGMII's TXC used to come from a 90-degree CLKOS
 the PHY's internal transmit delay on (interface document, Timing budgets), so
 sys_clk90 is gone from the design and the LPF.
 
-CLKOP_DIV of PLL A is odd, and the video ports and RGMII transmit use both
-edges of sys_clk. Their budgets take the PLL's duty cycle from the data sheet
-(45 to 55 %), and whether that figure holds for an odd output divider is
-still to be confirmed. A split of 2 VCO cycles high and 3 low (40 %) would
-take another 0.4 ns off the video setup side, which has room for it, but
-would leave RGMII transmit with 0.0 ns of hold. An even divider (VCO at
-500 MHz, CLKOP_DIV 4) would remove the question.
+The video ports and RGMII transmit use both edges of sys_clk, so PLL A's
+output divider is even. With a VCO of 500 MHz and CLKOP_DIV 4, sys_clk is
+high for two VCO cycles and low for two, and the divider adds no asymmetry
+of its own. Their budgets take the duty cycle of 45 to 55 % from the data
+sheet, which then covers the output path and the clock tree alone. The
+earlier setting (VCO 625 MHz, CLKOP_DIV 5) could split 2 VCO cycles high and
+3 low (40 %), which would have left RGMII transmit with 0.0 ns of hold. The
+PLL model in ``sim/cells/EHXPLLL.v`` gives every output a 50 % duty cycle,
+and the cell test checks PLL A's settings at 125 MHz with 4.0 ns high.
 
 PLL B cannot take its feedback from a 90 MHz output. With CLKOP feedback at
 90 MHz the loop needs 25 / CLKI_DIV = 90 / CLKFB_DIV, which holds only for

@@ -465,9 +465,12 @@ commit f1630de, and from the routed runs recorded in ``runs/``. Chain cases are 
      - PLL A's CLKOP_DIV is odd (5). A duty cycle of 40 % would leave RGMII
        transmit 0.0 ns of hold, and the data sheet's 45 to 55 % is not
        confirmed for an odd divider.
-     - None yet. VCO 500 MHz with CLKOP_DIV 4 would remove the question.
-     - None
-     - open
+     - PLL A runs its VCO at 500 MHz with CLKOP_DIV 4, so sys_clk is two VCO
+       cycles high and two low. The budgets keep the data sheet's 45 to 55 %
+       for the output path
+     - ``make unit``, tests/lane cell test (PLL A at 125 MHz, 4.0 ns high);
+       ``make pnr`` on seeds 1 to 4 with the new setting
+     - fixed
    * - R4-9
      - moderate
      - The hold check left the clock network out. nextpnr's arrivals start at

@@ -88,7 +88,7 @@ module bridge_top (
   assign vid3_clk = vid_clk[3];  assign vid3_data = vid_data[3];
   assign vid3_fv  = vid_fv[3];   assign vid3_lv   = vid_lv[3];  assign vid3_flag = vid_flag[3];
 
-  // PLL A: sys_clk 125 MHz, VCO 625 MHz
+  // PLL A: sys_clk 125 MHz, VCO 500 MHz, an even output divider for a 50 % duty cycle
   logic sys_clk, pll_sys_locked;
 
   (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "125", ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
@@ -105,8 +105,8 @@ module bridge_top (
     .CLKFB_DIV        (5),
     .FEEDBK_PATH      ("CLKOP"),
     .CLKOP_ENABLE     ("ENABLED"),
-    .CLKOP_DIV        (5),
-    .CLKOP_CPHASE     (4),
+    .CLKOP_DIV        (4),
+    .CLKOP_CPHASE     (3),
     .CLKOP_FPHASE     (0)
   ) u_pll_sys (
     .CLKI (ref_clk), .CLKFB (sys_clk), .RST (1'b0), .STDBY (1'b0),

@@ -649,8 +649,8 @@ def write_stub(path, ports):
 
 PLL_STUB = """
   wire sys_clk, dec_clk, dec_feedback, sys_lock, dec_lock;
-  EHXPLLL #(.CLKI_DIV(1), .CLKFB_DIV(5), .FEEDBK_PATH("CLKOP"), .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(5),
-    .CLKOP_CPHASE(4))
+  EHXPLLL #(.CLKI_DIV(1), .CLKFB_DIV(5), .FEEDBK_PATH("CLKOP"), .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(4),
+    .CLKOP_CPHASE(3))
     pll_sys (.CLKI(ref_clk), .CLKFB(sys_clk), .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0),
     .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0),
     .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0), .CLKOP(sys_clk), .LOCK(sys_lock));

@@ -142,8 +142,8 @@ module cells_tb;
   always #20000 ref_clk = ~ref_clk;
 
   EHXPLLL #(
-    .CLKI_DIV(1), .CLKFB_DIV(5), .CLKOP_DIV(5), .CLKOP_CPHASE(4), .CLKOP_FPHASE(0),
-    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(5), .CLKOS_CPHASE(5), .CLKOS_FPHASE(2)
+    .CLKI_DIV(1), .CLKFB_DIV(5), .CLKOP_DIV(4), .CLKOP_CPHASE(3), .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(4), .CLKOS_CPHASE(4), .CLKOS_FPHASE(0)
   ) u_pll_sys (
     .CLKI(ref_clk), .CLKFB(sys_clk), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
     .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(pll_rst),
@@ -176,9 +176,10 @@ module cells_tb;
     .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
 
-  realtime sys_rise [$], sys90_rise [$], dec_rise [$];
+  realtime sys_rise [$], sys_fall [$], sys90_rise [$], dec_rise [$];
 
   always @(posedge sys_clk)   sys_rise.push_back($realtime);
+  always @(negedge sys_clk)   sys_fall.push_back($realtime);
   always @(posedge sys_clk90) sys90_rise.push_back($realtime);
   always @(posedge dec_clk)   dec_rise.push_back($realtime);
 
@@ -195,6 +196,12 @@ module cells_tb;
     span = sys_rise[sys_rise.size() - 1] - sys_rise[sys_rise.size() - 501];
     if (span < 3999999.0 || span > 4000001.0)
       fail($sformatf("CLKOP at 125 MHz: 500 periods took %0.1f ps", span));
+
+    // CLKOP_DIV 4 counts two VCO periods high and two low
+    span = sys_fall[sys_fall.size() - 1] - sys_rise[sys_rise.size() - 1];
+    if (span < 0.0) span = span + 8000.0;
+    if (span < 3999.0 || span > 4001.0)
+      fail($sformatf("CLKOP high for %0.1f ps, expected 4000 ps", span));
     span = sys90_rise[sys90_rise.size() - 1] - sys_rise[sys_rise.size() - 1];
     if (span < 0.0) span = span + 8000.0;
     if (span < 1999.0 || span > 2001.0)
