@@ -14,6 +14,7 @@ SEED := 1
 
 TOP := bridge_top
 LPF := constraints/bridge.lpf
+FROZEN_PINS := tests/cases/flow/pins_release_1.0.txt
 DEVICE := --85k --package CABGA756 --speed 8
 
 PACKAGES := $(sort $(wildcard rtl/*_pkg.sv))
@@ -41,13 +42,14 @@ full: ci pnr bitstream fulllength worstcase framer-long gate
 # Lint
 
 lint:
-	@$(call STAMP,lint,$(RTL) $(CELLS) $(PIN_PLAN) $(LPF) $(PIN_DOCS),verilator)
+	@$(call STAMP,lint,$(RTL) $(CELLS) $(PIN_PLAN) $(LPF) $(PIN_DOCS) flow/frozen_pins.py $(FROZEN_PINS),verilator)
 
 lint-run:
 	mkdir -p $(BUILD)/lint
 	verilator --lint-only -Wall --timing --top-module $(TOP) $(CELLS) $(RTL) 2>&1 | tee $(BUILD)/lint/verilator.log
 	$(if $(PIN_PLAN),python3 $(PIN_PLAN) check)
 	$(if $(PIN_PLAN),python3 $(PIN_PLAN) selftest)
+	python3 flow/frozen_pins.py check --frozen $(FROZEN_PINS)
 
 # Camera model unit tests
 

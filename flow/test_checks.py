@@ -258,7 +258,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", type=pathlib.Path, required=True)
     parser.add_argument("only", nargs="*", help="run only these checks (crossings, timing, table, network, pack, "
-                        "utilization, placement, stamp, summary, mutate) or cdc for the structural crossing cases")
+                        "utilization, placement, stamp, summary, mutate, frozen) or cdc for the structural crossing cases")
     options = parser.parse_args()
     build = options.build.resolve()
     build.mkdir(parents=True, exist_ok=True)
@@ -317,10 +317,34 @@ def main():
     if not options.only or "mutate" in options.only:
         code = subprocess.run([sys.executable, str(FLOW / "mutate.py"), "selftest"], cwd=ROOT).returncode
         results.append(("mutate_selftest", code == 0, 0.0, "" if code == 0 else "mutate.py selftest failed"))
+    if not options.only or "frozen" in options.only:
+        results.append(frozen_pins_test(build / "frozen_pins"))
+        print(f"{'frozen_pins_moved_site':26} {'ok' if results[-1][1] else 'WRONG':6}  {results[-1][3]}")
 
     failed = sum(not ok for _, ok, _, _ in results)
     print(f"{len(results) - failed} passed, {failed} failed")
     return 1 if failed or not results else 0
+
+
+def frozen_pins_test(folder):
+    """The frozen pin check passes on the LPF and fails on a copy with one data pair moved."""
+    shutil.rmtree(folder, ignore_errors=True)
+    folder.mkdir(parents=True)
+    lpf = ROOT / "constraints/bridge.lpf"
+    moved = folder / "moved.lpf"
+    text = lpf.read_text()
+    if 'SITE "T4";' not in text:
+        return ("frozen_pins_moved_site", False, 0.0, "the LPF has no site T4 to move")
+    moved.write_text(text.replace('SITE "T4";', 'SITE "T5";', 1))
+    check = [sys.executable, str(FLOW / "frozen_pins.py"), "check"]
+    good = subprocess.run(check + ["--lpf", str(lpf)], cwd=ROOT, capture_output=True, text=True)
+    bad = subprocess.run(check + ["--lpf", str(moved)], cwd=ROOT, capture_output=True, text=True)
+    problems = []
+    if good.returncode != 0:
+        problems.append("failed on the LPF itself")
+    if bad.returncode == 0 or "missing or changed" not in bad.stdout:
+        problems.append("passed a moved site")
+    return ("frozen_pins_moved_site", not problems, 0.0, "; ".join(problems))
 
 
 def stamp_test(folder):
