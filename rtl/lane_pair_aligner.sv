@@ -5,11 +5,12 @@
 // small LUT RAM, and accepts a candidate with at most one bad slice. The
 // DELAYF is then stepped down and up from the tap where the pair aligned,
 // checking the header slice at every tap, and left in the middle of the good
-// window, where the pair is searched again. A failed search moves the DELAYF
-// to the next start tap and tries again.
+// window, where the pair is searched again. A failed search, or a window that
+// is still good at tap 0 or tap 127, moves the DELAYF to the next start tap,
+// so the pair trains on an eye that lies wholly inside the delay range.
 module lane_pair_aligner #(
   parameter int DELAY_START  = 64,
-  parameter int CHECK_FRAMES = 2
+  parameter int CHECK_FRAMES = 3
 ) (
   input  logic       clk,
   input  logic       rst,
@@ -43,14 +44,16 @@ module lane_pair_aligner #(
   localparam logic [3:0] SLICE_CONTINUATION = {HEADER_CONTINUATION[12], HEADER_CONTINUATION[8],
                                                HEADER_CONTINUATION[4], HEADER_CONTINUATION[0]};
 
-  // Start taps are 32 taps (0.8 ns) apart. An eye at 600 Mb/s is about 40 taps
-  // wide after setup and hold, so one of the four lands inside an eye.
+  // Start taps are 22 taps apart, closer than the narrowest eye of 29 taps,
+  // and at every pair phase one of them lies in an eye copy that is wholly
+  // inside the delay range. Tap 66, one UI, comes first, because a pair with
+  // no skew against its clock has its eye centred there.
   function automatic logic [6:0] start_tap(input logic [1:0] index);
     case (index)
-      2'd0:    return 7'(DELAY_START);
-      2'd1:    return 7'd96;
-      2'd2:    return 7'd32;
-      default: return 7'd0;
+      2'd0:    return 7'd66;
+      2'd1:    return 7'd44;
+      2'd2:    return 7'd88;
+      default: return 7'd22;
     endcase
   endfunction
 
@@ -267,6 +270,10 @@ module lane_pair_aligner #(
 
   // Header slice check at the found phase and slip. The phase compare is
   // registered with the slice it picks, so the check acts a cycle later.
+  // A tap checks CHECK_FRAMES frames. Just outside the eye the continuation
+  // slice (1100) keeps two of its four slots whichever neighbour bit is
+  // taken, and still looks valid in about 3 frames of 8, so a two-frame check
+  // let one such tap in 7 widen the window and three frames let one in 19.
   logic       check_request, checking, check_done, check_pass, check_hit, check_valid;
   logic [6:0] found_phase;
   logic [1:0] found_slip;
@@ -319,7 +326,7 @@ module lane_pair_aligner #(
   state_t     state;
   logic [1:0] start_index, load_count;
   logic [6:0] home_tap, low_tap, high_tap, middle_tap;
-  logic       middle_wait;
+  logic       middle_wait, cut_allowed;
 
   // Tap comparisons, registered for timing. The tap never changes within two
   // cycles of a state that reads them, and NEXT_START and MIDDLE wait for a
@@ -361,6 +368,7 @@ module lane_pair_aligner #(
       low_tap        <= '0;
       high_tap       <= '0;
       middle_wait    <= 1'b0;
+      cut_allowed    <= 1'b0;
     end else begin
       step_request   <= 1'b0;
       check_request  <= 1'b0;
@@ -373,6 +381,7 @@ module lane_pair_aligner #(
         load_count   <= '0;
         load_request <= 1'b1;
         middle_wait  <= 1'b0;
+        cut_allowed  <= 1'b0;
       end else begin
         case (state)
           LOAD: begin
@@ -410,13 +419,25 @@ module lane_pair_aligner #(
               end
             end
 
-          NEXT_START:
+          // A window cut at either end of the range is taken only once all
+          // four start taps have failed, as they can when bit errors spoil
+          // the searches or a DELAYF step below 21 ps leaves no whole eye in
+          // range. The link then comes up off centre rather than never.
+          NEXT_START: begin
+            if (start_index == '0)
+              cut_allowed <= 1'b1;
             state <= SEEK;
+          end
 
           DOWN:
             if (at_first) begin
-              low_tap <= '0;
-              state   <= RETURN;
+              if (cut_allowed) begin
+                low_tap <= '0;
+                state   <= RETURN;
+              end else begin
+                start_index <= start_index + 1'b1;
+                state       <= NEXT_START;
+              end
             end else begin
               step_request <= 1'b1;
               step_up      <= 1'b0;
@@ -453,8 +474,13 @@ module lane_pair_aligner #(
 
           UP:
             if (at_last) begin
-              high_tap <= LAST_TAP;
-              state    <= MIDDLE;
+              if (cut_allowed) begin
+                high_tap <= LAST_TAP;
+                state    <= MIDDLE;
+              end else begin
+                start_index <= start_index + 1'b1;
+                state       <= NEXT_START;
+              end
             end else begin
               step_request <= 1'b1;
               step_up      <= 1'b1;

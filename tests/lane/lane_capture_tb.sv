@@ -312,12 +312,14 @@ module lane_capture_tb;
       skew_ps[3] = 11.9 * UI_PS;
     end
 
-    // 12.4 UI from the earliest to the latest pair, pair 0 at either end
+    // 12.4 UI from the earliest to the latest pair, pair 0 at either end.
+    // The common 0.55 UI puts the early pairs' eyes near tap 30 and the late
+    // one's near tap 70, so their samples lie 13 UIs apart.
     if (test == SKEW_FIRST || test == SKEW_LAST) begin
-      skew_ps[0] = test == SKEW_LAST ? 12.4 * UI_PS : 0.0;
-      skew_ps[1] = 0.0;
-      skew_ps[2] = 0.0;
-      skew_ps[3] = test == SKEW_FIRST ? 12.4 * UI_PS : 0.0;
+      skew_ps[0] = (test == SKEW_LAST ? 12.95 : 0.55) * UI_PS;
+      skew_ps[1] = 0.55 * UI_PS;
+      skew_ps[2] = 0.55 * UI_PS;
+      skew_ps[3] = (test == SKEW_FIRST ? 12.95 : 0.55) * UI_PS;
     end
 
     // Whole edge-clock periods added to the link start move the lane clock
