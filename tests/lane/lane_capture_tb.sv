@@ -12,9 +12,9 @@ module lane_capture_tb;
   localparam real FRAME_NS     = FRAME_WORDS * 1000.0 / 150.0;
 
   // Tests are chosen with +clean, +skew, +skew_first, +skew_last, +headers,
-  // +lost_beats or +dropout. A string compare would be simpler, but Icarus
-  // mishandles it in a case.
-  typedef enum {CLEAN, SKEW, SKEW_FIRST, SKEW_LAST, HEADERS, LOST_BEATS, DROPOUT} test_t;
+  // +lost_beats, +dropout or +fine_taps. A string compare would be simpler,
+  // but Icarus mishandles it in a case.
+  typedef enum {CLEAN, SKEW, SKEW_FIRST, SKEW_LAST, HEADERS, LOST_BEATS, DROPOUT, FINE_TAPS} test_t;
 
   test_t test;
   string test_name;
@@ -26,6 +26,7 @@ module lane_capture_tb;
   endtask
 
   // link setup
+  real     tap_ps = TAP_PS;
   real     skew_ps [4];
   longint  first_word = 3000;
   realtime link_start = 2000000.0;
@@ -82,7 +83,7 @@ module lane_capture_tb;
     real    position, fraction;
     longint j;
     // bit j of a pair spans (j - 1/2) to (j + 1/2) UI after link_start + skew
-    position = (edge_time - tap_now[pair] * TAP_PS - link_start - skew_ps[pair]) / UI_PS + 0.5;
+    position = (edge_time - tap_now[pair] * tap_ps - link_start - skew_ps[pair]) / UI_PS + 0.5;
     j        = longint'($floor(position));
     fraction = position - j;
     if (fraction * UI_PS < MARGIN_PS && pair_bit(pair, j) != pair_bit(pair, j - 1))
@@ -259,19 +260,34 @@ module lane_capture_tb;
 
   int deskew_most, deskew_expected;
 
+  // The tap must sit mid-bit, in an eye copy wholly inside the range. In
+  // fine_taps no copy is whole, and the tap must sit in the middle of the
+  // part of the copy inside the range.
   task automatic check_taps;
-    real        centre, distance;
+    real        centre, distance, half, low, high;
     logic [7:0] slips;
     logic [$bits(status.deskew)-1:0] deskews;
     int         deskew_now;
     deskew_most = 0;
     for (int p = 0; p < 4; p++) begin
-      // best tap puts the sampling edge mid-bit: tap x 25 ps = -skew modulo one UI
-      centre = -skew_ps[p] / TAP_PS;
-      while (centre < 0.0) centre = centre + UI_PS / TAP_PS;
+      // best tap puts the sampling edge mid-bit: tap x step = -skew modulo one UI
+      centre = -skew_ps[p] / tap_ps;
+      while (centre < 0.0) centre = centre + UI_PS / tap_ps;
       distance = tap_now[p] - centre;
-      while (distance > UI_PS / TAP_PS / 2) distance = distance - UI_PS / TAP_PS;
-      while (distance < -UI_PS / TAP_PS / 2) distance = distance + UI_PS / TAP_PS;
+      while (distance > UI_PS / tap_ps / 2) distance = distance - UI_PS / tap_ps;
+      while (distance < -UI_PS / tap_ps / 2) distance = distance + UI_PS / tap_ps;
+      centre = tap_now[p] - distance;
+      half   = (UI_PS / 2.0 - MARGIN_PS) / tap_ps;
+      low    = centre - half;
+      high   = centre + half;
+      if (test == FINE_TAPS) begin
+        if (low < 0.0) low = 0.0;
+        if (high > 127.0) high = 127.0;
+        distance = tap_now[p] - (low + high) / 2.0;
+      end else if (low < 0.0 || high > 127.0) begin
+        fail($sformatf("pair %0d tap %0d lies in an eye from %0.1f to %0.1f taps, cut by the range",
+                       p, tap_now[p], low, high));
+      end
       slips      = status.bit_slip;
       deskews    = status.deskew;
       deskew_now = int'((deskews >> (DESKEW_BITS * p)) & ((1 << DESKEW_BITS) - 1));
@@ -300,6 +316,7 @@ module lane_capture_tb;
     if ($test$plusargs("headers"))    begin test = HEADERS;    test_name = "headers";    end
     if ($test$plusargs("lost_beats")) begin test = LOST_BEATS; test_name = "lost_beats"; end
     if ($test$plusargs("dropout"))    begin test = DROPOUT;    test_name = "dropout";    end
+    if ($test$plusargs("fine_taps"))  begin test = FINE_TAPS;  test_name = "fine_taps";  end
 
     skew_ps[0] = 130.0;
     skew_ps[1] = 610.0;
@@ -322,6 +339,17 @@ module lane_capture_tb;
       skew_ps[3] = (test == SKEW_FIRST ? 12.95 : 0.55) * UI_PS;
     end
 
+    // A 15 ps step gives 127 taps of 1.9 ns, and at these phases no eye copy
+    // of 68 taps lies wholly inside them, so training must take a cut window
+    // on its second round of start taps.
+    if (test == FINE_TAPS) begin
+      tap_ps     = 15.0;
+      skew_ps[0] = 0.0;
+      skew_ps[1] = UI_PS - 10.0 * tap_ps;
+      skew_ps[2] = UI_PS - 100.0 * tap_ps;
+      skew_ps[3] = UI_PS - 20.0 * tap_ps;
+    end
+
     // Whole edge-clock periods added to the link start move the lane clock
     // against the word boundary by two UIs.
     if ($value$plusargs("link_shift=%d", link_shift))
@@ -340,7 +368,7 @@ module lane_capture_tb;
       fail($sformatf("largest deskew %0d, the case needs %0d", deskew_most, deskew_expected));
 
     case (test)
-      CLEAN, SKEW, SKEW_FIRST, SKEW_LAST: begin
+      CLEAN, SKEW, SKEW_FIRST, SKEW_LAST, FINE_TAPS: begin
         run_beats(2 * FRAMES_PER_MATRIX);
       end
 

@@ -91,7 +91,7 @@ result "reset sequencer (Verilator)" $?
 # skew_first and skew_last cases move the lane clock by two UIs, where their
 # 12.4 UI skew needs a deskew of four lane cycles.
 if verilate lane lane_capture_tb $lane_rtl $cells/*.v $here/lane_capture_tb.sv; then
-    for test in clean skew headers lost_beats dropout \
+    for test in clean skew headers lost_beats dropout fine_taps \
                 "skew_first +link_shift=1 +deskew_most=4" "skew_last +link_shift=1 +deskew_most=4"; do
         name=${test%% *}
         "$build/lane.obj/sim" +$test > "$build/lane_$name.log" 2>&1
