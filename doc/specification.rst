@@ -260,20 +260,148 @@ Per-pair alignment
 
 Every data input passes through a DELAYF before its IDDRX2F. A pair's aligner
 chooses a bit slip (0 to 3 UIs) and a word phase (0 to 96 lane cycles) at
-which its 4-bit slice matches either header slice once per frame. A candidate
-is accepted when 15 of 16 consecutive frames show a valid slice there. A
-rejected candidate moves the search on, so the worst case tests 388
-alignments, about one frame each.
+which its 4-bit slice matches either header slice once per frame. A search
+scores all 388 candidates at once over 16 consecutive frames, and accepts a
+candidate when 15 of the 16 show a valid slice there, a clean one first. With
+the wait for the first frame boundary and its pipeline a search takes at most
+1,653 lane cycles (97 + 16 x 97 + 4).
 
 Eye training
 ~~~~~~~~~~~~
 
-At link-up, once a pair is aligned, its DELAYF is stepped through its range
-while the pair's slice is checked at the found alignment. The good taps form
-one window around the starting tap, and the delay is set to the middle of
-that window. The pair is then aligned again at the centred delay. The lane
-capture unit states the tap step and the time per step, and the whole
-training must fit the recovery budget below.
+Each pair's DELAYF moves in taps of 25 ps from 0 to 127 taps (3.175 ns). One
+UI is 66.7 taps, so the pair's eye recurs every 66.7 taps, one bit slip
+further on each time. With the lane budget's assumed jitter and interference
+the eye is 0.727 ns wide, 29 taps, and without them 1.03 ns, 41 taps (Camera
+lanes in the interface document). Training sets the DELAYF to the middle of a
+copy of the eye that lies wholly inside the 0 to 127 range.
+
+The aligner loads the DELAYF, moves it to a start tap and searches there
+(Per-pair alignment). Once a candidate is found, it steps the DELAYF down one
+tap at a time and checks the header slice at the found alignment at every
+tap, until a tap fails. A tap passes when its slice is valid in three frames
+running. The DELAYF then goes back to the start tap without checks and is
+stepped and checked upwards in the same way. The last good taps on either side
+bound the window, and the DELAYF is set to the middle of the window, rounded
+down. The pair is then searched again at that tap (verification), and is
+aligned when that search succeeds. The middle lies within one tap (25 ps) of
+the middle of the eye, because each end of the window is found to within a
+tap.
+
+The start taps are 66, 44, 88 and 22, tried in that order. The pair moves on
+to the next one when a search finds no candidate, when the window is still
+good at tap 0 or at tap 127, or when the verification fails. A window that
+reaches either end of the range belongs to a copy of the eye that the range
+cuts, whose middle is not the eye's. Tap 66 comes first because a pair with
+no skew against its clock, behind matched clock and data paths, has its eye
+centred at 0 and at one UI of delay, and only the copy at one UI lies wholly
+in range.
+
+Every phase of a pair against its clock has a whole copy of the eye that
+holds a start tap. Take a copy of width w taps with its middle at tap c. It
+lies wholly inside the range when w/2 <= c <= 127 - w/2, and it holds start
+tap s when s lies strictly within w/2 of c. For the 29-tap eye the first
+condition is 14.5 <= c <= 112.5. The start taps are 22 apart, less than 29,
+so the second holds for every c from 7.5 to 102.5. Both hold for every c from
+14.5 to 102.5, a stretch of 88 taps, and since the copies lie 66.7 taps
+apart, one of them always has its middle there. For a wider eye the stretch
+runs from w/2 to the lower of 88 + w/2 and 127 - w/2, so its length is the
+lower of 88 and 127 - w, which stays above 66.7 up to w = 60 taps. With the
+29-tap eye the stretch is 21 taps longer than it needs to be, which leaves
+room for eye ends that are not sharp.
+
+As an example, take a pair 0.4 UI (26.7 taps) late against its clock, whose
+eye copies are centred at taps 40 and 106.7. Tap 66 lies in neither, so the
+first search fails. Tap 44 lies in the copy from 25.5 to 54.5, the window
+comes out as taps 26 to 54, and the pair trains to tap 40. With the 41-tap
+eye the same happens, and the copy at 106.7, which reaches 127.2, is never
+used.
+
+Without bit errors at most three start taps are searched, and no window is
+stepped through before the one that is used, for any eye from 29 to 44 taps.
+Tap 22 is searched only if no whole copy holds tap 66, 44 or 88. The whole
+copy that holds tap 22 then has its middle between w/2 and 44 - w/2, and the
+copy one UI later holds tap 88 and ends by tap 127, so tap 88 would have
+succeeded. No cut copy of such an eye holds tap 66 or tap 44. A cut copy
+holds tap 88 only when the eye is wider than 39 taps, and the copy one UI
+earlier then holds tap 44, which is searched first.
+
+If all four start taps fail, the aligner goes round them again and now takes
+a cut window, centred on the part inside the range. This can happen when bit
+errors spoil every search, or when no copy of the eye fits inside the range,
+which needs a tap step below about 21.2 ps (127 taps then span less than one
+UI plus the 1.03 ns eye). The link then comes up with a larger centring error
+rather than never. The lane capture testbench runs this case with a 15 ps
+step (``fine_taps``).
+
+The check at each tap takes three frames, because just outside the eye a
+sample can take either neighbouring bit. The continuation slice (1, 1, 0, 0
+in slot order) keeps two of its four slots whichever bit is taken, so it
+still looks valid in about 3 frames of 8. A two-frame check would let such a
+tap widen the window about once in 7 taps, and three frames once in 19.
+
+Training time
+^^^^^^^^^^^^^
+
+The four pairs train in parallel, so the time of one pair at its worst phase
+is the training time of the camera. We bound it with every start tap
+searched, the window found at the last one, and the widest window W that an
+eye can give. An eye of 29.1 taps holds at most 30 good taps and the 1.03 ns
+eye at most 42. A DELAYF step takes 11 lane cycles in all, with DIRECTION set
+first, MOVE high for two cycles and five cycles for the new delay to reach the
+gearing. A checked tap takes
+its step, the wait for the found phase and three frames, at most 305 cycles,
+and exactly three frames (291 cycles) once the steps fall into step with the
+headers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Lane cycles
+     - W = 30 (29-tap eye)
+     - W = 42 (1.03 ns eye)
+   * - DELAYF load (4 cycles) and 2 steps from tap 64 to tap 66
+     - 26
+     - 26
+     - 26
+   * - Searches at the four start taps, 1,653 cycles each
+     - 6,612
+     - 6,612
+     - 6,612
+   * - Steps between the start taps, 22 + 44 + 66
+     - 11 x 132
+     - 1,452
+     - 1,452
+   * - Checked taps down and up, the W good taps and one failing tap
+     - 305 (W + 1)
+     - 9,455
+     - 13,115
+   * - Unchecked steps back to the start tap and down to the middle, at most
+       1.5 W + 2
+     - 11 (1.5 W + 2)
+     - 517
+     - 715
+   * - Middle tap settling
+     - 2
+     - 2
+     - 2
+   * - Verification search
+     - 1,653
+     - 1,653
+     - 1,653
+   * - Total
+     -
+     - 19,717 (131.4 us)
+     - 23,575 (157.2 us)
+
+At a lane cycle of 6.67 ns the 29-tap eye trains within 131.4 us and the
+1.03 ns eye within 157.2 us, from the release of the lane reset to the last
+pair's verification. Without bit errors the fourth start tap is never
+searched, which takes 1,653 + 66 x 11 cycles (15.9 us) off both, leaving
+115.6 us and 141.3 us. Each tap that passes by chance at an edge of the
+window adds 305 cycles (2.0 us). Recovery after a dropout allows 340 us for
+this step.
 
 Deskew
 ~~~~~~
@@ -285,16 +413,17 @@ within the DELAYF range plus whole UIs, and up to 12 UIs (20 ns) between the
 earliest and the latest pair.
 
 The four cycles come from the training and the lane clock phase. Training
-centres each pair's sampling point in one bit at a DELAYF delay of 0 to 1.9
-UIs, so two pairs whose skews differ by 12 UIs and a fraction can end up
-sampling bits as much as 15 UIs apart, counting bit slip and word phase
-together. A lane cycle is 4 UIs, and CLKDIVF can start it at either of two
-phases against the word, so 15 UIs can reach four cycles. For example, with
-skews of 0 and 12.4 UIs the pairs train to taps 67 and 107 and sample bits 13
-UIs apart. At one lane clock phase the early slice takes slip 1 and the late
-one slip 2, three cycles later. At the other the early slice takes slip 3 and
-the late one slip 0, four cycles later. A pair that would need more than 4
-cycles fails the deskew, and the search starts again.
+centres each pair's sampling point in one bit at a DELAYF delay of 0.2 to 1.7
+UIs (taps 14.5 to 112.5 for the 29-tap eye, Eye training), so two pairs whose
+skews differ by 12 UIs and a fraction can end up sampling bits as much as
+14.5 UIs apart, counting bit slip and word phase together. A lane cycle is 4
+UIs, and CLKDIVF can start it at either of two phases against the word, so
+14.5 UIs can reach four cycles. For example, with skews of 0.55 and 12.95 UIs
+the pairs train to taps 30 and 70 and sample bits 13 UIs apart. At one lane
+clock phase the early slice takes slip 1 and the late one slip 2, three
+cycles later. At the other the early slice takes slip 3 and the late one slip
+0, four cycles later. A pair that would need more than 4 cycles fails the
+deskew, and the search starts again.
 
 Header lock and flywheel
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1197,9 +1326,9 @@ clock at its pin to the first pixel of real video on VLV.
        (``lane_reset_sequencer``)
      - 0.4
    * - Per-pair search, eye training and verification, pairs in parallel
-       (T_align): up to four 17-frame searches, up to 130 tap checks of up
-       to 3 frames, a 17-frame verification and about 540 DELAYF steps
-       (``lane_pair_aligner``)
+       (T_align): searches at the four start taps, 43 tap checks, 199
+       DELAYF steps and the verification come to at most 157.2 us (Eye
+       training), and the rest is margin (``lane_pair_aligner``)
      - 340
    * - Deskew
      - 1.3
@@ -1221,8 +1350,10 @@ While the camera sends active lines, its video is back at the port within
 frame, the next line to show is line 0 of the next frame, up to 65 line
 periods later. That case is bounded by 27 matrix periods plus the first five
 steps above and the port's switch, 1.89 ms, which still meets the 2 ms limit
-with 0.11 ms to spare. T_align is an upper bound read from the aligner's
-parameters, and every microsecond it grows comes off that margin.
+with 0.11 ms to spare. The table allows 340 us for T_align, and the aligner's
+own bound is 157.2 us (131.4 us for the 29-tap eye of the lane budget), so
+both cases hold a further 0.18 ms in reserve. Every microsecond that training
+grows beyond 340 us would come off the 0.11 ms margin.
 
 The top-level run ``recovery_worst`` returns camera 1's clock so that the last
 active line of a frame is just lost. The aligner finishes 11.7 us after the
