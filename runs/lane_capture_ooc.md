@@ -276,3 +276,64 @@ Out of context the writer's enable is an input port and is not timed, so the
 path from the beat packer through `write_accept` is only timed in the full
 design, which was not placed and routed with this change. The harnesses with
 real pins above were not run again.
+
+## Eye training with whole-eye windows, 7dd11cc
+
+The eye training search of `lane_pair_aligner` changed in 8b88fbe: start taps
+66, 44, 88 and 22, a window still good at tap 0 or tap 127 moves on to the
+next start tap, a second round of start taps takes cut windows, and a tap is
+checked over three frames instead of two (specification, Eye training). The
+new start taps are compared against the DELAYF tap with carry chains, where
+64, 96, 32 and 0 were simpler constants, and the state machine has one more
+flag. We timed the lane logic alone again at 200 MHz on both sides of the
+change.
+
+The harness is now committed as `flow/ooc_lane_capture.sv` with its pins in
+`flow/ooc_lane_capture.lpf`. It wraps `lane_capture` with
+`lane_reset_sequencer`, the beat register in place of the lane FIFO and
+`status_push` into sys_clk, like the second harness above, but sits on camera
+0's pins of the present pin plan (bank 6, clock on R7, data on T4, R3, U2 and
+W3) rather than bank 7. The clock pin is constrained to 400 MHz, so nextpnr
+derives 200 MHz for lane_clk, and sys_clk runs at 167 MHz on P27. The runs
+before the change used 1345523 with the harness files of 7dd11cc copied in.
+
+```
+SYNTH_DIR=build/ooc_lane_capture yosys -q -l build/ooc_lane_capture/yosys.log -c flow/ooc_lane_capture.tcl
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json build/ooc_lane_capture/ooc_lane_capture.json
+             --lpf flow/ooc_lane_capture.lpf --report report_N.json --detailed-timing-report --seed N --placer static
+```
+
+| Seed | lane_clk, 1345523 (MHz) | lane_clk, 7dd11cc (MHz) | sys_clk, 1345523 (MHz) | sys_clk, 7dd11cc (MHz) |
+|---|---|---|---|---|
+| 1 | 208.12 | 224.87 | 250.38 | 239.87 |
+| 2 | 219.68 | 217.82 | 241.72 | 234.36 |
+| 3 | 222.37 | 227.63 | 221.04 | 239.64 |
+| 4 | 212.04 | 223.51 | 216.22 | 243.61 |
+
+```
+Info: Max frequency for clock '$glbnet$sys_clk$TRELLIS_IO_IN': 234.36 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock              '$glbnet$lane_clk': 217.82 MHz (PASS at 200.00 MHz)
+```
+
+Every seed meets 200 MHz on both commits, with 8.9 % to 13.8 % to spare
+after the change against 4.1 % to 11.2 % before. The spread comes from
+placement. On seeds 1, 3 and 4 after the change the worst lane_clk path runs
+from the word phase counter through a search score RAM's read mux (4.4 to
+4.5 ns, 1.12 ns of it logic), which the change did not touch. On seed 2 it
+runs through four LUTs that yosys named after `restart`, which fans out to
+the four aligners' state machines, into a clock enable (4.59 ns). Before the
+change the worst paths started in the header lock (seed 1), the deskew
+datapath (seed 2) and the word phase counter into the score RAMs (seeds 3
+and 4).
+
+| Harness (yosys) | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | TRELLIS_COMB (nextpnr) |
+|---|---|---|---|---|---|
+| 1345523 | 1,363 | 170 | 56 | 1,453 | 2,189 |
+| 7dd11cc | 1,406 | 182 | 56 | 1,457 | 2,272 |
+
+The four aligners grew by 43 LUT4 and 12 carry cells, 67 LUT4 sites in all,
+3.3 % of the harness.
+
+Not run: the harness with the lane FIFO, the four-camera placement and the
+whole design's place and route. Hold is not reported by nextpnr here, and
+the I/O cell timing is still unchecked, as above.
