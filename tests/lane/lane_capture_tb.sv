@@ -7,14 +7,14 @@ module lane_capture_tb;
 
   localparam real UI_PS        = 1000000.0 / 600.0;
   localparam real TAP_PS       = 25.0;
-  localparam real MARGIN_PS    = 320.0;
+  localparam int  TAP_LAST     = 127;
   localparam int  MATRIX_WORDS = FRAME_WORDS * FRAMES_PER_MATRIX;
   localparam real FRAME_NS     = FRAME_WORDS * 1000.0 / 150.0;
 
   // Tests are chosen with +clean, +skew, +skew_first, +skew_last, +headers,
-  // +lost_beats or +dropout. A string compare would be simpler, but Icarus
-  // mishandles it in a case.
-  typedef enum {CLEAN, SKEW, SKEW_FIRST, SKEW_LAST, HEADERS, LOST_BEATS, DROPOUT} test_t;
+  // +lost_beats, +dropout or +sweep. A string compare would be simpler, but
+  // Icarus mishandles it in a case.
+  typedef enum {CLEAN, SKEW, SKEW_FIRST, SKEW_LAST, HEADERS, LOST_BEATS, DROPOUT, SWEEP} test_t;
 
   test_t test;
   string test_name;
@@ -27,6 +27,9 @@ module lane_capture_tb;
 
   // link setup
   real     skew_ps [4];
+  real     setup_ps = 320.0;
+  real     hold_ps  = 320.0;
+  int      stuck_pair = -1;
   longint  first_word = 3000;
   realtime link_start = 2000000.0;
   int      link_shift = 0;
@@ -76,18 +79,20 @@ module lane_capture_tb;
   end
 
   // The DELAYF model has no delay, so each pin gets, just before a clock
-  // edge, the bit that the tap and the skew put at that edge. An edge within
-  // 320 ps of a transition gets a random bit.
+  // edge, the bit that the tap and the skew put at that edge. A transition
+  // less than setup_ps before the edge or hold_ps after it gives a random bit.
   function automatic logic sampled_bit(input int pair, input real edge_time);
     real    position, fraction;
     longint j;
+    if (pair == stuck_pair)
+      return 1'b0;
     // bit j of a pair spans (j - 1/2) to (j + 1/2) UI after link_start + skew
     position = (edge_time - tap_now[pair] * TAP_PS - link_start - skew_ps[pair]) / UI_PS + 0.5;
     j        = longint'($floor(position));
     fraction = position - j;
-    if (fraction * UI_PS < MARGIN_PS && pair_bit(pair, j) != pair_bit(pair, j - 1))
+    if (fraction * UI_PS < setup_ps && pair_bit(pair, j) != pair_bit(pair, j - 1))
       return 1'($urandom);
-    if ((1.0 - fraction) * UI_PS < MARGIN_PS && pair_bit(pair, j) != pair_bit(pair, j + 1))
+    if ((1.0 - fraction) * UI_PS < hold_ps && pair_bit(pair, j) != pair_bit(pair, j + 1))
       return 1'($urandom);
     return pair_bit(pair, j);
   endfunction
@@ -287,6 +292,146 @@ module lane_capture_tb;
     #(frames * FRAME_NS * 1000.0);
   endtask
 
+  // Eye sweep. The lane budget leaves 1.667 - 2 x (0.32 + 0.1 + 0.05) =
+  // 0.727 ns of eye. We take 29 taps (725 ps) of it and split the rest
+  // evenly, so setup and hold are (1666.7 - 725) / 2 = 470.8 ps each.
+  localparam int SWEEP_EYE_TAPS = 29;
+
+  // From the recovery budget: 340 us of search and training and 1.3 us of
+  // deskew after the lane reset is released, then up to one matrix period
+  // for the first matrix start and 16 headers for lock
+  localparam real ALIGN_BOUND_US = 340.0 + 1.3;
+  localparam real LOCK_BOUND_US  = ALIGN_BOUND_US + 55.0 + 16.0 * FRAME_NS / 1000.0;
+
+  int      sweep_pair = 0, sweep_phase = 0, centre_offset = 0;
+  realtime released_at, aligned_rose_at = -1.0;
+  logic    was_aligned = 1'b0;
+
+  always @(posedge lane_clk) begin
+    if (status.aligned && !was_aligned) aligned_rose_at = $realtime;
+    was_aligned = status.aligned;
+  end
+
+  // Eye copy m of a pair holds the taps at which the data delay (skew plus
+  // tap) lies between (m - 1/2) UI + hold and (m + 1/2) UI - setup, the
+  // range over which sampled_bit gives no random bit.
+  function automatic int eye_low(input int pair, input int m);
+    return int'($ceil(((m - 0.5) * UI_PS + hold_ps - skew_ps[pair]) / TAP_PS));
+  endfunction
+
+  function automatic int eye_high(input int pair, input int m);
+    return int'($floor(((m + 0.5) * UI_PS - setup_ps - skew_ps[pair]) / TAP_PS));
+  endfunction
+
+  function automatic real eye_centre(input int pair, input int m);
+    return (m * UI_PS + (hold_ps - setup_ps) / 2.0 - skew_ps[pair]) / TAP_PS + centre_offset;
+  endfunction
+
+  // copies that can hold a tap of 0 to 127 for skews up to two UIs
+  localparam int FIRST_COPY = -1;
+  localparam int LAST_COPY  = 5;
+
+  function automatic int copy_of(input int pair, input int tap);
+    for (int m = FIRST_COPY; m <= LAST_COPY; m++)
+      if (tap >= eye_low(pair, m) && tap <= eye_high(pair, m))
+        return m;
+    return FIRST_COPY - 1;
+  endfunction
+
+  // centre of the nearest eye copy that the DELAYF range holds whole
+  function automatic real nearest_centre(input int pair, input int tap);
+    real best;
+    best = 1.0e6;
+    for (int m = FIRST_COPY; m <= LAST_COPY; m++)
+      if (eye_low(pair, m) >= 0 && eye_high(pair, m) <= TAP_LAST &&
+          (eye_centre(pair, m) - tap) * (eye_centre(pair, m) - tap) < (best - tap) * (best - tap))
+        best = eye_centre(pair, m);
+    return best;
+  endfunction
+
+  // The tap must lie in an eye copy that is whole inside 0 to 127, within
+  // two taps of its centre
+  task automatic check_centred(input int pair);
+    int  tap, m, low, high;
+    real distance;
+    tap = tap_now[pair];
+    m   = copy_of(pair, tap);
+    if (m < FIRST_COPY) begin
+      fail($sformatf("pair %0d tap %0d lies in no eye (nearest whole eye centred at %0.1f)",
+                     pair, tap, nearest_centre(pair, tap)));
+      return;
+    end
+    low      = eye_low(pair, m);
+    high     = eye_high(pair, m);
+    distance = tap - eye_centre(pair, m);
+    $display("pair %0d: tap %0d in eye %0d..%0d, centre %0.1f, %0.1f taps away",
+             pair, tap, low, high, eye_centre(pair, m), distance);
+    if (high - low + 1 != SWEEP_EYE_TAPS)
+      fail($sformatf("pair %0d eye %0d..%0d is not %0d taps wide", pair, low, high, SWEEP_EYE_TAPS));
+    if (low < 0 || high > TAP_LAST)
+      fail($sformatf("pair %0d tap %0d lies in eye %0d..%0d, which the DELAYF range cuts", pair, tap, low, high));
+    else if (distance > 2.0 || distance < -2.0)
+      fail($sformatf("pair %0d tap %0d is %0.1f taps off the centre %0.1f of eye %0d..%0d",
+                     pair, tap, distance, eye_centre(pair, m), low, high));
+  endtask
+
+  task automatic sweep_run;
+    realtime limit_ps, locked_at;
+    int      limit_us, tap;
+    real     centre;
+    string   aligned_text, locked_text, result, cut;
+
+    limit_ps = LOCK_BOUND_US * 1e6;
+    if ($value$plusargs("limit_us=%d", limit_us))
+      limit_ps = limit_us * 1e6;
+
+    $display("sweep: pair %0d at %0d taps (%0.0f ps), eye %0d taps, setup and hold %0.1f ps",
+             sweep_pair, sweep_phase, skew_ps[sweep_pair], SWEEP_EYE_TAPS, setup_ps);
+    for (int m = FIRST_COPY; m <= LAST_COPY; m++)
+      if (eye_high(sweep_pair, m) >= 0 && eye_low(sweep_pair, m) <= TAP_LAST) begin
+        cut = eye_low(sweep_pair, m) < 0 || eye_high(sweep_pair, m) > TAP_LAST ? ", cut by the range" : "";
+        $display("sweep: pair %0d eye %0d..%0d, centre %0.1f%s", sweep_pair, eye_low(sweep_pair, m),
+                 eye_high(sweep_pair, m), eye_centre(sweep_pair, m), cut);
+      end
+
+    // lane reset release
+    wait (clock_good === 1'b1);
+    wait (lane_rst_async === 1'b0);
+    wait (lane_rst === 1'b0);
+    released_at = $realtime;
+    $display("sweep: lane reset released %0.1f us after clock good", (released_at - clock_good_at) / 1e6);
+
+    while (link_aligned !== 1'b1 && $realtime - released_at < limit_ps)
+      @(posedge lane_clk);
+    locked_at = $realtime;
+
+    aligned_text = "none";
+    locked_text  = "none";
+    if (link_aligned !== 1'b1) begin
+      fail($sformatf("no lock within %0.1f us of the lane reset release", limit_ps / 1e6));
+    end else begin
+      locked_text  = $sformatf("%0.1f", (locked_at - released_at) / 1e6);
+      aligned_text = $sformatf("%0.1f", (aligned_rose_at - released_at) / 1e6);
+      if (aligned_rose_at - released_at > ALIGN_BOUND_US * 1e6)
+        fail($sformatf("aligned %s us after the lane reset release, bound %0.1f us", aligned_text, ALIGN_BOUND_US));
+      if (locked_at - released_at > LOCK_BOUND_US * 1e6)
+        fail($sformatf("locked %s us after the lane reset release, bound %0.1f us", locked_text, LOCK_BOUND_US));
+      for (int p = 0; p < 4; p++)
+        check_centred(p);
+      run_beats(10);
+      if (beats_checked < 1000)
+        fail($sformatf("only %0d beats checked", beats_checked));
+    end
+
+    // one line per run for the sweep table
+    tap    = tap_now[sweep_pair];
+    result = errors == 0 ? "PASS" : "FAIL";
+    centre = copy_of(sweep_pair, tap) < FIRST_COPY ? nearest_centre(sweep_pair, tap)
+                                                   : eye_centre(sweep_pair, copy_of(sweep_pair, tap));
+    $display("SWEEP pair=%0d phase=%0d result=%s tap=%0d centre=%0.1f aligned_us=%s locked_us=%s",
+             sweep_pair, sweep_phase, result, tap, centre, aligned_text, locked_text);
+  endtask
+
   // tests
   longint  frame_now;
   realtime stop_time;
@@ -300,6 +445,7 @@ module lane_capture_tb;
     if ($test$plusargs("headers"))    begin test = HEADERS;    test_name = "headers";    end
     if ($test$plusargs("lost_beats")) begin test = LOST_BEATS; test_name = "lost_beats"; end
     if ($test$plusargs("dropout"))    begin test = DROPOUT;    test_name = "dropout";    end
+    if ($test$plusargs("sweep"))      begin test = SWEEP;      test_name = "sweep";      end
 
     skew_ps[0] = 130.0;
     skew_ps[1] = 610.0;
@@ -320,6 +466,22 @@ module lane_capture_tb;
       skew_ps[3] = test == SKEW_FIRST ? 12.4 * UI_PS : 0.0;
     end
 
+    // One pair moved against its clock by +phase=N taps, the others with
+    // start tap 64 in the middle of their eye. +stuck holds the moved pair
+    // low and +centre_offset=N moves every expected centre, so a run must fail.
+    if (test == SWEEP) begin
+      setup_ps = (UI_PS - SWEEP_EYE_TAPS * TAP_PS) / 2.0;
+      hold_ps  = setup_ps;
+      void'($value$plusargs("pair=%d", sweep_pair));
+      void'($value$plusargs("phase=%d", sweep_phase));
+      void'($value$plusargs("centre_offset=%d", centre_offset));
+      for (int p = 0; p < 4; p++)
+        skew_ps[p] = UI_PS + (hold_ps - setup_ps) / 2.0 - 64 * TAP_PS;
+      skew_ps[sweep_pair] = sweep_phase * TAP_PS;
+      if ($test$plusargs("stuck"))
+        stuck_pair = sweep_pair;
+    end
+
     // Whole edge-clock periods added to the link start move the lane clock
     // against the word boundary by two UIs.
     if ($value$plusargs("link_shift=%d", link_shift))
@@ -329,13 +491,17 @@ module lane_capture_tb;
     #(link_start - $realtime - 1000.0);
     link_on = 1'b1;
 
-    wait_aligned(800e6, "initial alignment");
-    if (link_aligned === 1'b1)
-      $display("clock good to link_aligned: %0.1f us (%0.1f frames)",
-               (aligned_at - clock_good_at) / 1e6, (aligned_at - clock_good_at) / (FRAME_NS * 1000.0));
-    check_taps();
-    if ($value$plusargs("deskew_most=%d", deskew_expected) && deskew_most != deskew_expected)
-      fail($sformatf("largest deskew %0d, the case needs %0d", deskew_most, deskew_expected));
+    if (test == SWEEP) begin
+      sweep_run();
+    end else begin
+      wait_aligned(800e6, "initial alignment");
+      if (link_aligned === 1'b1)
+        $display("clock good to link_aligned: %0.1f us (%0.1f frames)",
+                 (aligned_at - clock_good_at) / 1e6, (aligned_at - clock_good_at) / (FRAME_NS * 1000.0));
+      check_taps();
+      if ($value$plusargs("deskew_most=%d", deskew_expected) && deskew_most != deskew_expected)
+        fail($sformatf("largest deskew %0d, the case needs %0d", deskew_most, deskew_expected));
+    end
 
     case (test)
       CLEAN, SKEW, SKEW_FIRST, SKEW_LAST: begin
@@ -416,7 +582,7 @@ module lane_capture_tb;
 
     endcase
 
-    if (beats_checked < 1000)
+    if (test != SWEEP && beats_checked < 1000)
       fail($sformatf("only %0d beats checked", beats_checked));
     $display("%s: %0d beats checked, %0d searches, %0d header errors",
              test_name, beats_checked, status.searches, status.header_errors);

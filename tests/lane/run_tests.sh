@@ -1,5 +1,5 @@
 #!/bin/sh
-# Lane capture unit tests: lint, cell models, reset sequencer, lane capture
+# Lane capture unit tests: lint, cell models, reset sequencer, lane capture, eye sweep
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -90,7 +90,9 @@ result "reset sequencer (Verilator)" $?
 # Lane capture, every test in Verilator and the clean one in Icarus. The
 # skew_first and skew_last cases move the lane clock by two UIs, where their
 # 12.4 UI skew needs a deskew of four lane cycles.
+lane_built=0
 if verilate lane lane_capture_tb $lane_rtl $cells/*.v $here/lane_capture_tb.sv; then
+    lane_built=1
     for test in clean skew headers lost_beats dropout \
                 "skew_first +link_shift=1 +deskew_most=4" "skew_last +link_shift=1 +deskew_most=4"; do
         name=${test%% *}
@@ -102,6 +104,52 @@ else
 fi
 icarus lane_icarus lane_capture_tb $lane_rtl $cells/*.v $here/lane_capture_tb.sv
 result "lane capture clean (Icarus)" $?
+
+# Eye sweep. Pair 0 moves against its clock from 0 to 128 taps in steps of 4
+# with a 29-tap eye, one run per phase and at most four at once. A run that
+# prints no SWEEP line, or more than one, fails like a failing phase.
+sweep=$build/sweep
+sim=$build/lane.obj/sim
+phases=$(seq 0 "${LANE_SWEEP_STEP:-4}" 128)
+rm -rf "$sweep"
+mkdir -p "$sweep"
+
+if [ $lane_built -eq 1 ]; then
+    printf '%s\n' $phases | xargs -P "${LANE_JOBS:-4}" -I PHASE \
+        sh -c '"$1" +sweep +phase=PHASE > "$2/phase_PHASE.log" 2>&1; echo $? > "$2/phase_PHASE.rc"' sh "$sim" "$sweep"
+fi
+
+printf '%-6s %-6s %-5s %-7s %-12s %-12s\n' phase result tap centre aligned_us locked_us
+for phase in $phases; do
+    log=$sweep/phase_$phase.log
+    rc=$(cat "$sweep/phase_$phase.rc" 2>/dev/null || echo none)
+    lines=$(grep -c '^SWEEP ' "$log" 2>/dev/null)
+    awk -v phase=$phase '/^SWEEP / { for (i = 2; i <= NF; i++) { split($i, field, "="); value[field[1]] = field[2] } }
+        END { if (!("result" in value)) value["result"] = "none"
+              printf "%-6s %-6s %-5s %-7s %-12s %-12s\n", phase, value["result"], value["tap"],
+                     value["centre"], value["aligned_us"], value["locked_us"] }' "$log" 2>/dev/null
+    if [ "$rc" = 0 ] && [ "$lines" = 1 ] && grep -q '^SWEEP .* result=PASS ' "$log"; then
+        result "lane sweep phase $phase" 0
+    else
+        reason=$(grep -m1 '^FAIL' "$log" 2>/dev/null | sed 's/^FAIL \[[0-9]*\] //')
+        result "lane sweep phase $phase: ${reason:-no result}" 1
+    fi
+done
+
+# The sweep checks must fail a pair held low and a wrong expected centre
+# at a phase that passes.
+selftest() {
+    name=$1; expected=$2; shift 2
+    log=$sweep/selftest_$name.log
+    if [ $lane_built -eq 1 ] && ! "$sim" +sweep +phase=64 "$@" > "$log" 2>&1 &&
+       grep -q "^FAIL .*$expected" "$log" && grep -q '^SWEEP .* result=FAIL ' "$log"; then
+        result "sweep check fails $name" 0
+    else
+        result "sweep check fails $name" 1
+    fi
+}
+selftest stuck_pair "no lock within" +stuck
+selftest wrong_centre "taps off the centre" +centre_offset=5
 
 echo "$passed passed, $failed failed"
 test $failed -eq 0
