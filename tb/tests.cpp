@@ -281,6 +281,73 @@ void test_pair_skew(Context& context) {
   context.account(*env);
 }
 
+// narrow_eye
+
+// Eye copy m of a pair holds the taps at which its data delay (skew plus tap)
+// lies between (m - 1/2) UI + hold and (m + 1/2) UI - setup, the range where
+// CameraPins never resolves a sample at random
+struct EyeCopy {
+  int low, high;
+  double centre;
+};
+
+EyeCopy eye_copy(double skew_ps, double setup_ps, double hold_ps, int m) {
+  EyeCopy eye;
+  eye.low = int(std::ceil(((m - 0.5) * kUnitIntervalPs + hold_ps - skew_ps) / DELAYF_STEP_PS));
+  eye.high = int(std::floor(((m + 0.5) * kUnitIntervalPs - setup_ps - skew_ps) / DELAYF_STEP_PS));
+  eye.centre = (m * kUnitIntervalPs + (hold_ps - setup_ps) / 2.0 - skew_ps) / DELAYF_STEP_PS;
+  return eye;
+}
+
+// A trained tap must lie in an eye copy that the DELAYF range (0 to 127)
+// holds whole, within two taps of its centre
+void check_centred(Environment& env, int k, int pair, int tap, double centre_offset) {
+  double skew = env.setup.links[size_t(k)].serializer.skew_ui[size_t(pair)] * kUnitIntervalPs;
+  int first = int(std::floor(skew / kUnitIntervalPs)) - 1;
+  for (int m = first; m <= first + 6; m++) {
+    EyeCopy eye = eye_copy(skew, env.setup.setup_ps, env.setup.hold_ps, m);
+    if (tap < eye.low || tap > eye.high) continue;
+    double centre = eye.centre + centre_offset;
+    printf("camera %d pair %d: tap %d in eye %d..%d, centre %.1f, %.1f taps away\n", k, pair, tap, eye.low, eye.high,
+           centre, tap - centre);
+    if (eye.low < 0 || eye.high > 127)
+      env.require(false, "eye", format("camera %d pair %d: tap %d lies in eye %d..%d, which the DELAYF range cuts", k,
+                                       pair, tap, eye.low, eye.high));
+    else
+      env.require(std::abs(tap - centre) <= 2.0, "eye",
+                  format("camera %d pair %d: tap %d is %.1f taps off the centre %.1f of eye %d..%d", k, pair, tap,
+                         tap - centre, centre, eye.low, eye.high));
+    return;
+  }
+  env.require(false, "eye", format("camera %d pair %d: tap %d lies in no eye", k, pair, tap));
+}
+
+void test_narrow_eye(Context& context) {
+  const Settings& s = context.settings;
+  auto env = context.environment(default_setup(s));
+  double centre_offset = s.real("centre_offset", 0.0);
+  env->start();
+
+  try {
+    env->run_exact_frames(all_ports, uint64_t(s.integer("frames", 2)), uint64_t(s.integer("limit_us", 3000)) * us);
+  } catch (const TestAbort&) {
+    print_alignment(*env);
+    throw;
+  }
+  print_alignment(*env);
+
+  for (int k = 0; k < cameras; k++) {
+    uint32_t status = address::low(read_camera(*env, k, address::camera_status));
+    uint32_t up = status_bit::link_up | status_bit::clock_good | status_bit::port_live | status_bit::aligned;
+    env->require((status & up) == up, "register", format("camera %d status 0x%03x is not up", k, status));
+    uint32_t taps = read_camera(*env, k, address::delay_taps);
+    for (int pair = 0; pair < 4; pair++) check_centred(*env, k, pair, int(taps >> (8 * pair) & 0x7F), centre_offset);
+  }
+  require_no_flags(*env, all_ports);
+  final_checks(*env, all_ports);
+  context.account(*env);
+}
+
 // Dropouts: dropout, recovery_2ms
 
 // Start of a dropout in the middle of a video line as the camera sends it:
@@ -3875,6 +3942,7 @@ const std::map<std::string, std::function<void(Context&)>> registry = {
     {"pair_skew", test_pair_skew},
     {"pair_skew_first", test_pair_skew},
     {"pair_skew_last", test_pair_skew},
+    {"narrow_eye", test_narrow_eye},
     {"dropout", test_dropout},
     {"uncorrectable_then_container", test_uncorrectable_then_container},
     {"clock_monitor", test_clock_monitor},
