@@ -3,9 +3,9 @@
 The lane budget leaves 1.667 - 2 x (0.32 + 0.1 + 0.05) = 0.727 ns of eye at
 600 Mb/s, about 29 DELAYF taps, while the aligner's four start taps (64, 96,
 32 and 0) are up to 32 taps apart. We swept one pair's phase against its
-clock to find the phases where that breaks the training. The RTL is that of
-1345523, and the bench is the `+sweep` test of `tests/lane/lane_capture_tb.sv`
-at b6ff84c.
+clock to find the phases where that breaks the training. The runs below were
+made on a clean tree at c17aeb7, whose RTL is that of 1345523, with the
+`+sweep` test of `tests/lane/lane_capture_tb.sv`.
 
 ```
 LANE_BUILD=$PWD/build/lane tests/lane/run_tests.sh
@@ -94,16 +94,17 @@ eye can pass its two-frame check when the random bits happen to match.
 
 `narrow_eye` puts camera 1's four pairs at 0.3 UI (phase 20) with the same
 29-tap eye on every camera. It fails on this RTL after 1,323 us simulated
-(37.2 s), with camera 1 never aligned and the other three ports at 8 exact
+(35.9 s), with camera 1 never aligned and the other three ports at 8 exact
 frames each. With
-camera 1 at 0.36 UI (phase 24) it passes in 650 us (16.6 s), and with
+camera 1 at 0.36 UI (phase 24) it passes in 650 us (17.7 s), and with
 `centre_offset=5` there the centring check fails on all 16 pairs. At 1.8 UI
 (phase 120) camera 1 comes up with taps 13, 13, 14 and 13, and the check fails
 each of them on the eye cut at tap 0.
 
 The sweep adds 6.5 s of wall time for 33 runs four at once (16.6 s of
 processor time) and 1.7 s for its two self-tests. `make unit-lane` took 88.9 s
-against 82.6 s before the sweep, on a machine with a load average of 12 to 20.
+at c45a3d1 against 82.6 s at 1345523, on a machine with a load average of 12
+to 20.
 
 ## Not checked
 
