@@ -394,33 +394,36 @@ module lane_capture_tb;
                  eye_high(sweep_pair, m), eye_centre(sweep_pair, m), cut);
       end
 
-    // lane reset release
-    wait (clock_good === 1'b1);
-    wait (lane_rst_async === 1'b0);
-    wait (lane_rst === 1'b0);
+    // lane reset release, polled so that a release that never comes ends the run
+    while (!(clock_good === 1'b1 && lane_rst_async === 1'b0 && lane_rst === 1'b0) && $realtime < 100e6)
+      #1000;
     released_at = $realtime;
-    $display("sweep: lane reset released %0.1f us after clock good", (released_at - clock_good_at) / 1e6);
-
-    while (link_aligned !== 1'b1 && $realtime - released_at < limit_ps)
-      @(posedge lane_clk);
-    locked_at = $realtime;
 
     aligned_text = "none";
     locked_text  = "none";
-    if (link_aligned !== 1'b1) begin
-      fail($sformatf("no lock within %0.1f us of the lane reset release", limit_ps / 1e6));
+    if (lane_rst !== 1'b0) begin
+      fail("the lane reset was never released");
     end else begin
-      locked_text  = $sformatf("%0.1f", (locked_at - released_at) / 1e6);
-      aligned_text = $sformatf("%0.1f", (aligned_rose_at - released_at) / 1e6);
-      if (aligned_rose_at - released_at > ALIGN_BOUND_US * 1e6)
-        fail($sformatf("aligned %s us after the lane reset release, bound %0.1f us", aligned_text, ALIGN_BOUND_US));
-      if (locked_at - released_at > LOCK_BOUND_US * 1e6)
-        fail($sformatf("locked %s us after the lane reset release, bound %0.1f us", locked_text, LOCK_BOUND_US));
-      for (int p = 0; p < 4; p++)
-        check_centred(p);
-      run_beats(10);
-      if (beats_checked < 1000)
-        fail($sformatf("only %0d beats checked", beats_checked));
+      $display("sweep: lane reset released %0.1f us after clock good", (released_at - clock_good_at) / 1e6);
+      while (link_aligned !== 1'b1 && $realtime - released_at < limit_ps)
+        @(posedge lane_clk);
+      locked_at = $realtime;
+
+      if (link_aligned !== 1'b1) begin
+        fail($sformatf("no lock within %0.1f us of the lane reset release", limit_ps / 1e6));
+      end else begin
+        locked_text  = $sformatf("%0.1f", (locked_at - released_at) / 1e6);
+        aligned_text = $sformatf("%0.1f", (aligned_rose_at - released_at) / 1e6);
+        if (aligned_rose_at - released_at > ALIGN_BOUND_US * 1e6)
+          fail($sformatf("aligned %s us after the lane reset release, bound %0.1f us", aligned_text, ALIGN_BOUND_US));
+        if (locked_at - released_at > LOCK_BOUND_US * 1e6)
+          fail($sformatf("locked %s us after the lane reset release, bound %0.1f us", locked_text, LOCK_BOUND_US));
+        for (int p = 0; p < 4; p++)
+          check_centred(p);
+        run_beats(10);
+        if (beats_checked < 1000)
+          fail($sformatf("only %0d beats checked", beats_checked));
+      end
     end
 
     // one line per run for the sweep table

@@ -106,8 +106,9 @@ icarus lane_icarus lane_capture_tb $lane_rtl $cells/*.v $here/lane_capture_tb.sv
 result "lane capture clean (Icarus)" $?
 
 # Eye sweep. Pair 0 moves against its clock from 0 to 128 taps in steps of 4
-# with a 29-tap eye, one run per phase and at most four at once. A run that
-# prints no SWEEP line, or more than one, fails like a failing phase.
+# (LANE_SWEEP_STEP) with a 29-tap eye, one run per phase and at most four at
+# once. A run that prints no SWEEP line, or more than one, fails like a
+# failing phase, and so does one that takes more than two minutes.
 sweep=$build/sweep
 sim=$build/lane.obj/sim
 phases=$(seq 0 "${LANE_SWEEP_STEP:-4}" 128)
@@ -116,7 +117,7 @@ mkdir -p "$sweep"
 
 if [ $lane_built -eq 1 ]; then
     printf '%s\n' $phases | xargs -P "${LANE_JOBS:-4}" -I PHASE \
-        sh -c '"$1" +sweep +phase=PHASE > "$2/phase_PHASE.log" 2>&1; echo $? > "$2/phase_PHASE.rc"' sh "$sim" "$sweep"
+        sh -c 'timeout 120 "$1" +sweep +phase=PHASE > "$2/phase_PHASE.log" 2>&1; echo $? > "$2/phase_PHASE.rc"' sh "$sim" "$sweep"
 fi
 
 printf '%-6s %-6s %-5s %-7s %-12s %-12s\n' phase result tap centre aligned_us locked_us
@@ -141,7 +142,7 @@ done
 selftest() {
     name=$1; expected=$2; shift 2
     log=$sweep/selftest_$name.log
-    if [ $lane_built -eq 1 ] && ! "$sim" +sweep +phase=64 "$@" > "$log" 2>&1 &&
+    if [ $lane_built -eq 1 ] && ! timeout 120 "$sim" +sweep +phase=64 "$@" > "$log" 2>&1 &&
        grep -q "^FAIL .*$expected" "$log" && grep -q '^SWEEP .* result=FAIL ' "$log"; then
         result "sweep check fails $name" 0
     else
