@@ -5,7 +5,9 @@ The lane budget leaves 1.667 - 2 x (0.32 + 0.1 + 0.05) = 0.727 ns of eye at
 32 and 0) are up to 32 taps apart. We swept one pair's phase against its
 clock to find the phases where that breaks the training. The runs below were
 made on a clean tree at c17aeb7, whose RTL is that of 1345523, with the
-`+sweep` test of `tests/lane/lane_capture_tb.sv`.
+`+sweep` test of `tests/lane/lane_capture_tb.sv`. The CI sweep was repeated
+on the tree of c82b6cb, which only ends a run whose lane reset is never
+released, and gave the same table.
 
 ```
 LANE_BUILD=$PWD/build/lane tests/lane/run_tests.sh
@@ -30,10 +32,9 @@ never lock, because none of the four start taps lies in an eye copy. At phase
 0 all fail the search and the aligner starts again from 64. A copy of the
 bench that printed the aligner's start index, run with `+limit_us=3000`,
 showed it going round the four start taps once every 57 us, 52 rounds in
-3 ms, without locking. Phase 120 locks,
-but only start tap 0 lies in an eye, and that copy (taps -1 to 27) is cut by
-the end of the range. The aligner walks down to tap 0, takes it as the low
-edge and trains to tap 13.
+3 ms, without locking. Phase 120 locks, but only start tap 0 lies in an eye,
+and that copy (taps -1 to 27) is cut by the end of the range. The aligner
+walks down to tap 0, takes it as the low edge and trains to tap 13.
 
 ```
 FAIL lane sweep phase 20: no lock within 406.6 us of the lane reset release
