@@ -282,7 +282,7 @@ module lane_capture_tb;
       while (distance > UI_PS / tap_ps / 2) distance = distance - UI_PS / tap_ps;
       while (distance < -UI_PS / tap_ps / 2) distance = distance + UI_PS / tap_ps;
       centre = tap_now[p] - distance;
-      half   = (UI_PS / 2.0 - MARGIN_PS) / tap_ps;
+      half   = (UI_PS - setup_ps - hold_ps) / 2.0 / tap_ps;
       low    = centre - half;
       high   = centre + half;
       if (test == FINE_TAPS) begin
