@@ -8,7 +8,7 @@ import sys
 
 
 def clock_name(edge):
-    return re.sub(r"^((posedge|negedge) )?\$glbnet\$", "", edge).replace("$TRELLIS_IO_IN", "")
+    return re.sub(r"^((posedge|negedge) )?(\$glbnet\$)?", "", edge).replace("$TRELLIS_IO_IN", "")
 
 
 def main():
