@@ -94,8 +94,8 @@ module control_upstream (
   logic [32:0] skid_word;
   logic        next_skid_valid, next_skid_header;
   logic [32:0] next_skid_word;
-  logic        fifo_write, fifo_header, fifo_flagged;
-  logic [32:0] fifo_data;
+  logic        word_write, word_header, word_flagged;
+  logic [32:0] word_data;
 
   assign flagged_total = flagged || (take && |(payload_flag & lane_valid));
   assign header_write  = take && payload_start;
@@ -103,10 +103,10 @@ module control_upstream (
   assign packed_word   = {take_end, window[3:0]};
 
   always_comb begin
-    fifo_write       = 1'b1;
-    fifo_data        = skid_word;
-    fifo_header      = skid_header;
-    fifo_flagged     = skid_flagged;
+    word_write       = 1'b1;
+    word_data        = skid_word;
+    word_header      = skid_header;
+    word_flagged     = skid_flagged;
     next_skid_valid  = 1'b0;
     next_skid_word   = packed_word;
     next_skid_header = 1'b0;
@@ -116,15 +116,15 @@ module control_upstream (
       next_skid_header = header_write;
       if (header_write) next_skid_word = header_word;
     end else if (header_write) begin
-      fifo_data       = header_word;
-      fifo_header     = 1'b1;
+      word_data       = header_word;
+      word_header     = 1'b1;
       next_skid_valid = packed_valid;
     end else if (packed_valid) begin
-      fifo_data    = packed_word;
-      fifo_header  = 1'b0;
-      fifo_flagged = flagged_total;
+      word_data    = packed_word;
+      word_header  = 1'b0;
+      word_flagged = flagged_total;
     end else begin
-      fifo_write = 1'b0;
+      word_write = 1'b0;
     end
   end
 
@@ -140,20 +140,49 @@ module control_upstream (
       skid_flagged <= flagged_total;
     end
 
+  // Write request
+  //
+  // Every input of the FIFO's write side comes from this register, so the
+  // payload stream and the packer stay off the FIFO's accept and pointer
+  // logic. Words, commits and discards all reach the FIFO one cycle after
+  // they are formed, in the same order.
+  logic        request_valid, request_header, request_last, request_clean, request_drop;
+  logic [32:0] request_word;
+
+  always_ff @(posedge dec_clk)
+    if (dec_rst) begin
+      request_valid <= 1'b0;
+      request_last  <= 1'b0;
+      request_clean <= 1'b0;
+      request_drop  <= 1'b0;
+    end else begin
+      request_valid <= word_write;
+      request_last  <= word_write && word_data[32];
+      request_clean <= word_write && word_data[32] && !word_flagged;
+      request_drop  <= drop;
+    end
+
+  always_ff @(posedge dec_clk) begin
+    request_word   <= word_data;
+    request_header <= word_header;
+  end
+
   // Commit and discard
   //
   // A read-side reset clears the write pointers without setting the overflow
   // flag, so a message that sees the write side leave ready is dropped here.
-  // The room check uses last cycle's count to keep the pointer arithmetic off
-  // this path, and gives up the last free word.
+  // While the write side is idle the FIFO refuses the last word and takes the
+  // commit as a discard, so readiness only enters the counts and stays off the
+  // commit. The room check uses last cycle's count to keep the pointer
+  // arithmetic off this path, and gives up the last free word.
   logic        fifo_overflow, fifo_write_ready, fifo_commit, fifo_discard;
   logic [9:0]  fifo_free;
-  logic        writing, broken, lost, ending, nearly_full;
+  logic        writing, broken, blocked, lost, nearly_full;
 
-  assign ending       = fifo_write && fifo_data[32];
-  assign lost         = broken || !fifo_write_ready || fifo_overflow || nearly_full;
-  assign fifo_commit  = ending && !fifo_flagged && !lost;
-  assign fifo_discard = (ending && !fifo_commit) || drop;
+  assign blocked      = broken || fifo_overflow || nearly_full;
+  assign lost         = blocked || !fifo_write_ready;
+  assign fifo_commit  = request_clean && !blocked;
+  assign fifo_discard = (request_last && !fifo_commit) || request_drop;
 
   always_ff @(posedge dec_clk)
     nearly_full <= fifo_free <= 10'd1;
@@ -165,16 +194,16 @@ module control_upstream (
       up_messages <= '0;
       up_dropped  <= '0;
     end else begin
-      if (ending || drop) begin
+      if (request_last || request_drop) begin
         writing <= 1'b0;
         broken  <= 1'b0;
       end else begin
-        if (fifo_write && fifo_header) writing <= 1'b1;
-        if ((writing || fifo_write) && !fifo_write_ready) broken <= 1'b1;
+        if (request_valid && request_header) writing <= 1'b1;
+        if ((writing || request_valid) && !fifo_write_ready) broken <= 1'b1;
       end
 
-      if (fifo_commit) up_messages <= up_messages + 1'b1;
-      else if (ending) up_dropped  <= up_dropped + 1'b1;
+      if (request_clean && !lost) up_messages <= up_messages + 1'b1;
+      else if (request_last)      up_dropped  <= up_dropped + 1'b1;
     end
 
   logic        fifo_read, fifo_available, fifo_read_ready;
@@ -183,8 +212,8 @@ module control_upstream (
   async_packet_fifo #(.WIDTH(33), .ADDR_BITS(9)) u_fifo (
     .write_clk      (dec_clk),
     .write_rst      (dec_rst),
-    .write_enable   (fifo_write),
-    .write_data     (fifo_data),
+    .write_enable   (request_valid),
+    .write_data     (request_word),
     .write_commit   (fifo_commit),
     .write_discard  (fifo_discard),
     .write_overflow (fifo_overflow),

@@ -200,7 +200,9 @@ module eth_upstream (
     end
 
   // The verdict is ready one cycle after final_crc, so words reach the FIFO
-  // two cycles after the FCS stage and the last one meets its verdict there
+  // two cycles after the FCS stage and the last one meets its verdict there.
+  // frame_good is set only beside the last word, so the commit needs no
+  // separate term for it.
   logic        length_good, frame_good;
   logic        delay_valid, delay_last, delay_abort;
   logic [31:0] delay_data;
@@ -211,7 +213,7 @@ module eth_upstream (
 
   always_ff @(posedge dec_clk) begin
     length_good <= result_bytes >= 12'(MIN_BYTES) && result_bytes <= 12'(MAX_BYTES);
-    frame_good  <= final_crc == crc32_pkg::RESIDUE && length_good && !result_flagged;
+    frame_good  <= delay_last && final_crc == crc32_pkg::RESIDUE && length_good && !result_flagged;
     delay_data  <= word_data;
     delay_count <= word_count;
     write_data  <= delay_data;
@@ -238,17 +240,20 @@ module eth_upstream (
   // FIFO write side
   logic        fifo_overflow, fifo_write_ready, fifo_commit, fifo_discard;
   logic [10:0] fifo_free;
-  logic        writing, broken, lost;
+  logic        writing, broken, blocked, lost;
 
   // A read-side reset clears the write pointers without setting the overflow
   // flag, so a frame that sees the write side leave ready is discarded here.
-  // The room check uses last cycle's count to keep the pointer arithmetic off
-  // this path, and gives up the last free word.
+  // While the write side is idle the FIFO refuses the last word and takes the
+  // commit as a discard, so readiness only enters the counts and stays off the
+  // commit. The room check uses last cycle's count to keep the pointer
+  // arithmetic off this path, and gives up the last free word.
   logic nearly_full;
 
-  assign lost         = broken || !fifo_write_ready || fifo_overflow || nearly_full;
-  assign fifo_commit  = write_last && frame_good && !lost;
-  assign fifo_discard = (write_last && !(frame_good && !lost)) || write_abort;
+  assign blocked      = broken || fifo_overflow || nearly_full;
+  assign lost         = blocked || !fifo_write_ready;
+  assign fifo_commit  = frame_good && !blocked;
+  assign fifo_discard = (write_last && !fifo_commit) || write_abort;
 
   always_ff @(posedge dec_clk)
     nearly_full <= fifo_free <= 11'd1;
