@@ -169,6 +169,31 @@ module tb_control_upstream;
     end
   end
 
+  // Counts against the FIFO. A message counts as taken exactly when the FIFO
+  // commits it, and as dropped when its last word goes in without a commit.
+  // The commit reaches the FIFO even while its write side is idle, and only
+  // the FIFO's own refusal turns it into a discard there.
+  logic [15:0] messages_due, dropped_due;
+  bit          counts_due = 1'b0;
+  int          count_errors = 0, idle_commits = 0;
+
+  function automatic bit fifo_commits();
+    return dut.u_fifo.write_commit && !dut.u_fifo.rollback && !dut.u_fifo.write_restart;
+  endfunction
+
+  always @(negedge dec_clk) begin
+    if (counts_due && !dec_rst && (up_messages != messages_due || up_dropped != dropped_due)) begin
+      count_errors++;
+      if (count_errors <= 5)
+        $display("%0.1f ns: up_messages %0d up_dropped %0d, the FIFO gives %0d and %0d", $realtime / 1000.0,
+                 up_messages, up_dropped, messages_due, dropped_due);
+    end
+    counts_due   = !dec_rst;
+    messages_due = up_messages + 16'(fifo_commits());
+    dropped_due  = up_dropped + 16'(dut.request_last && !fifo_commits());
+    if (!dec_rst && dut.fifo_commit && !dut.fifo_write_ready) idle_commits++;
+  end
+
   task automatic read_first_word(output logic [31:0] word);
     @(negedge sys_clk);
     read_index = 4'd0;
@@ -452,6 +477,30 @@ module tb_control_upstream;
     check_quiet("dec reset with a message waiting");
   endtask
 
+  // sys alone across the end of one message, 0 to 7 dec_clk cycles after its
+  // first payload bytes and four times over, so that the write side turns
+  // idle at each of its last words and at the commit itself
+  task automatic reset_sweep();
+    baseline = counters();
+    for (int trial = 0; trial < 32; trial++) begin
+      send_message(16, -1, -1, 20);
+      expected[$].optional = 1'b1;
+      do @(negedge dec_clk);
+      while (!(current != null && current.control && position > 4));
+      repeat (trial % 8) @(negedge dec_clk);
+      set_sys_reset(1'b1);
+      #(200ns);
+      set_sys_reset(1'b0);
+      settle(100us);
+    end
+    $display("reset sweep: %0d commits met the write side idle", idle_commits);
+    check(idle_commits != 0, "reset sweep: no commit met the write side idle");
+    check_quiet("reset sweep");
+    check((int'(up_messages) - baseline.messages) + (int'(up_dropped) - baseline.dropped) == 32,
+          $sformatf("reset sweep: %0d taken and %0d dropped for 32 messages",
+                    int'(up_messages) - baseline.messages, int'(up_dropped) - baseline.dropped));
+  endtask
+
   initial begin
     drive_idle_stream();
     #(100ns);
@@ -471,6 +520,9 @@ module tb_control_upstream;
 
     host_stall = 80;
     resets();
+    reset_sweep();
+
+    check(count_errors == 0, $sformatf("%0d cycles where the counts left the FIFO's commits", count_errors));
 
     $display("%s: %0d messages delivered, %0d optional messages missing", NAME, delivered_total, skipped_optional);
     report(NAME);

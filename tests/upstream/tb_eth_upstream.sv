@@ -184,6 +184,33 @@ module tb_eth_upstream;
     end
   end
 
+  // Counts against the FIFO. A good frame counts as taken exactly when the
+  // FIFO commits it, and as an overflow when its last word goes in without a
+  // commit. The commit reaches the FIFO even while its write side is idle,
+  // and only the FIFO's own refusal turns it into a discard there.
+  logic [31:0] frames_due;
+  logic [15:0] bad_due, overflow_due;
+  bit          counts_due = 1'b0;
+  int          count_errors = 0, idle_commits = 0;
+
+  function automatic bit fifo_commits();
+    return dut.u_fifo.write_commit && !dut.u_fifo.rollback && !dut.u_fifo.write_restart;
+  endfunction
+
+  always @(negedge dec_clk) begin
+    if (counts_due && !dec_rst && (up_frames != frames_due || up_bad != bad_due || up_overflow != overflow_due)) begin
+      count_errors++;
+      if (count_errors <= 5)
+        $display("%0.1f ns: up_frames %0d up_bad %0d up_overflow %0d, the FIFO gives %0d, %0d and %0d",
+                 $realtime / 1000.0, up_frames, up_bad, up_overflow, frames_due, bad_due, overflow_due);
+    end
+    counts_due   = !dec_rst;
+    frames_due   = up_frames + 32'(fifo_commits());
+    bad_due      = up_bad + 16'(dut.write_last && !dut.frame_good);
+    overflow_due = up_overflow + 16'(dut.frame_good && !fifo_commits());
+    if (!dec_rst && dut.fifo_commit && !dut.fifo_write_ready) idle_commits++;
+  end
+
   // -------------------------------------------------------------------------
   // Helpers
 
@@ -498,6 +525,31 @@ module tb_eth_upstream;
     $display("%0.1f us: %s done", $realtime / 1e6, "dec reset in mid-read");
   endtask
 
+  // sys side alone across the end of one frame, 0 to 7 dec_clk cycles after
+  // its last 16 bytes began and four times over, so that the write side turns
+  // idle at each of its last words and at the commit itself
+  task automatic reset_sweep();
+    baseline = counters();
+    for (int trial = 0; trial < 32; trial++) begin
+      send_frame(64, 1'b1, -1, -1, 20);
+      expected[$].optional = 1'b1;
+      do @(negedge dec_clk);
+      while (!(current != null && !current.control && !current.idle && position > 52));
+      repeat (trial % 8) @(negedge dec_clk);
+      set_sys_reset(1'b1);
+      #(200ns);
+      set_sys_reset(1'b0);
+      settle(100us);
+    end
+    $display("reset sweep: %0d commits met the write side idle", idle_commits);
+    check(idle_commits != 0, "reset sweep: no commit met the write side idle");
+    check_quiet("reset sweep");
+    check(int'(up_bad) == baseline.bad, "reset sweep: no frame counted bad");
+    check((int'(up_frames) - baseline.frames) + (int'(up_overflow) - baseline.overflow) == 32,
+          $sformatf("reset sweep: %0d frames and %0d overflows counted for 32 frames",
+                    int'(up_frames) - baseline.frames, int'(up_overflow) - baseline.overflow));
+  endtask
+
   initial begin
     drive_idle_stream();
     #(100ns);
@@ -517,6 +569,9 @@ module tb_eth_upstream;
 
     reader_stall = 70;
     resets();
+    reset_sweep();
+
+    check(count_errors == 0, $sformatf("%0d cycles where the counts left the FIFO's commits", count_errors));
 
     check(stray_last == 0, "no frame offered that starts at its last byte");
     $display("%s: %0d frames delivered, %0d optional frames missing", NAME, delivered_total, skipped_optional);
