@@ -481,7 +481,8 @@ module tb_control_upstream;
   // first payload bytes and four times over, so that the write side turns
   // idle at each of its last words and at the commit itself
   task automatic reset_sweep();
-    baseline = counters();
+    baseline     = counters();
+    idle_commits = 0;
     for (int trial = 0; trial < 32; trial++) begin
       send_message(16, -1, -1, 20);
       expected[$].optional = 1'b1;
