@@ -448,18 +448,27 @@ commit f1630de, and from the routed runs recorded in ``runs/``. Chain cases are 
      - The camera lane budget at 600 Mb/s leaves 0.29 ns a side against the
        0.3 ns a production board needs, with the assumed camera jitter and
        harness ISI, and counts no drift of a trained DELAYF.
-     - None yet. A tighter camera jitter figure or a retraining interval
-       would close it.
-     - Interface document, Timing budgets
-     - open
+     - Training now centres a whole eye to one tap (R4-7), which gives
+       0.338 ns without drift. The drift of the trained DELAYF against the
+       edge clock is counted as 5 % of the largest trained delay (2.56 ns,
+       *assumed*, no device figure found), leaving 0.210 ns. Keeping the
+       DELAYF centred in service is not built
+     - Interface document, Timing budgets (Camera lanes)
+     - open, 0.210 ns against 0.3 ns
    * - R4-7
      - moderate
      - With the assumed jitter the eye narrows to 29 DELAYF taps, and the
        four start taps (64, 96, 32 and 0) are up to 32 taps apart, so for some
        pair phases no start tap falls in the eye and the search cycles.
-     - None yet. Start taps at most 22 taps apart would remove it.
-     - Not tested
-     - open
+     - Start taps 66, 44, 88 and 22, 22 taps apart. A window still good at
+       tap 0 or 127 is cut and the search moves on, so training centres an
+       eye copy wholly inside the range. Each tap is checked over three
+       frames. Worst-phase training 131.4 us (specification, Eye training)
+     - ``tests/lane`` sweep of one pair over 0 to 128 taps in steps of 4 with
+       a 29-tap eye (lock by 406.6 us, tap within 2 taps of the centre of a
+       whole eye), ``fine_taps`` and the whole-copy tap check;
+       ``narrow_eye`` (CI); ``runs/lane_training_sweep.md``
+     - fixed, passed
    * - R4-8
      - note
      - PLL A's CLKOP_DIV is odd (5). A duty cycle of 40 % would leave RGMII
@@ -602,6 +611,18 @@ commit f1630de, and from the routed runs recorded in ``runs/``. Chain cases are 
      - Both outcomes of the writer's enable are compared from registers.
      - ``tests/cdc``, the lane FIFO alone (``runs/lane_capture_ooc.md``),
        the release run (lane clocks 192.5 MHz at the least)
+     - fixed, passed
+   * - R4-22
+     - moderate
+     - dec_clk kept 10 % of its period on seed 2 of the release run of
+       f1630de (100.14 MHz), every seed's worst path ending at an upstream
+       FIFO's write accept behind the demultiplexer's payload count and flag
+       (9.16 to 9.99 ns, routes of 2.0 to 2.5 ns).
+     - The control FIFO's write request is registered, and both upstream
+       units commit from flops alone.
+     - The demultiplexer with its FIFOs alone at 120 MHz
+       (``runs/demux_ooc.md``); ``tests/upstream``; ``make pnr`` on seeds 1
+       to 4 (README)
      - fixed, passed
 
 The review also found these sound: the frame and matrix arithmetic (97 words,
