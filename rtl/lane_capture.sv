@@ -21,7 +21,9 @@ module lane_capture #(
   output logic [35:0] beat_data,
   input  logic        beat_ready,
   output bridge_pkg::lane_status_t status,
-  output logic        link_aligned
+  output logic        link_aligned,
+  output logic        mark_toggle,
+  output logic [3:0]  mark_number
 );
 
   import bridge_pkg::FRAME_WORDS;
@@ -204,7 +206,9 @@ module lane_capture #(
     .beat_valid   (beat_valid),
     .beat_data    (beat_data),
     .beat_ready   (beat_ready),
-    .beat_written (beat_written)
+    .beat_written (beat_written),
+    .mark_toggle  (mark_toggle),
+    .mark_number  (mark_number)
   );
 
   // status

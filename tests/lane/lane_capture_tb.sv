@@ -152,10 +152,13 @@ module lane_capture_tb;
   end
 
   // DUT
-  logic        lane_clk, lane_rst, beat_valid, beat_ready, link_aligned;
+  logic        lane_clk, lane_rst, beat_valid, beat_ready, link_aligned, mark_toggle;
   logic [35:0] beat_data;
+  logic [3:0]  mark_number;
   lane_status_t status;
   bit          ready_gate = 1'b1;
+
+  localparam int DESKEW_BITS = $bits(status.deskew) / 4;
 
   assign beat_ready = ready_gate && !lane_rst;
 
@@ -171,7 +174,9 @@ module lane_capture_tb;
     .beat_data    (beat_data),
     .beat_ready   (beat_ready),
     .status       (status),
-    .link_aligned (link_aligned)
+    .link_aligned (link_aligned),
+    .mark_toggle  (mark_toggle),
+    .mark_number  (mark_number)
   );
 
   // beat checker
@@ -189,12 +194,76 @@ module lane_capture_tb;
   logic   start, brk;
   longint n, m, base;
 
+  // Marks. The toggle and the number have no reset and start at zero, and
+  // each matrix-start beat formed, taken by the FIFO or not, must change both.
+  //
+  // The delay of a mark runs from the end of its matrix header word at a
+  // pair's pins to the lane_clk edge that moves the toggle, which is the edge
+  // before the one that shows the beat. For pair p it must be
+  // 10.625 - slip / 4 + deskew lane cycles plus the DELAYF delay (the
+  // specification, Matrix numbers and marks). The latest pair's figure is the
+  // one printed.
+  localparam real LANE_PS = 4.0 * UI_PS;
+
+  logic       toggle_seen = 1'b0, after_start = 1'b0;
+  logic [3:0] number_seen = '0;
+  int         marks = 0;
+  realtime    header_end, mark_edge, delay_cycles, delay_expected;
+  realtime    delay_least = 1.0e9, delay_most = -1.0e9;
+
+  task automatic check_mark_delay(input longint header_word);
+    logic [7:0]                      slips;
+    logic [$bits(status.deskew)-1:0] deskews;
+    realtime                         latest;
+    int                              slip, deskew;
+    slips     = status.bit_slip;
+    deskews   = status.deskew;
+    mark_edge = $realtime - LANE_PS;
+    latest    = 1.0e9;
+    for (int p = 0; p < 4; p++) begin
+      header_end     = link_start + skew_ps[p] + (4.0 * (header_word - first_word) + 3.5) * UI_PS;
+      delay_cycles   = (mark_edge - header_end) / LANE_PS;
+      slip           = int'((slips >> (2 * p)) & 8'h3);
+      deskew         = int'((deskews >> (DESKEW_BITS * p)) & ((1 << DESKEW_BITS) - 1));
+      delay_expected = 10.625 - slip / 4.0 + deskew + tap_now[p] * TAP_PS / LANE_PS;
+      if (delay_cycles - delay_expected > 0.02 || delay_expected - delay_cycles > 0.02)
+        fail($sformatf("pair %0d: header end to mark %0.3f lane cycles, expected %0.3f",
+                       p, delay_cycles, delay_expected));
+      if (delay_cycles < latest) latest = delay_cycles;
+    end
+    if (latest < delay_least) delay_least = latest;
+    if (latest > delay_most)  delay_most  = latest;
+  endtask
+
+  always @(posedge lane_clk) begin
+    if (mark_toggle !== toggle_seen) begin
+      marks++;
+      if (!(beat_valid && beat_data[32]))
+        fail("mark toggle changed without a matrix-start beat");
+      if (mark_number !== 4'(number_seen + 1'b1))
+        fail($sformatf("mark number %0d follows %0d", mark_number, number_seen));
+      toggle_seen = mark_toggle;
+      number_seen = mark_number;
+    end else begin
+      if (beat_valid && beat_data[32])
+        fail("matrix-start beat without a mark");
+      if (mark_number !== number_seen)
+        fail("mark number changed without the toggle");
+    end
+    if (beat_valid) begin
+      if (beat_data[32] && beat_data[35:34] != mark_number[1:0])
+        fail($sformatf("beat 0 carries number bits %b, mark number %0d", beat_data[35:34], mark_number));
+      if (!beat_data[32] && beat_data[35:34] != (after_start ? mark_number[3:2] : 2'b00))
+        fail($sformatf("beat carries number bits %b %s", beat_data[35:34],
+                       after_start ? "as beat 1" : "outside beats 0 and 1"));
+      after_start = beat_data[32];
+    end
+  end
+
   always @(posedge lane_clk)
     if (beat_valid) begin
       start = beat_data[32];
       brk   = beat_data[33];
-      if (beat_data[35:34] != 2'b00)
-        fail("beat bits 35:34 not zero");
       if (!synced) begin
         if (!start || !brk) begin
           fail($sformatf("first beat after alignment is not a matrix start with break (%09h)", beat_data));
@@ -218,6 +287,8 @@ module lane_capture_tb;
                          beat_data[31:0], {payload(n + 1), payload(n)}));
         if (start != ((n % MATRIX_WORDS) == 1))
           fail($sformatf("matrix start bit %0b on words %0d", start, n));
+        if (start)
+          check_mark_delay(n - 1);
         if (brk != (start && break_due))
           fail($sformatf("break bit %0b on words %0d", brk, n));
         if (!beat_ready) begin
@@ -254,8 +325,6 @@ module lane_capture_tb;
     else
       $display("%s: link_aligned %0.1f us after the wait began", step, ($realtime - start_wait) / 1e6);
   endtask
-
-  localparam int DESKEW_BITS = $bits(status.deskew) / 4;
 
   int deskew_most, deskew_expected;
 
@@ -418,6 +487,10 @@ module lane_capture_tb;
 
     if (beats_checked < 1000)
       fail($sformatf("only %0d beats checked", beats_checked));
+    if (marks < 2)
+      fail($sformatf("only %0d marks", marks));
+    $display("%s: %0d marks, header end to mark %0.2f to %0.2f lane cycles",
+             test_name, marks, delay_least, delay_most);
     $display("%s: %0d beats checked, %0d searches, %0d header errors",
              test_name, beats_checked, status.searches, status.header_errors);
     if (errors != 0)
