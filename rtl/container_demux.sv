@@ -7,13 +7,15 @@
 // every good block checks the pointer against the offset at which the parser
 // expects the next header. Video bytes go on to the line writer, and the
 // payload of Ethernet and control containers leaves on the payload stream.
+// Each video line also gets the matrix number and the arrival word of its
+// header's first byte, which the port needs for the frame timestamp.
 module container_demux (
   input  logic        clk,
   input  logic        rst,
 
   input  logic        in_valid,
   input  logic        in_first,
-  input  logic        in_break,
+  input  logic [10:0] in_tag,
   input  logic [31:0] in_data,
   input  logic [3:0]  in_mask,
   input  logic [3:0]  in_flag,
@@ -27,6 +29,8 @@ module container_demux (
   output logic [10:0] lb_line,
   output logic [7:0]  lb_frame,
   output logic        lb_flagged,
+  output logic [3:0]  lb_matrix,
+  output logic [12:0] lb_offset,
   output logic        lb_abort,
   input  logic        lb_ready,
 
@@ -84,6 +88,22 @@ module container_demux (
 
   logic [2:0][7:0] previous_byte;
   logic [2:0]      previous_flag;
+
+  // Symbol of packed byte 0. Beat r holds symbols 4r to 4r + 3, and beat 0
+  // starts at symbol 1 because lane 0 is the pointer.
+  logic [5:0] symbol_beat, following_beat;
+  logic [7:0] symbol_in;
+
+  assign symbol_beat = in_first ? 6'd0 : following_beat;
+  assign symbol_in   = in_first ? 8'd1 : {symbol_beat, 2'b00};
+
+  always_ff @(posedge clk)
+    if (in_valid) following_beat <= symbol_beat + 1'b1;
+
+  // The last beat with bytes: matrix, codeword and the symbol after its last byte
+  logic [3:0] previous_matrix;
+  logic [5:0] previous_codeword;
+  logic [7:0] previous_end;
 
   assign window      = {byte_in, previous_byte};
   assign window_flag = {flag_in, previous_flag};
@@ -176,6 +196,9 @@ module container_demux (
   logic [3:0][2:0]  header_after;
   logic [3:0][10:0] header_length;
   logic [3:0][3:0]  header_line_low, header_line_high, header_pixel;
+  logic [3:0]       beat_matrix, held_matrix;
+  logic [5:0]       beat_codeword, held_codeword;
+  logic [7:0]       beat_symbol, held_end;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -188,7 +211,13 @@ module container_demux (
 
   always_ff @(posedge clk) begin
     beat_bad          <= in_bad;
-    beat_break        <= in_break;
+    beat_break        <= in_tag[6];
+    beat_matrix       <= in_tag[10:7];
+    beat_codeword     <= in_tag[5:0];
+    beat_symbol       <= symbol_in;
+    held_matrix       <= previous_matrix;
+    held_codeword     <= previous_codeword;
+    held_end          <= previous_end;
     beat_count        <= count_in;
     beat_byte         <= byte_in;
     beat_flag         <= flag_in;
@@ -212,8 +241,11 @@ module container_demux (
     header_pixel      <= candidate_pixel;
 
     if (in_valid && in_mask != 4'b0000) begin
-      previous_byte <= count_in == 3'd4 ? byte_in[3:1] : byte_in[2:0];
-      previous_flag <= count_in == 3'd4 ? flag_in[3:1] : flag_in[2:0];
+      previous_byte     <= count_in == 3'd4 ? byte_in[3:1] : byte_in[2:0];
+      previous_flag     <= count_in == 3'd4 ? flag_in[3:1] : flag_in[2:0];
+      previous_matrix   <= in_tag[10:7];
+      previous_codeword <= in_tag[5:0];
+      previous_end      <= symbol_in + 8'(count_in);
     end
   end
 
@@ -481,6 +513,89 @@ module container_demux (
     end
   end
 
+  // Arrival word of a video header's first byte
+  //
+  // The first byte is byte 0 of the beat that completes the header, or one of
+  // the k held bytes at the end of the beat before, which may belong to the
+  // previous codeword or matrix. Symbol j of codeword i arrives in link word
+  // w = 97 (j div 3) + 1 + ((j mod 3) 64 + i) div 2 of its matrix. We split j
+  // into 16a + b, so j div 3 = 5a + (a + b) div 3 and j mod 3 = (a + b) mod 3,
+  // and spread the sums over five register stages. Results leave in header
+  // order, and a line commits at least 1,024 cycles after its header.
+  logic        place_valid, split_valid, third_valid, part_valid, offset_valid;
+  logic [3:0]  place_matrix, split_matrix, third_matrix, part_matrix, offset_matrix;
+  logic [5:0]  place_codeword, split_codeword, third_codeword;
+  logic [7:0]  place_symbol;
+  logic [3:0]  split_high;
+  logic [4:0]  split_sum;
+  logic [6:0]  third_quotient;
+  logic [1:0]  third_remainder;
+  logic [8:0]  part_triple;
+  logic [7:0]  part_low;
+  logic [12:0] offset_word;
+
+  // Division of a + b (at most 30) by 3 as a table, since a divider would
+  // put carry chains in series
+  function automatic logic [5:0] thirds(input logic [4:0] value);
+    thirds = '0;
+    for (int n = 0; n < 32; n++)
+      if (value == 5'(n))
+        thirds = {4'(n / 3), 2'(n % 3)};
+  endfunction
+
+  logic [3:0] split_quotient;
+  logic [1:0] split_remainder;
+
+  assign {split_quotient, split_remainder} = thirds(split_sum);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      place_valid  <= 1'b0;
+      split_valid  <= 1'b0;
+      third_valid  <= 1'b0;
+      part_valid   <= 1'b0;
+      offset_valid <= 1'b0;
+    end else begin
+      place_valid  <= video_start;
+      split_valid  <= place_valid;
+      third_valid  <= split_valid;
+      part_valid   <= third_valid;
+      offset_valid <= part_valid;
+    end
+
+  always_ff @(posedge clk) begin
+    // first byte
+    if (header_count == 2'd0) begin
+      place_matrix   <= beat_matrix;
+      place_codeword <= beat_codeword;
+      place_symbol   <= beat_symbol;
+    end else begin
+      place_matrix   <= held_matrix;
+      place_codeword <= held_codeword;
+      place_symbol   <= held_end - 8'(header_count);
+    end
+
+    // j = 16a + b
+    split_matrix   <= place_matrix;
+    split_codeword <= place_codeword;
+    split_high     <= place_symbol[7:4];
+    split_sum      <= 5'(place_symbol[7:4]) + 5'(place_symbol[3:0]);
+
+    // j div 3 and j mod 3
+    third_matrix    <= split_matrix;
+    third_codeword  <= split_codeword;
+    third_quotient  <= 7'({split_high, 2'b00}) + 7'(split_high) + 7'(split_quotient);
+    third_remainder <= split_remainder;
+
+    // 3 (j div 3), and the rest of w
+    part_matrix <= third_matrix;
+    part_triple <= 9'(third_quotient) + 9'({third_quotient, 1'b0});
+    part_low    <= 8'(third_quotient) + 8'({third_remainder, third_codeword} >> 1) + 8'd1;
+
+    offset_matrix <= part_matrix;
+    offset_word   <= 13'({part_triple, 5'b00000}) + 13'(part_low);
+  end
+
   dec_line_writer u_line_writer (
     .clk        (clk),
     .rst        (rst),
@@ -493,6 +608,9 @@ module container_demux (
     .line_low   (parsed_line_low),
     .line_high  (parsed_line_high),
     .pixel      (parsed_pixel),
+    .place      (offset_valid),
+    .matrix     (offset_matrix),
+    .offset     (offset_word),
     .lb_start   (lb_start),
     .lb_write   (lb_write),
     .lb_address (lb_address),
@@ -501,6 +619,8 @@ module container_demux (
     .lb_line    (lb_line),
     .lb_frame   (lb_frame),
     .lb_flagged (lb_flagged),
+    .lb_matrix  (lb_matrix),
+    .lb_offset  (lb_offset),
     .lb_abort   (lb_abort),
     .lb_ready   (lb_ready)
   );

@@ -3,7 +3,9 @@
 // Pixel bytes arrive up to four a cycle at any lane and are gathered into
 // 32-bit pixel pairs. The line buffer samples lb_ready with lb_start, so a
 // line only opens in the cycle after its header and the writer decides there
-// whether it writes the line or drops it as an overflow.
+// whether it writes the line or drops it as an overflow. The matrix number
+// and arrival word of the header come a few cycles after the start and are
+// held until the line ends.
 module dec_line_writer (
   input  logic            clk,
   input  logic            rst,
@@ -17,6 +19,9 @@ module dec_line_writer (
   input  logic [3:0]      line_low,
   input  logic [3:0]      line_high,
   input  logic [3:0]      pixel,
+  input  logic            place,
+  input  logic [3:0]      matrix,
+  input  logic [12:0]     offset,
 
   output logic            lb_start,
   output logic            lb_write,
@@ -26,6 +31,8 @@ module dec_line_writer (
   output logic [10:0]     lb_line,
   output logic [7:0]      lb_frame,
   output logic            lb_flagged,
+  output logic [3:0]      lb_matrix,
+  output logic [12:0]     lb_offset,
   output logic            lb_abort,
   input  logic            lb_ready
 );
@@ -35,6 +42,8 @@ module dec_line_writer (
   logic            line_flagged;
   logic [10:0]     line_number;
   logic [7:0]      line_frame;
+  logic [3:0]      line_matrix;
+  logic [12:0]     line_offset;
   logic [9:0]      address;
   logic [1:0]      gather_count;
   logic [2:0][7:0] gather_byte;
@@ -110,6 +119,10 @@ module dec_line_writer (
     line_flagged <= flagged_now;
     line_number  <= number_now;
     if (start) line_frame <= frame;
+    if (place) begin
+      line_matrix <= matrix;
+      line_offset <= offset;
+    end
     if (start)           address <= '0;
     else if (word_ready) address <= address + 1'b1;
 
@@ -118,6 +131,8 @@ module dec_line_writer (
     lb_line    <= number_now;
     lb_frame   <= line_frame;
     lb_flagged <= flagged_now;
+    lb_matrix  <= line_matrix;
+    lb_offset  <= line_offset;
   end
 
 endmodule

@@ -16,6 +16,8 @@ module dec_path (
   output logic [31:0]             lb_data,
   output logic [10:0]             lb_line,
   output logic [7:0]              lb_frame,
+  output logic [3:0]              lb_matrix,
+  output logic [12:0]             lb_offset,
   input  logic                    lb_ready,
 
   output logic                    payload_valid,
@@ -41,21 +43,15 @@ module dec_path (
   // Deinterleaver
   logic        matrix_valid, matrix_first, matrix_last;
   logic [31:0] matrix_data;
-  logic [6:0]  matrix_tag;
+  logic [10:0] matrix_tag;
   logic        abandoned, overflow, break_marked;
-
-  // Bits 35:34 of a lane FIFO word are zero by definition
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [1:0] fifo_spare;
-  assign fifo_spare = fifo_data[35:34];
-  /* verilator lint_on UNUSEDSIGNAL */
 
   deinterleaver u_deinterleaver (
     .clk          (dec_clk),
     .rst          (dec_rst),
     .fifo_ready   (fifo_ready),
     .fifo_read    (fifo_read),
-    .fifo_data    (fifo_data[33:0]),
+    .fifo_data    (fifo_data),
     .out_valid    (matrix_valid),
     .out_first    (matrix_first),
     .out_last     (matrix_last),
@@ -69,7 +65,7 @@ module dec_path (
   // Reed-Solomon decoder
   logic        decoded_valid, decoded_first, decoded_last;
   logic [31:0] decoded_data;
-  logic [6:0]  decoded_tag;
+  logic [10:0] decoded_tag;
   logic        decoded_uncorrectable;
   logic [3:0]  decoded_corrected;
 
@@ -95,11 +91,11 @@ module dec_path (
   logic [31:0] plain_data;
   logic [3:0]  plain_mask, plain_flag;
   logic        plain_bad;
+  logic [10:0] plain_tag;
 
-  // The demultiplexer needs neither the last flag nor the codeword index
+  // The demultiplexer does not need the last flag
   /* verilator lint_off UNUSEDSIGNAL */
   logic        plain_last;
-  logic [6:0]  plain_tag;
   /* verilator lint_on UNUSEDSIGNAL */
 
   descrambler u_descrambler (
@@ -129,7 +125,7 @@ module dec_path (
     .rst              (dec_rst),
     .in_valid         (plain_valid),
     .in_first         (plain_first),
-    .in_break         (plain_tag[6]),
+    .in_tag           (plain_tag),
     .in_data          (plain_data),
     .in_mask          (plain_mask),
     .in_flag          (plain_flag),
@@ -142,6 +138,8 @@ module dec_path (
     .lb_line          (lb_line),
     .lb_frame         (lb_frame),
     .lb_flagged       (lb_flagged),
+    .lb_matrix        (lb_matrix),
+    .lb_offset        (lb_offset),
     .lb_abort         (lb_abort),
     .lb_ready         (lb_ready),
     .payload_valid    (payload_valid),

@@ -6,19 +6,21 @@
 // column, four codewords) and a read beat (one codeword, four symbols) both
 // touch each bank once. A matrix is handed to the reader when all 4,080 of
 // its beats are in, and the first codeword after any break carries the mark.
+// The matrix number from bits 35:34 of beats 0 and 1 stays with the matrix
+// and goes out in every codeword's tag.
 module deinterleaver (
   input  logic        clk,
   input  logic        rst,
 
   input  logic        fifo_ready,
   output logic        fifo_read,
-  input  logic [33:0] fifo_data,
+  input  logic [35:0] fifo_data,
 
   output logic        out_valid,
   output logic        out_first,
   output logic        out_last,
   output logic [31:0] out_data,
-  output logic [6:0]  out_tag,
+  output logic [10:0] out_tag,
 
   output logic        abandoned,
   output logic        overflow,
@@ -30,7 +32,7 @@ module deinterleaver (
   // Lane FIFO read
   logic        fifo_pending;
   logic        beat_valid;
-  logic [33:0] beat;
+  logic [35:0] beat;
 
   assign fifo_read = fifo_ready && !rst;
 
@@ -58,9 +60,11 @@ module deinterleaver (
   logic        write_matrix;
   logic [11:0] write_beat;
   logic        write_break;
+  logic [3:0]  write_number;
   logic        break_pending;
   logic [1:0]  full;
   logic [1:0]  matrix_break;
+  logic [1:0][3:0] matrix_number;
   logic        accept;
   logic        complete;
 
@@ -73,6 +77,7 @@ module deinterleaver (
   logic        store_matrix;
   logic        store_complete;
   logic        store_break;
+  logic [3:0]  store_number;
   logic [11:0] store_address;
   logic [31:0] store_data;
 
@@ -113,9 +118,17 @@ module deinterleaver (
       store_complete <= complete;
     end
 
+  // matrix number, bits 1:0 from beat 0 and bits 3:2 from beat 1
+  always_ff @(posedge clk)
+    if (matrix_start)
+      write_number[1:0] <= beat[35:34];
+    else if (accept && write_beat == 12'd1)
+      write_number[3:2] <= beat[35:34];
+
   always_ff @(posedge clk) begin
     store_matrix  <= write_matrix;
     store_break   <= write_break;
+    store_number  <= write_number;
     store_address <= matrix_start ? 12'd0 : write_beat;
     store_data    <= beat[31:0];
   end
@@ -133,14 +146,16 @@ module deinterleaver (
     if (rst) begin
       full             <= 2'b00;
       matrix_break     <= 2'b00;
+      matrix_number    <= '0;
       reading          <= 1'b0;
       read_matrix      <= 1'b0;
       read_codeword    <= '0;
       read_symbol_beat <= '0;
     end else begin
       if (store_valid && store_complete) begin
-        full[store_matrix]         <= 1'b1;
-        matrix_break[store_matrix] <= store_break;
+        full[store_matrix]          <= 1'b1;
+        matrix_break[store_matrix]  <= store_break;
+        matrix_number[store_matrix] <= store_number;
       end
 
       if (read_end) begin
@@ -190,6 +205,7 @@ module deinterleaver (
   logic [5:0]  request_codeword, capture_codeword;
   logic [5:0]  request_beat, capture_beat;
   logic        request_break, capture_break;
+  logic [3:0]  request_number, capture_number;
   logic [7:0]  captured [2][4][2];
 
   always_ff @(posedge clk)
@@ -209,12 +225,14 @@ module deinterleaver (
     request_codeword   <= read_codeword;
     request_beat       <= read_symbol_beat;
     request_break      <= matrix_break[read_matrix] && read_codeword == 6'd0;
+    request_number     <= matrix_number[read_matrix];
 
     capture_matrix   <= request_matrix;
     capture_half     <= request_half;
     capture_codeword <= request_codeword;
     capture_beat     <= request_beat;
     capture_break    <= request_break;
+    capture_number   <= request_number;
     for (int matrix = 0; matrix < 2; matrix++)
       for (int bank = 0; bank < 4; bank++)
         for (int half = 0; half < 2; half++)
@@ -229,7 +247,7 @@ module deinterleaver (
         out_data[8*lane +: 8] <=
           captured[capture_matrix][2'(capture_codeword[1:0] + 2'(lane))][capture_half];
     end
-    out_tag <= {capture_break, capture_codeword};
+    out_tag <= {capture_number, capture_break, capture_codeword};
   end
 
   assign out_valid = select_valid;

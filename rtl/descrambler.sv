@@ -13,14 +13,14 @@ module descrambler (
   input  logic        in_first,
   input  logic        in_last,
   input  logic [31:0] in_data,
-  input  logic [6:0]  in_tag,
+  input  logic [10:0] in_tag,
   input  logic        in_uncorrectable,
 
   output logic        out_valid,
   output logic        out_first,
   output logic        out_last,
   output logic [31:0] out_data,
-  output logic [6:0]  out_tag,
+  output logic [10:0] out_tag,
   output logic [3:0]  out_mask,
   output logic [3:0]  out_flag,
   output logic        out_bad

@@ -14,21 +14,21 @@ module rs_chien
   input  logic [8:0][7:0] lambda,
   input  logic [7:0][7:0] omega,
   input  logic [4:0]      start_length,
-  input  logic [6:0]      start_tag,
+  input  logic [10:0]     start_tag,
   output logic            error_valid,
   output logic [31:0]     error_data,
   output logic            uncorrectable,
   output logic [3:0]      corrected,
-  output logic [6:0]      tag
+  output logic [10:0]     tag
 );
 
   // Sweep control. The next start can come while the last three beats are
   // still in the pipeline, so length and tag move to the decision side when
   // beat 0 reaches stage 2.
-  logic       sweeping;
-  logic [5:0] beat;
-  logic [4:0] start_length_held;
-  logic [6:0] start_tag_held;
+  logic        sweeping;
+  logic [5:0]  beat;
+  logic [4:0]  start_length_held;
+  logic [10:0] start_tag_held;
 
   always_ff @(posedge clk)
     if (rst)                    sweeping <= 1'b0;
@@ -148,10 +148,10 @@ module rs_chien
     else     error_valid <= valid2;
 
   // Root count and decision
-  logic [4:0] length;
-  logic [6:0] sweep_tag;
-  logic [3:0] root_count;
-  logic [3:0] root_total;
+  logic [4:0]  length;
+  logic [10:0] sweep_tag;
+  logic [3:0]  root_count;
+  logic [3:0]  root_total;
 
   always_ff @(posedge clk)
     if (valid2 && first2) begin

@@ -13,12 +13,12 @@ module rs_decoder (
   input  logic        in_first,
   input  logic        in_last,
   input  logic [31:0] in_data,
-  input  logic [6:0]  in_tag,
+  input  logic [10:0] in_tag,
   output logic        out_valid,
   output logic        out_first,
   output logic        out_last,
   output logic [31:0] out_data,
-  output logic [6:0]  out_tag,
+  output logic [10:0] out_tag,
   output logic        out_uncorrectable,
   output logic [3:0]  out_corrected
 );
@@ -37,7 +37,7 @@ module rs_decoder (
   logic        beat_first;
   logic        beat_last;
   logic [31:0] beat_data;
-  logic [6:0]  beat_tag;
+  logic [10:0] beat_tag;
 
   assign accept = in_valid && (in_first || in_codeword);
 
@@ -62,7 +62,7 @@ module rs_decoder (
   // Syndromes
   logic             syndrome_done;
   logic [15:0][7:0] syndrome;
-  logic [6:0]       syndrome_tag;
+  logic [10:0]      syndrome_tag;
 
   rs_syndrome u_syndrome (
     .clk        (clk),
@@ -82,7 +82,7 @@ module rs_decoder (
   logic [8:0][7:0] lambda;
   logic [7:0][7:0] omega;
   logic [4:0]      kes_length;
-  logic [6:0]      kes_tag;
+  logic [10:0]     kes_tag;
 
   rs_kes u_kes (
     .clk       (clk),
@@ -102,7 +102,7 @@ module rs_decoder (
   logic [31:0] error_data;
   logic        decision_uncorrectable;
   logic [3:0]  decision_corrected;
-  logic [6:0]  decision_tag;
+  logic [10:0] decision_tag;
 
   rs_chien u_chien (
     .clk           (clk),
@@ -191,7 +191,7 @@ module rs_decoder (
     if (rst) begin
       out_uncorrectable <= 1'b0;
       out_corrected     <= 4'd0;
-      out_tag           <= 7'd0;
+      out_tag           <= '0;
     end else if (leaving_first) begin
       out_uncorrectable <= decision_uncorrectable;
       out_corrected     <= decision_corrected;

@@ -12,12 +12,12 @@ module rs_kes
   input  logic             rst,
   input  logic             start,
   input  logic [15:0][7:0] syndrome,
-  input  logic [6:0]       start_tag,
+  input  logic [10:0]      start_tag,
   output logic             done,
   output logic [8:0][7:0]  lambda,
   output logic [7:0][7:0]  omega,
   output logic [4:0]       length,
-  output logic [6:0]       tag
+  output logic [10:0]      tag
 );
 
   // Sequencer

@@ -8,10 +8,10 @@ module rs_syndrome
   input  logic             beat_first,
   input  logic             beat_last,
   input  logic [31:0]      beat_data,
-  input  logic [6:0]       beat_tag,
+  input  logic [10:0]      beat_tag,
   output logic             done,
   output logic [15:0][7:0] syndrome,
-  output logic [6:0]       tag
+  output logic [10:0]      tag
 );
 
   // Lane 3 of the last beat is padding and must not reach the sums

@@ -264,11 +264,15 @@ void Bench::lane_word() {
     return;
   }
 
-  // Payload words 2b + 1 and 2b + 2 of the frame make beat b
+  // Payload words 2b + 1 and 2b + 2 of the frame make beat b. Beats 0 and 1
+  // carry a matrix number in bits 35:34, here the matrix's place in the
+  // camera's stream modulo 16.
   const bool start = writer_.frame == 0 && position == 2;
   const bool mark = start && writer_.pending_break;
+  const uint64_t number = index / kMatrixWords % 16;
+  const uint64_t number_bits = start ? number & 3 : writer_.frame == 0 && position == 4 ? number >> 2 : 0;
   const uint64_t data = uint64_t(writer_.first_word) | uint64_t(*word) << 16 | uint64_t(start) << 32 |
-                        uint64_t(mark) << 33;
+                        uint64_t(mark) << 33 | number_bits << 34;
   top_->beat_valid = 1;
   top_->beat_data = data;
   if (top_->beat_ready) {

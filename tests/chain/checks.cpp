@@ -144,6 +144,9 @@ void CodewordCheck::compare_decoded(double time_ps) {
                                     std::to_string(expected->break_mark));
   if ((decoded_tag_ & 0x3F) != expected->index)
     failures_.report("decoder", where + ": index " + std::to_string(decoded_tag_ & 0x3F));
+  // The bench numbers each matrix by its place in the camera's stream, modulo 16
+  if (uint64_t(decoded_tag_ >> 7) != expected->matrix % 16)
+    failures_.report("decoder", where + ": matrix number " + std::to_string(decoded_tag_ >> 7));
   if (decoded_uncorrectable_ != expected->result.uncorrectable)
     failures_.report("decoder", where + ": uncorrectable " + std::to_string(decoded_uncorrectable_) +
                                     ", reference " + std::to_string(expected->result.uncorrectable));

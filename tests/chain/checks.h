@@ -51,7 +51,7 @@ private:
 struct DecoderBeat {
   bool valid, first, last;
   uint32_t data;
-  uint8_t tag;
+  uint16_t tag;
   bool uncorrectable;
   uint8_t corrected;
 };
@@ -90,7 +90,7 @@ private:
   bool decoded_open_ = false;
   int decoded_beats_ = 0;
   std::array<uint8_t, 256> decoded_symbols_{};
-  uint8_t decoded_tag_ = 0;
+  uint16_t decoded_tag_ = 0;
   bool decoded_uncorrectable_ = false;
   int decoded_corrected_ = 0;
 

@@ -283,9 +283,16 @@ def header_coverage(camera, blocks):
     return seen
 
 
+def arrival_word(codeword, offset):
+    """Link word of a matrix in which the container byte at a block offset of a codeword arrives."""
+    j = offset + 1
+    return 97 * (j // 3) + 1 + ((j % 3) * 64 + codeword) // 2
+
+
 class Line:
-    def __init__(self, frame):
+    def __init__(self, frame, place):
         self.frame = frame
+        self.place = place
         self.number = 0
         self.flagged = False
         self.gather = []
@@ -306,6 +313,7 @@ class DemuxReference:
         self.ready = ready
         self.events = []
         self.hits = {rule: 0 for rule in self.RULES}
+        self.places = []
         self.reset()
 
     def reset(self):
@@ -321,6 +329,8 @@ class DemuxReference:
         self.count = {name: 0 for name in self.COUNTERS}
         self.containers = []
         self.carried = None
+        self.tag = (0, 0)
+        self.header_place = None
 
     def _abort(self):
         self.events.append(("A",))
@@ -361,7 +371,7 @@ class DemuxReference:
         self.starts += 1
         self.events.append(("S", int(ready)))
         if ready:
-            self.line = Line(tag)
+            self.line = Line(tag, self.header_place)
         else:
             self.count["line_overflows"] += 1
             self.hits["line overflow"] += 1
@@ -388,7 +398,10 @@ class DemuxReference:
     def _container_end(self, bad):
         if self.kind == 1 and self.line is not None:
             line = self.line
-            self.events.append(("C", line.number & 0x7FF, line.frame, int(line.flagged)))
+            matrix, codeword, offset = line.place
+            self.events.append(("C", line.number & 0x7FF, line.frame, int(line.flagged), matrix,
+                                arrival_word(codeword, offset)))
+            self.places.append(line.place)
             self.count["lines_committed"] += 1
             self.line = None
         elif self.kind == 2:
@@ -415,6 +428,8 @@ class DemuxReference:
             self.header = []
             self.header_flags = []
         if self.mode == "header":
+            if not self.header:
+                self.header_place = self.tag + (offset,)
             self.header.append(value)
             self.header_flags.append(flag)
             if len(self.header) < 4:
@@ -447,7 +462,9 @@ class DemuxReference:
         if self.remaining == 0:
             self._container_end(bad)
 
-    def block(self, pointer, data, flags, bad, mark):
+    def block(self, pointer, data, flags, bad, mark, tag=(0, 0)):
+        """One block; tag is the matrix number and codeword index that the block's codeword carries."""
+        self.tag = tag
         if mark and self.mode != "hunt":
             self.hits["break drop"] += 1
             self._drop_open()
@@ -476,8 +493,10 @@ class DemuxReference:
             self._byte(offset, data[offset], flags[offset], bad)
 
 
-def descrambled_beats(pointer, data, flags, bad, mark, parity):
-    """The 64 beats of one block on the descrambled stream: (first, mark, data, mask, flag, bad)."""
+def descrambled_beats(pointer, data, flags, bad, mark, parity, tag=(0, 0)):
+    """The 64 beats of one block on the descrambled stream: (first, tag, data, mask, flag, bad)."""
+    number, codeword = tag
+    tag_bits = number << 7 | int(mark) << 6 | codeword
     symbols = [pointer] + list(data) + list(parity) + [0]
     symbol_flags = [0] + list(flags) + [0] * 17
     beats = []
@@ -491,7 +510,7 @@ def descrambled_beats(pointer, data, flags, bad, mark, parity):
             if 1 <= j <= 238:
                 mask |= 1 << s
                 flag |= symbol_flags[j] << s
-        beats.append((int(r == 0), int(mark), word, mask, flag, int(bad)))
+        beats.append((int(r == 0), tag_bits, word, mask, flag, int(bad)))
     return beats
 
 

@@ -170,13 +170,13 @@ def descrambler_case(rng, directory, blocks, bad_share, jump_share, resets):
                 received[rng.randrange(len(received))] ^= rng.randint(1, 255)
         parity = [rng.getrandbits(8) for _ in range(16)]
         symbols = [pointer] + list(received) + parity + [0]
-        tag = (int(mark) << 6) | (n % 64)
+        tag = (n // 64 % 16) << 7 | (int(mark) << 6) | (n % 64)
         seam = previous_bad or mark
         for r in range(64):
             word = 0
             for s in range(4):
                 word |= symbols[4 * r + s] << (8 * s)
-            stimulus.append(f"0 1 {int(r == 0)} {int(r == 63)} {word:08x} {tag:02x} {int(bad)}")
+            stimulus.append(f"0 1 {int(r == 0)} {int(r == 63)} {word:08x} {tag:03x} {int(bad)}")
         # reference output
         out = list(symbols)
         flags = [0] * 256
@@ -194,7 +194,7 @@ def descrambler_case(rng, directory, blocks, bad_share, jump_share, resets):
                 if 1 <= j <= 238:
                     mask |= 1 << s
                     flag |= flags[j] << s
-            expected[-1].append(("B", [str(int(r == 0)), str(int(r == 63)), f"{tag:02x}",
+            expected[-1].append(("B", [str(int(r == 0)), str(int(r == 63)), f"{tag:03x}",
                                        f"{word:08x}", f"{mask:x}", f"{flag:x}", str(int(bad))]))
         previous_bad = bad
         mark = False
@@ -241,17 +241,20 @@ def random_matrix(rng):
 
 
 def deinterleaver_stream(items, arrivals):
-    """items: (matrix or None, start bit, break bit, beats). Returns beat lines and beat records."""
+    """items: (matrix or None, start bit, break bit, beats, matrix number). Returns beat lines and
+    beat records. A matrix's number rides in bits 35:34 of its beats 0 and 1."""
     lines = []
     records = []
     k = 0
-    for matrix, start, brk, count in items:
+    for matrix, start, brk, count, number in items:
         words = model.matrix_beats(matrix) if matrix is not None else None
         for b in range(count):
             word = words[b] if words else 0xA5A5A5A5
             first = start and b == 0
             value = word | (int(first) << 32) | (int(first and brk) << 33)
-            records.append((arrivals[k], matrix, b, first, brk and first))
+            if start and b < 2:
+                value |= (number >> (2 * b) & 3) << 34
+            records.append((arrivals[k], matrix, b, first, brk and first, number))
             lines.append(f"{arrivals[k]} {value:09x}")
             k += 1
     return lines, records
@@ -270,7 +273,7 @@ def expected_matrices(records, resets):
     current = None
     reset_index = 0
     reset_seen = False
-    for arrival, matrix, b, first, brk in records:
+    for arrival, matrix, b, first, brk, number in records:
         if reset_index < len(resets) and arrival >= resets[reset_index][0] - 2:
             if not reset_seen:
                 segments.append([])
@@ -282,16 +285,16 @@ def expected_matrices(records, resets):
         if first:
             mark = pending or brk or writing
             pending = False
-            writing, count, current = True, 1, matrix
+            writing, count, current, current_number = True, 1, matrix, number
         elif writing:
             count += 1
             if count == 4080:
-                segments[-1].append((current, mark))
+                segments[-1].append((current, mark, current_number))
                 writing = False
     return segments
 
 
-def matrix_events(matrix, mark):
+def matrix_events(matrix, mark, number):
     events = []
     for i in range(64):
         for r in range(64):
@@ -300,8 +303,8 @@ def matrix_events(matrix, mark):
                 j = 4 * r + s
                 if j < 255:
                     word |= matrix[i][j] << (8 * s)
-            tag = (int(mark and i == 0) << 6) | i
-            events.append(("B", [str(int(r == 0)), str(int(r == 63)), f"{tag:02x}", f"{word:08x}"]))
+            tag = number << 7 | (int(mark and i == 0) << 6) | i
+            events.append(("B", [str(int(r == 0)), str(int(r == 63)), f"{tag:03x}", f"{word:08x}"]))
     return events
 
 
@@ -323,13 +326,13 @@ def test_deinterleaver(args):
         resets = []
         if name == "normal":
             # lead-in without a start, a break matrix, a cut one, then two whole ones
-            items = [(None, False, False, 300), (matrices[0], True, True, 4080),
-                     (matrices[1], True, False, 1500), (matrices[2], True, False, 4080),
-                     (matrices[3], True, False, 4080), (matrices[4], True, False, 4080)]
+            items = [(None, False, False, 300, 0), (matrices[0], True, True, 4080, 15),
+                     (matrices[1], True, False, 1500, 0), (matrices[2], True, False, 4080, 1),
+                     (matrices[3], True, False, 4080, 6), (matrices[4], True, False, 4080, 9)]
             total = sum(item[3] for item in items)
             arrivals = lane_arrivals(total, 10)
         elif name == "reset":
-            items = [(m, True, index == 0, 4080) for index, m in enumerate(matrices)]
+            items = [(m, True, index == 0, 4080, (5 * index + 3) % 16) for index, m in enumerate(matrices)]
             total = sum(item[3] for item in items)
             arrivals = lane_arrivals(total, 10)
             # reset while matrix 2 is written and matrix 1 is read; the first beat after it
@@ -338,7 +341,7 @@ def test_deinterleaver(args):
             resume = arrivals[2 * 4080 + 1400]
             resets = [(start, resume)]
         else:
-            items = [(m, True, index == 0, 4080) for index, m in enumerate(matrices)]
+            items = [(m, True, index == 0, 4080, (5 * index + 3) % 16) for index, m in enumerate(matrices)]
             total = sum(item[3] for item in items)
             arrivals = [20 + k for k in range(total)]
         lines, records = deinterleaver_stream(items, arrivals)
@@ -361,7 +364,7 @@ def test_deinterleaver(args):
                 block = [(kind, fields) for _, kind, fields in got[4096 * m:4096 * (m + 1)]]
                 for candidate in range(previous + 1, len(matrices)):
                     want_mark = candidate == 0 or candidate > previous + 1
-                    if block == matrix_events(matrices[candidate], want_mark):
+                    if block == matrix_events(matrices[candidate], want_mark, items[candidate][4]):
                         break
                 else:
                     raise Failure(f"deinterleaver {name}: output matrix {m} matches no input matrix "
@@ -384,14 +387,14 @@ def test_deinterleaver(args):
               f"expected {len(want)}")
         for index, (got, matrix_list) in enumerate(zip(segments, want)):
             events = []
-            for matrix, mark in matrix_list:
-                events += matrix_events(matrix, mark)
+            for matrix, mark, number in matrix_list:
+                events += matrix_events(matrix, mark, number)
             last = index == len(segments) - 1
             compare_segment(f"deinterleaver {name} segment {index}",
                             [(kind, fields) for _, kind, fields in got], events, exact=last)
             check_codeword_runs(f"deinterleaver {name} segment {index}", got)
         final = want[-1]
-        check(status.get("breaks") == sum(1 for _, mark in final if mark),
+        check(status.get("breaks") == sum(1 for _, mark, _ in final if mark),
               f"deinterleaver {name}: break count {status.get('breaks')}")
         if name == "normal":
             check(status.get("abandoned") == 1, f"deinterleaver normal: abandoned {status.get('abandoned')}")
@@ -593,6 +596,7 @@ def check_line_content(name, segment, camera):
 def test_container_demux(args):
     binary = build("container_demux", args)
     hits = {rule: 0 for rule in model.DemuxReference.RULES}
+    line_places = set()
     payload_hits = {key: 0 for key in payload_tally([])}
     cases = {
         "clean": dict(blocks=700, bad=0.0, jump=0.0, pointer=0.0, flag=0.0, ready=0.0, resets=0),
@@ -617,6 +621,17 @@ def test_container_demux(args):
         ready = model.ready_pattern(f"{args.seed}-ready-{name}", case["ready"])
         write_lines(os.path.join(directory, "ready.txt"), [str(int(b)) for b in ready[:5000]])
 
+        # Codeword index and matrix number of each block. In the clean case the first video
+        # header at offset 237 lies in codeword 63, so its first byte is the last container
+        # byte of a matrix and its other three bytes are in the next matrix.
+        shift = 0
+        if name == "clean":
+            first_237 = next(h for h in camera.headers if camera.stream[h] == 1 and h % model.BLOCK == 237)
+            shift = 63 - first_237 // model.BLOCK % 64
+
+        def block_tag(n):
+            return ((n + shift) // 64 % 16, (n + shift) % 64)
+
         reset_blocks = set(rng.sample(range(50, case["blocks"]), case["resets"]))
         stimulus = ["1 0 0 0 00000000 0 0 0"] * 3
         reference = model.DemuxReference(lambda index: ready[index])
@@ -626,25 +641,25 @@ def test_container_demux(args):
             cut = n in reset_blocks
             if cut:
                 probe = copy.deepcopy(reference)
-                probe.block(pointer, data, flags, bad, mark)
+                probe.block(pointer, data, flags, bad, mark, block_tag(n))
                 expected.append(reference_events(probe))
                 expected_payload.append(probe.containers)
                 reference.events = []
                 # reset in the middle of a codeword; the rest of it follows the reset
-                beats = model.descrambled_beats(pointer, data, flags, bad, mark, [0] * 16)
+                beats = model.descrambled_beats(pointer, data, flags, bad, mark, [0] * 16, block_tag(n))
                 split = rng.randint(1, 60)
-                for first, brk, word, mask, flag, is_bad in beats[:split]:
-                    stimulus.append(f"0 1 {first} {brk} {word:08x} {mask:x} {flag:x} {is_bad}")
+                for first, tag, word, mask, flag, is_bad in beats[:split]:
+                    stimulus.append(f"0 1 {first} {tag:03x} {word:08x} {mask:x} {flag:x} {is_bad}")
                 stimulus += ["1 0 0 0 00000000 0 0 0"] * rng.randint(1, 4)
-                for first, brk, word, mask, flag, is_bad in beats[split:]:
-                    stimulus.append(f"0 1 {first} {brk} {word:08x} {mask:x} {flag:x} {is_bad}")
+                for first, tag, word, mask, flag, is_bad in beats[split:]:
+                    stimulus.append(f"0 1 {first} {tag:03x} {word:08x} {mask:x} {flag:x} {is_bad}")
                 reference.reset()
                 continue
             parity = [rng.getrandbits(8) for _ in range(16)]
-            for first, brk, word, mask, flag, is_bad in model.descrambled_beats(
-                    pointer, data, flags, bad, mark, parity):
-                stimulus.append(f"0 1 {first} {brk} {word:08x} {mask:x} {flag:x} {is_bad}")
-            reference.block(pointer, data, flags, bad, mark)
+            for first, tag, word, mask, flag, is_bad in model.descrambled_beats(
+                    pointer, data, flags, bad, mark, parity, block_tag(n)):
+                stimulus.append(f"0 1 {first} {tag:03x} {word:08x} {mask:x} {flag:x} {is_bad}")
+            reference.block(pointer, data, flags, bad, mark, block_tag(n))
             for _ in range(rng.choice([0, 0, 0, 1, 2])):
                 stimulus.append("0 0 0 0 00000000 0 0 0")
         stimulus += ["0 0 0 0 00000000 0 0 0"] * 10
@@ -679,6 +694,16 @@ def test_container_demux(args):
         print(f"demux {name}: payload stream matches, {payload_summary(carried)}")
         for key, value in payload_tally(carried).items():
             payload_hits[key] += value
+        for _, codeword, offset in reference.places:
+            line_places.add(("lane", (offset + 1) % 4))
+            if offset > model.BLOCK - 4:
+                line_places.add(("span", offset))
+            if codeword == 63 and offset == model.BLOCK - 1:
+                line_places.add(("matrix end", offset))
+    wanted_places = {("lane", n) for n in range(4)} | {("span", o) for o in (235, 236, 237)} | \
+        {("matrix end", 237)}
+    check(wanted_places <= line_places,
+          f"demux: no committed line has its header at {sorted(wanted_places - line_places)}")
     missing = [rule for rule, value in hits.items() if value == 0]
     missing += [f"payload {key}" for key, value in payload_hits.items() if value == 0]
     check(not missing, f"demux: no case exercised {missing}")
@@ -727,7 +752,7 @@ def dec_path_case(rng, name, directory, args):
         count = 4080
         if m == cut:
             count = 2222
-        items.append((received[m], True, m == 0, count))
+        items.append((received[m], True, m == 0, count, (m + 9) % 16))
     total = sum(item[3] for item in items)
     arrivals = lane_arrivals(total, 10)
     lines, records = deinterleaver_stream(items, arrivals)
@@ -761,7 +786,7 @@ def dec_path_case(rng, name, directory, args):
         previous_bad = False
         status = dict(codewords=0, corrected_codewords=0, corrected_symbols=0, uncorrectable=0,
                       breaks=0)
-        for matrix, mark in matrix_list:
+        for matrix, mark, number in matrix_list:
             for i in range(64):
                 codeword_mark = mark and i == 0
                 bad, word, count = model.rs_decode(matrix[i])
@@ -773,7 +798,7 @@ def dec_path_case(rng, name, directory, args):
                 seam = previous_bad or codeword_mark
                 data = bytes(descrambler.byte(s, descramble=True) for s in word[1:239])
                 flags = [int(bad or (seam and j < 3)) for j in range(model.BLOCK)]
-                reference.block(word[0], data, flags, bad, codeword_mark)
+                reference.block(word[0], data, flags, bad, codeword_mark, (number, i))
                 previous_bad = bad
         expected.append(reference_events(reference))
         expected_payload.append(reference.containers)

@@ -3,7 +3,8 @@ module tb_container_demux;
 
   logic        clk = 1'b0;
   logic        rst = 1'b1;
-  logic        in_valid = 1'b0, in_first = 1'b0, in_break = 1'b0, in_bad = 1'b0;
+  logic        in_valid = 1'b0, in_first = 1'b0, in_bad = 1'b0;
+  logic [10:0] in_tag = '0;
   logic [31:0] in_data = '0;
   logic [3:0]  in_mask = '0, in_flag = '0;
   logic        lb_start, lb_write, lb_commit, lb_abort, lb_flagged;
@@ -11,6 +12,8 @@ module tb_container_demux;
   logic [31:0] lb_data;
   logic [10:0] lb_line;
   logic [7:0]  lb_frame;
+  logic [3:0]  lb_matrix;
+  logic [12:0] lb_offset;
   logic        lb_ready = 1'b1;
   logic        sync_loss, pointer_mismatch, ethernet_frame, control_message;
   logic        payload_valid, payload_control, payload_start, payload_end, payload_abort;
@@ -28,7 +31,7 @@ module tb_container_demux;
   `include "tb_payload.svh"
 
   int stimulus, cycle, fields;
-  logic [31:0] word_rst, word_valid, word_first, word_break, word_data, word_mask, word_flag, word_bad;
+  logic [31:0] word_rst, word_valid, word_first, word_tag, word_data, word_mask, word_flag, word_bad;
   int count_sync_loss, count_mismatch, count_ethernet, count_control;
 
   initial begin
@@ -47,7 +50,7 @@ module tb_container_demux;
         count_control   += int'(control_message);
       end
       fields = $fscanf(stimulus, "%h %h %h %h %h %h %h %h\n", word_rst, word_valid, word_first,
-                       word_break, word_data, word_mask, word_flag, word_bad);
+                       word_tag, word_data, word_mask, word_flag, word_bad);
       if (fields != 8) break;
       if (word_rst[0]) begin
         count_sync_loss = 0;
@@ -58,7 +61,7 @@ module tb_container_demux;
       rst      = word_rst[0];
       in_valid = word_valid[0];
       in_first = word_first[0];
-      in_break = word_break[0];
+      in_tag   = word_tag[10:0];
       in_data  = word_data;
       in_mask  = word_mask[3:0];
       in_flag  = word_flag[3:0];

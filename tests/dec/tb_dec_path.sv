@@ -10,6 +10,8 @@ module tb_dec_path;
   logic [31:0] lb_data;
   logic [10:0] lb_line;
   logic [7:0]  lb_frame;
+  logic [3:0]  lb_matrix;
+  logic [12:0] lb_offset;
   logic        lb_ready = 1'b1;
   logic        payload_valid, payload_control, payload_start, payload_end, payload_abort;
   logic [31:0] payload_data;

@@ -10,6 +10,8 @@ module tb_dec_path_xcheck;
   logic [31:0] lb_data;
   logic [10:0] lb_line;
   logic [7:0]  lb_frame;
+  logic [3:0]  lb_matrix;
+  logic [12:0] lb_offset;
   logic        lb_ready = 1'b1;
   logic        payload_valid, payload_control, payload_start, payload_end, payload_abort;
   logic [31:0] payload_data;
@@ -29,7 +31,7 @@ module tb_dec_path_xcheck;
   // Icarus misreports $isunknown of a concatenation, so the vectors are built first
   logic [$bits(status) + 8:0] control;
   logic [42:0]                write_fields;
-  logic [19:0]                commit_fields;
+  logic [36:0]                commit_fields;
   logic [35:0]                payload_fields;
 
   int cycle = 0;
@@ -52,7 +54,7 @@ module tb_dec_path_xcheck;
       control       = {fifo_read, lb_start, lb_write, lb_commit, lb_abort, payload_valid,
                        payload_start, payload_end, payload_abort, status};
       write_fields  = {1'b0, lb_address, lb_data};
-      commit_fields = {lb_line, lb_frame, lb_flagged};
+      commit_fields = {lb_line, lb_frame, lb_flagged, lb_matrix, lb_offset};
       if ($isunknown(control)) begin
         if (errors < 5) $display("cycle %0d: unknown control output", cycle);
         errors++;

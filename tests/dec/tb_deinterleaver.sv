@@ -7,12 +7,12 @@ module tb_deinterleaver;
   logic [35:0] fifo_data = '0;
   logic        out_valid, out_first, out_last;
   logic [31:0] out_data;
-  logic [6:0]  out_tag;
+  logic [10:0] out_tag;
   logic        abandoned, overflow, break_marked;
 
   deinterleaver dut (
     .clk (clk), .rst (rst), .fifo_ready (fifo_ready), .fifo_read (fifo_read),
-    .fifo_data (fifo_data[33:0]), .out_valid (out_valid), .out_first (out_first),
+    .fifo_data (fifo_data), .out_valid (out_valid), .out_first (out_first),
     .out_last (out_last), .out_data (out_data), .out_tag (out_tag), .abandoned (abandoned),
     .overflow (overflow), .break_marked (break_marked)
   );
@@ -39,7 +39,7 @@ module tb_deinterleaver;
         count_break     = 0;
       end else begin
         if (out_valid)
-          $fwrite(log, "%0d B %0d %0d %02x %08x\n", cycle, out_first, out_last, out_tag, out_data);
+          $fwrite(log, "%0d B %0d %0d %03x %08x\n", cycle, out_first, out_last, out_tag, out_data);
         count_abandoned += int'(abandoned);
         count_overflow  += int'(overflow);
         count_break     += int'(break_marked);

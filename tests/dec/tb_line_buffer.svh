@@ -38,7 +38,8 @@ task automatic log_line_buffer(int cycle, logic in_reset);
   end
   if (lb_write)  $fwrite(events, "%0d W %0d %08x\n", cycle, lb_address, lb_data);
   if (lb_commit) begin
-    $fwrite(events, "%0d C %0d %0d %0d\n", cycle, lb_line, lb_frame, lb_flagged);
+    $fwrite(events, "%0d C %0d %0d %0d %0d %0d\n", cycle, lb_line, lb_frame, lb_flagged, lb_matrix,
+            lb_offset);
     count_commit++;
   end
   if (lb_abort) begin

@@ -31,7 +31,7 @@ struct Stimulus {
   Codeword sent;
   Codeword received;
   DecodeResult expected;
-  uint8_t tag;
+  uint16_t tag; // 11 bits, as the codeword stream carries it
   int gap; // idle cycles before the codeword
 };
 
@@ -158,7 +158,7 @@ std::vector<Stimulus> make_stimuli(uint64_t seed, int count) {
     }
     stimulus.sent = sent;
     stimulus.expected = rs_decode(stimulus.received);
-    stimulus.tag = uint8_t(random() & 0x7F);
+    stimulus.tag = uint16_t(random() & 0x7FF);
     // Mostly back to back, sometimes a short or a long gap
     int gap_pick = int(random() % 10);
     stimulus.gap = gap_pick < 6 ? 0 : gap_pick < 9 ? 1 + int(random() % 8) : 64 + int(random() % 300);
@@ -340,7 +340,7 @@ int main(int argc, char** argv) {
       top.in_first = beat == 0;
       top.in_last = beat == kBeatsPerCodeword - 1;
       top.in_data = beat_word(stimulus.received, beat);
-      top.in_tag = beat == 0 ? stimulus.tag : uint8_t(~stimulus.tag & 0x7F);
+      top.in_tag = beat == 0 ? stimulus.tag : uint16_t(~stimulus.tag & 0x7FF);
       bench.tick();
       check_outputs();
       bench.fall();

@@ -19,7 +19,11 @@ first header it sees and starts beats at the next matrix-start header, with
 the break bit on beat 0. After that it takes matrix starts from its own frame
 count, as the flywheel does, so damaged headers do not move it. A beat that
 the FIFO refuses is lost and the next matrix start carries the break bit, as
-in `lane_beat_packer`. The reference is fed the same words, and is built with
+in `lane_beat_packer`. Beats 0 and 1 of each matrix carry a matrix number in
+bits 35:34 as the lane capture's do, but the bench takes the matrix's place in
+the camera's stream modulo 16 instead of counting matrix starts, so the
+decoder check can name the number each codeword must carry. The reference is
+fed the same words, and is built with
 `acquire_frames = 1` so that it aligns on the same header. The bench checks
 after every header that the two agree.
 
@@ -35,7 +39,7 @@ FIFO read-side reset request through `reset_bridge`, and the FIFO write side
 | Check | What it compares |
 |---|---|
 | fifo | Every word the FIFO delivers is the oldest word written and not yet read |
-| decoder | Every codeword at the decoder output: 255 symbols, uncorrectable, corrected count, break mark and index |
+| decoder | Every codeword at the decoder output: 255 symbols, uncorrectable, corrected count, break mark, index and matrix number |
 | descrambler | Every block at the descrambler output: 238 bytes and their flags, and the bad bit |
 | commit | Every `lb_commit` (line number, frame tag, flag) against the reference's committed lines, in order. A line may be missing only after an `lb_start` with `lb_ready` low, and that is allowed only while three lines are held |
 | port | Every port line: 2,048 pixels, VFLAG over the whole line, line order, substitute lines, frame starts and ends and the frame status, against `PortModel` fed with the committed lines. Blank frames: every line flagged and zero, the line period and the line count of the geometry. Timing: VLV 2,048 cycles, at least 64 cycles low between lines and between frames, at least 32 cycles from VFV to the first VLV, VD zero outside lines |
