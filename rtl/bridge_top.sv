@@ -354,6 +354,16 @@ module bridge_top (
   localparam string ECLKSYNC_LOC [4] = '{"", "", "", ""};
   localparam string CLKDIV_LOC   [4] = '{"", "", "", ""};
 
+  // Matrix marks from the lane side and line 0 offsets from the decode path,
+  // for the frame timestamps. The video ports do not take them yet, so lint
+  // is told that they are unused.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]       lane_mark_toggle;
+  logic [3:0][3:0]  lane_mark_number;
+  logic [3:0][3:0]  lb_matrix;
+  logic [3:0][12:0] lb_offset;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   for (genvar k = 0; k < 4; k++) begin : camera
 
     // Lane reset sequencing
@@ -395,7 +405,9 @@ module bridge_top (
       .beat_data    (beat_data),
       .beat_ready   (beat_ready),
       .status       (lane_status),
-      .link_aligned (link_aligned)
+      .link_aligned (link_aligned),
+      .mark_toggle  (lane_mark_toggle[k]),
+      .mark_number  (lane_mark_number[k])
     );
 
     // Lane clock monitor
@@ -476,6 +488,8 @@ module bridge_top (
       .lb_data    (lb_data),
       .lb_line    (lb_line),
       .lb_frame   (lb_frame),
+      .lb_matrix  (lb_matrix[k]),
+      .lb_offset  (lb_offset[k]),
       .lb_ready   (lb_ready),
       .payload_valid        (payload_valid),
       .payload_control      (payload_control),
