@@ -635,7 +635,8 @@ the flow's crossing check must bound the routed delay of the data words.
      - sys_clk
      - Matrix mark toggle and 4-bit matrix number, for frame timestamps
      - Toggle through ``sync_bit``. The number changes with the toggle and
-       then holds for a matrix (54.97 us), and ``handshake_capture`` takes it
+       then holds until the next mark, a matrix (54.97 us) later and never
+       sooner than 16 frames (10.3 us), and ``handshake_capture`` takes it
        only after the synchronized toggle has changed
    * - dec_clk
      - sys_clk

@@ -767,15 +767,70 @@ reset, so neither a lane reset nor a stopped lane clock can make a mark, and
 numbers carry on across dropouts. The number goes into the lane FIFO with the
 matrix: bits 35:34 of beat 0 carry number bits 1:0 and bits 35:34 of beat 1
 carry bits 3:2 (Beats and the lane FIFO). A matrix whose beat 1 is lost is
-broken anyway and is dropped by the deinterleaver.
+broken anyway and is dropped by the deinterleaver. A matrix-start beat that
+the lane FIFO refuses still makes its mark, and its matrix is then dropped on
+the dec side, which costs that matrix's number and nothing more. While the
+link stays aligned the marks come one matrix apart. After a new alignment
+search the next mark comes with the first matrix start after alignment, and
+the search window alone keeps it at least 16 frames (10.3 us) after the last
+one.
+
+The toggle changes at the lane_clk edge that forms beat 0. That edge comes
+10.625 - s/4 lane cycles plus the pair's DELAYF delay (25 ps a tap) after the
+matrix header word has ended at the pins of the latest pair, where s is that
+pair's bit slip. The latest pair is the one with deskew delay 0, and for any
+other pair the figure is larger by its own deskew delay. With a trained delay
+of 0 to 1.9 UIs (Eye training) the mark comes 9.875 to 11.1 lane cycles
+(65.8 to 74.0 ns) after the header word has ended. We count it from the end
+of the header's last bit on that pair as follows.
+
+.. list-table:: Lane-side delay of a mark
+   :header-rows: 1
+
+   * - Step
+     - Slip 0
+     - Slip 1 to 3
+   * - DELAYF
+     - tap x 25 ps
+     - tap x 25 ps
+   * - IDDRX2F, from the end of the bit to its outputs
+     - 2.5 UIs
+     - 6.5 - s UIs
+   * - Aligner input registers and slice register
+     - 3 cycles
+     - 2 cycles
+   * - Deskew stage and word register
+     - 2 cycles
+     - 2 cycles
+   * - Header check register
+     - 1 cycle
+     - 1 cycle
+   * - Frame counter outputs for the header and payload words 1 and 2
+     - 3 cycles
+     - 3 cycles
+   * - Beat 0 and the toggle
+     - 1 cycle
+     - 1 cycle
+
+The IDDRX2F samples a bit half a UI before its end (plus the DELAYF delay),
+completes a word of four bits and shows it at the next rising edge of
+lane_clk, 3 UIs after the edge-clock edge that takes the word. With slip 0
+the header's last bit is the newest bit of its word (Q3). With slip s of 1 to
+3 it is bit s - 1 of the next word, so that word completes 4 - s UIs later
+and the slice takes the bit from the first aligner register instead of the
+second. The IDDRX2F figures are those of the cell model in ``sim/cells``,
+whose latency is our reading of the cell and has not been checked against
+the device. The lane testbench measures the delay on every pair at every mark
+and fails when it differs from the table by more than 0.02 lane cycles.
 
 On sys_clk the toggle passes a two-flop synchronizer, and each change writes
 TIME_COUNT and the time base epoch (below) into entry n of the camera's mark
 table, where n is the lane's number, sampled in the same cycle. The number
 changed together with the toggle, at least two sys_clk cycles before the
-synchronized toggle shows the change, and it then holds for a matrix
-(54.97 us), so it is sampled settled. The mark table has 16 entries of 64
-bits of time and 2 bits of epoch, and no reset.
+synchronized toggle shows the change, and it then holds until the next mark,
+a matrix (54.97 us) later and never sooner than 16 frames, so it is sampled
+settled. The mark table has 16 entries of 64 bits of time and 2 bits of
+epoch, and no reset.
 
 Marks come one matrix apart, so entry n is written again 16 matrices
 (879.5 us) after it was last written. A frame's line 0 leaves the port at
@@ -795,14 +850,23 @@ a reset of either side of the lane FIFO, or a new alignment search only
 removes matrices, and a later matrix still carries its own number, so the
 stamps of later matrices never shift.
 
+The deinterleaver takes the two halves of the number while it writes beats 0
+and 1 and attaches the number to the matrix when all 4,080 beats are in, in
+the same cycle as the break mark. A matrix that is abandoned or dropped on
+overflow therefore never passes a number on. The decoder carries the tag with
+its decision rather than through its delay memory, and the descrambler passes
+it unchanged.
+
 Arrival offset of line 0
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-When the demultiplexer accepts the header of a video container whose line
-number is 0, it records the container's first byte: its codeword i (the tag's
-codeword index) and its symbol j within the codeword (j = 1 + the byte's
-offset in the block, since symbol 0 is the pointer byte). Symbol j of
-codeword i arrives at the pins in link word
+When the demultiplexer accepts the header of a video container, it records
+the container's first byte: its matrix number and codeword i (from the tag of
+the codeword that holds the byte) and its symbol j within the codeword
+(j = 1 + the byte's offset in the block, since symbol 0 is the pointer byte).
+It does this for every video line, because the line number comes after the
+header, and the port uses the result for line 0 only. Symbol j of codeword i
+arrives at the pins in link word
 
     w = 97 (j div 3) + 1 + ((j mod 3) 64 + i) div 2
 
@@ -813,8 +877,21 @@ end of the matrix (LR-01). For example, line 0's header at block 63, offset
 237 is symbol 238 of codeword 63, word 97 x 79 + 1 + (64 + 63) div 2 = 7,727,
 51.513 us after the mark.
 
+The first byte can lie in the beat before the one that completes the header,
+and in a header that straddles two blocks it lies in the codeword before. In
+the example above the other three bytes are in codeword 0 of the next matrix,
+and the line still carries the number of the matrix that holds its first
+byte.
+
 The demultiplexer passes the matrix number and w with the line (lb_matrix,
-lb_offset), and the port takes them from the line's slot record.
+lb_offset), and the port takes them from the line's slot record. The
+arithmetic takes five register stages after the header is accepted, and both
+values then hold until the line's lb_commit or lb_abort.
+
+Word w carries two symbols, the one with even (j mod 3) 64 + i in its low
+byte. Bits go out over the pairs a nibble per UI from bit 0, so a symbol in
+the high byte starts 2 UIs (3.3 ns) into the word. The stamp gives the start
+of word w, and the error budget counts the difference.
 
 The stamp
 ~~~~~~~~~
@@ -825,11 +902,13 @@ entry lb_matrix of the mark table and forms
     stamp = mark time + round(w x 5 / 6) - D_CAPTURE
 
 where w x 5 / 6 converts link words of 6.667 ns into 8 ns counts, and
-D_CAPTURE is the fixed delay from the matrix header's last bit at the pins to
-the mark's capture on sys_clk, counted in TIME_COUNT units and set in
+D_CAPTURE is the fixed delay from the start of the matrix header word at the
+pins to the mark's capture on sys_clk, counted in TIME_COUNT units and set in
 ``video_port`` (its derivation and value are given with the capture path in
 the RTL, and the top-level timestamp tests measure the error against the
-camera model's pin record).
+camera model's pin record). D_CAPTURE is one word (6.67 ns) longer than the
+delay from the header's last bit, because word w starts w - 1 words after the
+header word ends. Its lane-side part is given under Matrix numbers and marks.
 
 .. list-table:: Timestamp error budget
    :header-rows: 1
@@ -840,18 +919,21 @@ camera model's pin record).
      - 8
    * - Synchronizer of the mark toggle, one sys_clk cycle of uncertainty
      - 8
-   * - Lane word phase at the mark (one lane cycle)
-     - 6.7
+   * - Lane word phase and DELAYF delay at the mark (9.875 to 11.1 lane
+       cycles)
+     - 8.2
    * - Pair skew, the deskew's 4 lane cycles of range taken as 20 ns
      - 20
    * - Crystal offset over one matrix, 200 ppm of 54.97 us
      - 11
    * - Rounding of w x 5 / 6
      - 4
+   * - First symbol in the high byte of word w
+     - 3.3
    * - Total
-     - 57.7
+     - 62.5
 
-The bound is 100 ns, so 42 ns remain for the error of D_CAPTURE itself.
+The bound is 100 ns, so 37.5 ns remain for the error of D_CAPTURE itself.
 
 Flags and special frames
 ~~~~~~~~~~~~~~~~~~~~~~~~
