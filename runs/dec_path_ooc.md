@@ -109,3 +109,92 @@ benches were not run against the camera model in `model/`. The four-state
 check covers the first matrix only, because Icarus takes about 40 s per
 thousand cycles with `rs_decoder`. `dec_status_t` has no field for
 deinterleaver overflows, so they are counted in `abandoned_matrices`.
+
+## Release 1.1: matrix number and arrival word
+
+The deinterleaver now keeps the matrix number from bits 35:34 of beats 0
+and 1, the tag grows to 11 bits through the decoder and descrambler, and the
+demultiplexer works out the arrival word of every video header's first byte
+for `lb_matrix` and `lb_offset`. We timed `dec_path` as above, with
+`flow/ooc_demux.ys` not yet on main:
+
+```
+yosys: read_slang rtl/bridge_pkg.sv rtl/gf256_pkg.sv rtl/dec_symbol_ram.sv rtl/deinterleaver.sv
+       rtl/rs_syndrome.sv rtl/rs_kes.sv rtl/rs_chien.sv rtl/rs_decoder.sv rtl/descrambler.sv
+       rtl/dec_line_writer.sv rtl/container_demux.sv rtl/dec_path.sv --top dec_path
+       synth_ecp5 -nowidelut -top dec_path -json dec_path.json
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json dec_path.json --out-of-context --freq 120
+             --placer static --seed N --report pnr_sN.json
+```
+
+on seeds 1 to 4, for main (cddbf2d, the RTL of f1630de) and for the RTL of
+91d02de, two processes at a time.
+
+The first version divided j = 16a + b by 3 with `/` and `%` on the 5-bit
+sum a + b. Yosys built a divider from carry chains in series, and every seed
+failed:
+
+```
+ERROR: Max frequency for clock 'dec_clk': 99.96 MHz (FAIL at 120.00 MHz)
+Source u_demux.split_sum_TRELLIS_FF_Q_2.Q ... Sink u_demux.third_remainder_TRELLIS_FF_Q_DI ... (CCU2C chain)
+```
+
+Seeds 2 to 4 gave 97.72, 100.27 and 97.30 MHz. A 32-entry table now gives
+(a + b) div 3 and (a + b) mod 3 in plain LUTs, and the worst path went back
+to the descrambler's beat counter on every seed.
+
+| Figure | cddbf2d | 91d02de, divider | 91d02de |
+|---|---|---|---|
+| LUT4 | 4,825 | | 4,904 |
+| CCU2C | 362 | | 386 |
+| LUT4 sites (a CCU2C counts two) | 5,549 | | 5,676 |
+| TRELLIS_FF | 2,456 | | 2,754 |
+| DP16KD | 18 | | 18 |
+| Seed 1 | 150.92 MHz | 99.96 MHz, fail | 148.08 MHz |
+| Seed 2 | 150.90 MHz | 97.72 MHz, fail | 152.98 MHz |
+| Seed 3 | 141.58 MHz | 100.27 MHz, fail | 146.74 MHz |
+| Seed 4 | 144.51 MHz | 97.30 MHz, fail | 142.49 MHz |
+
+The lowest seed keeps 19 % over 120 MHz. On all eight passing runs the worst
+path is `u_descrambler.beat_count` to `u_descrambler.out_data`, 2.54 to
+2.56 ns of logic, as in 1.0. The path grows by 127 LUT4 sites and 298
+flip-flops per camera. Synthesized alone, the demultiplexer with its line
+writer grows from 1,121 to 1,239 LUT4 sites and from 453 to 636 flip-flops
+(the byte places and the five arithmetic stages), the deinterleaver by
+7 LUT4 and 30 flip-flops, and the descrambler by 4 flip-flops.
+
+### Unit tests
+
+The dec benches now carry the new bits, and the commit event of the line
+buffer log gives `lb_matrix` and `lb_offset` after the flag.
+
+| Bench | Change |
+|---|---|
+| `deinterleaver` | Beats 0 and 1 of each matrix carry a number in bits 35:34 (a different one per matrix), and every codeword's 11-bit tag is compared |
+| `descrambler` | 11-bit tags with a matrix number, compared at the output |
+| `container_demux` | Each block's tag carries a codeword index and matrix number. The reference records the place of each header's first byte and gives w from the specification's formula with every commit. In the clean case the block numbering puts a video header at codeword 63, offset 237, and the run fails unless committed lines cover every lane of a packed beat, headers at offsets 235, 236 and 237 that straddle two blocks, and that header at the end of a matrix |
+| `dec_path` | The lane FIFO words carry a number per matrix through the decoder, including the cut matrix of the errors case |
+| `xcheck` | `lb_matrix` and `lb_offset` are among the fields that must be known at a commit |
+
+`python3 tests/dec/run.py` passed every unit on 91d02de. The clean case
+committed the matrix-end header as line 2 of frame 0 with matrix 0 and
+w = 7,727. Each new check failed once on a fault planted in a copy of `rtl/`:
+
+| Planted fault | Check | Failure |
+|---|---|---|
+| Beat 0's bits stored as number bits 3:2 | deinterleaver | `event 0 is ('B', ['1', '0', '640', ...]), expected ('B', ['1', '0', '7c0', ...])` |
+| Tag bits 10:7 dropped in the descrambler | descrambler | `event 4096 ... '000' ..., expected ... '080'` |
+| Held header bytes placed in the completing beat's matrix | container_demux | `event 3077 is ('C', ['2', '0', '0', '1', '7727']), expected ('C', ['2', '0', '0', '0', '7727'])` |
+| w one too large | container_demux | `event 1025 is ('C', [..., '7642']), expected ('C', [..., '7641'])` |
+
+The chain bench (`tests/chain`) puts the matrix's place in the camera's
+stream, modulo 16, in bits 35:34 of beats 0 and 1 and checks tag bits 10:7 of
+every decoded codeword. It passed 24 of 24 cases as expected, the two listed
+misses among them, and with the deinterleaver fault above its clean case
+failed with `codeword 0 of matrix 1: matrix number 0`.
+
+### Not checked
+
+The arrival word is only compared with our own reading of the formula, not
+with the camera model's pin record, which the top-level timestamp tests will
+use. Hold and timing in context were not run for this change.

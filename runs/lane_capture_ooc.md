@@ -276,3 +276,75 @@ Out of context the writer's enable is an input port and is not timed, so the
 path from the beat packer through `write_accept` is only timed in the full
 design, which was not placed and routed with this change. The harnesses with
 real pins above were not run again.
+
+## Release 1.1: matrix number and mark
+
+The beat packer now keeps a 4-bit matrix number and a mark toggle, both
+without reset, changes them at every matrix-start beat it forms and puts the
+number in bits 35:34 of beats 0 and 1. `lane_capture` gives them out as
+`mark_toggle` and `mark_number`.
+
+The harness of the runs above was never committed, and the pin plan has
+moved camera 0 since. `flow/lane_timing.sv` is a new harness of the second
+kind: `lane_capture` and `lane_reset_sequencer` with a register in place of
+the lane FIFO, `status_push` into sys_clk, and every output bit reaching a
+pin through a parity flop. `flow/lane_timing.lpf` puts camera 0 on the pins
+of `constraints/bridge.lpf` (R7, T4, R3, U2, W3), constrains the clock pin
+to 400 MHz and a sys_clk pin to 167 MHz. We ran, from the repository root,
+
+```
+yosys -q -l build/lane_timing/yosys.log -c flow/lane_timing.tcl
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json build/lane_timing/lane_timing.json
+             --lpf flow/lane_timing.lpf --placer static --seed N
+             --report build/lane_timing/report_sN.json --detailed-timing-report
+```
+
+on seeds 1 to 4, for main (cddbf2d, the RTL of f1630de, with the two mark
+ports taken out of the harness) and for 15f3578, two processes at a time.
+nextpnr derived 200 MHz for lane_clk in every run.
+
+| Figure | cddbf2d | 15f3578 |
+|---|---|---|
+| LUT4 | 1,374 | 1,384 |
+| CCU2C | 171 | 170 |
+| TRELLIS_DPR16X4 | 56 | 56 |
+| TRELLIS_FF | 1,462 | 1,472 |
+| lane_clk, seed 1 | 210.88 MHz | 219.64 MHz |
+| lane_clk, seed 2 | 214.45 MHz | 236.80 MHz |
+| lane_clk, seed 3 | 223.96 MHz | 227.27 MHz |
+| lane_clk, seed 4 | 230.57 MHz | 227.07 MHz |
+| sys_clk, seeds 1 to 4 | 222.77, 247.40, 242.78, 243.19 MHz | 226.04, 220.46, 233.70, 212.27 MHz |
+
+Every run meets 200 MHz on lane_clk and 167 MHz on sys_clk. On 15f3578 the
+worst lane path on all four seeds runs from the word phase counter into a
+pair aligner's evaluation register (1.12 ns logic, 3.11 to 3.44 ns routing),
+on cddbf2d from the lock window (seed 1), the deskew datapath (seeds 2 and
+3) or the same aligner path (seed 4). The mark adds 8 LUT4
+sites and 10 flip-flops per camera. In `make synth` of the whole design the
+lane unit grows from 8,123 to 8,163 LUT4 sites for four cameras.
+
+### Delay of a mark, and the unit tests
+
+`tests/lane/lane_capture_tb.sv` now checks that the toggle and the number
+change together at every matrix-start beat formed, taken or refused, and
+nowhere else, that the number counts on by one across the dropout and the
+new searches, and that beats 0 and 1 carry its bits while every other beat
+has bits 35:34 at zero. At every mark it also measures, for each pair, the
+time from the end of the matrix header word at that pair's pins to the
+lane_clk edge that moves the toggle, and requires 10.625 - s/4 + d lane
+cycles plus the DELAYF delay (slip s, deskew delay d), within 0.02 cycles.
+`tests/lane/run_tests.sh` gave `15 passed, 0 failed`. The latest pair's
+delay was 10.41 cycles in the clean, headers, lost_beats and dropout tests,
+10.65 in skew and 11.02 to 11.03 in skew_first and skew_last.
+
+| Planted fault | Failure |
+|---|---|
+| Beat 1 carries number bits 1:0 | `beat carries number bits 01 as beat 1`, every lane capture test |
+| Number steps by two | `mark number 2 follows 0` |
+| One more register before the header check, so beats and marks come a cycle later | `pair 0: header end to mark 11.605 lane cycles, expected 10.604`, every lane capture test, and no other check |
+
+### Not checked
+
+The IDDRX2F latency in the delay is the cell model's. Hold was not checked,
+and the harness with the lane FIFO and the four-camera placement were not run
+for this change.

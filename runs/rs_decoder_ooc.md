@@ -112,3 +112,37 @@ We saw each check fail once on a planted fault. The planted faults were a length
 - Timing in context, with four decoders at 90 MHz, has not been run.
 - No gate-level simulation of the synthesized netlist was run.
 - Icarus prints 48 `sorry: constant selects in always_* processes` notes for the package functions. They only widen the sensitivity of those processes, and the run above passed with them.
+
+## Release 1.1: tag of 11 bits
+
+The codeword tag grew from 7 to 11 bits for the matrix number (bits 10:7).
+The decoder carries it beside the codeword through the syndrome, solver and
+Chien stages to the decision register, as before, so only those registers
+widened and the delay memory is unchanged. We ran the commands above on
+seeds 1 to 4, once on main (cddbf2d, whose RTL is that of f1630de) and once
+on the RTL of 91d02de, two processes at a time, with the same Yosys and
+nextpnr-ecp5.
+
+| Figure | cddbf2d | 91d02de |
+|---|---|---|
+| LUT4 | 3,448 | 3,445 |
+| CCU2C | 28 | 28 |
+| TRELLIS_FF | 1,189 | 1,217 |
+| DP16KD | 2 | 2 |
+| Seed 1 | 182.38 MHz | 182.25 MHz |
+| Seed 2 | 187.30 MHz | 184.16 MHz |
+| Seed 3 | 182.95 MHz | 185.70 MHz |
+| Seed 4 | 185.46 MHz | 191.79 MHz |
+
+Every run passed at 120 MHz, and on every seed the worst path is still the
+solver update into `lambda`, for example on seed 1 of 91d02de:
+
+```
+Info: Max frequency for clock 'clk': 182.25 MHz (PASS at 120.00 MHz)
+u_kes.delta_TRELLIS_FF_Q_7.Q -> u_kes.lambda_TRELLIS_FF_Q_53.DI, 1.29 ns logic, 4.19 ns routing
+```
+
+`tests/rs_decoder` now drives random 11-bit tags and checks all 11 bits at
+the output: 3,994 codewords, 6 dropped by 2 resets, 0 errors. With bits 10:7
+of the decision tag forced to zero in a copy of `rs_chien.sv` it reported
+239,641 errors. Hold and timing in context were not run.
