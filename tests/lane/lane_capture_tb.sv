@@ -200,9 +200,8 @@ module lane_capture_tb;
   // The delay of a mark runs from the end of its matrix header word at a
   // pair's pins to the lane_clk edge that moves the toggle, which is the edge
   // before the one that shows the beat. For pair p it must be
-  // 10.625 - slip / 4 + deskew lane cycles plus the DELAYF delay (the
-  // specification, Matrix numbers and marks). The latest pair's figure is the
-  // one printed.
+  // 10.625 - slip / 4 + deskew lane cycles plus the DELAYF delay, and the
+  // latest pair's figure is the one printed.
   localparam real LANE_PS = 4.0 * UI_PS;
 
   logic       toggle_seen = 1'b0, after_start = 1'b0;
