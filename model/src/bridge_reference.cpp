@@ -72,6 +72,8 @@ struct BridgeReference::State {
   uint64_t message_sequence = 0;
   int codeword_index = 0; // codeword being demultiplexed
   int byte_offset = 0;    // and the block offset of the byte taken
+  uint64_t codeword_matrix = 0;
+  uint64_t header_position = 0; // stream byte of the open container's first header byte
 
   std::vector<uint64_t> breaks;
   std::deque<CodewordRecord> codewords;
@@ -315,6 +317,7 @@ void BridgeReference::State::end_container(bool bad, uint64_t index) {
     line.commit_word = index;
     line.codeword = codeword_index;
     line.offset = byte_offset;
+    line.header = header_position;
     lines.push_back(line);
     while (lines.size() > config.retained_lines)
       lines.pop_front();
@@ -351,6 +354,9 @@ void BridgeReference::State::end_container(bool bad, uint64_t index) {
 
 void BridgeReference::State::take_byte(uint8_t byte, bool flag, bool bad, uint64_t index) {
   if (in_header) {
+    if (header_fill == 0)
+      header_position = codeword_matrix * kMatrixBlockBytes + uint64_t(codeword_index) * kBlockBytes +
+                        uint64_t(byte_offset);
     header[header_fill++] = byte;
     header_flagged = header_flagged || flag;
     if (header_fill < 4)
@@ -403,6 +409,7 @@ void BridgeReference::State::take_byte(uint8_t byte, bool flag, bool bad, uint64
 void BridgeReference::State::demultiplex(const CodewordRecord& record, uint64_t index) {
   const bool bad = record.result.uncorrectable;
   codeword_index = record.index;
+  codeword_matrix = record.matrix;
   int pointer = record.result.data[0];
   if (pointer >= kBlockBytes)
     pointer = kPointerNone;

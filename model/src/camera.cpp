@@ -3,6 +3,7 @@
 
 #include <cmath>
 #include <map>
+#include <set>
 #include <stdexcept>
 
 namespace camera_model {
@@ -19,6 +20,7 @@ uint64_t mix(uint64_t x) {
 bool header_forbidden(uint64_t position) { return position % kBlockBytes < 3; }
 
 constexpr size_t kRecordLimit = 65536;
+constexpr size_t kLineZeroLimit = 4096;
 
 } // namespace
 
@@ -225,6 +227,11 @@ void CameraSource::place_container(uint8_t type, uint8_t tag, const std::vector<
   containers_.push_back(record);
   if (containers_.size() > kRecordLimit)
     containers_.pop_front();
+  if (type == kContainerVideo && line == 0) {
+    line_zeros_.push_back(record);
+    if (line_zeros_.size() > kLineZeroLimit)
+      line_zeros_.pop_front();
+  }
 
   s.headers.push_back(s.stream_end);
   s.stream.push_back(type);
@@ -374,6 +381,76 @@ uint16_t CameraSource::word(uint64_t index) {
   const Codeword& high = codeword(position.matrix, codeword_of(t + 1));
   uint8_t high_byte = high[size_t(symbol_of(t + 1))];
   return uint16_t(low_byte | (high_byte << 8));
+}
+
+// Header placement
+
+void queue_placement_frame(CameraSource& camera, const HeaderPlacement& placement) {
+  const CameraConfig& config = camera.config();
+  const uint64_t per_frame = uint64_t(config.active_lines + config.blank_lines);
+  std::vector<uint8_t> frame(size_t(kEthernetMin + placement.grid), 0);
+  put_address(&frame[0], kHostAddress);
+  put_address(&frame[6], camera_address(config.camera_index));
+  frame[12] = 0x88;
+  frame[13] = 0xB5;
+  uint32_t fcs = crc32(frame.data(), frame.size() - 4);
+  for (int i = 0; i < 4; ++i)
+    frame[frame.size() - 4 + size_t(i)] = uint8_t(fcs >> (8 * i));
+  int64_t ready = camera.line_ready_word(placement.line / per_frame, int(placement.line % per_frame));
+  camera.queue_ethernet(frame, uint64_t(std::max<int64_t>(ready - 9, 0)));
+}
+
+HeaderPlacement place_video_header(const CameraConfig& config, uint64_t target,
+                                   const std::function<bool(uint64_t line)>& wanted) {
+  const int period = config.line_period_words;
+  const int64_t per_frame = config.active_lines + config.blank_lines;
+  const int64_t fill = fill_word(target);
+  const uint64_t matrix = target / kMatrixBlockBytes;
+
+  auto header_at = [&](int64_t phase, uint64_t line, int grid) -> int64_t {
+    CameraConfig trial = config;
+    trial.sensor_phase_words = phase;
+    CameraSource camera(trial);
+    HeaderPlacement placement;
+    placement.phase = phase;
+    placement.grid = grid;
+    placement.line = line;
+    queue_placement_frame(camera, placement);
+    camera.codeword(matrix + 1, 0);
+    for (const ContainerRecord& record : camera.containers())
+      if (record.type == kContainerVideo && record.frame == line / uint64_t(per_frame) &&
+          uint64_t(record.line) == line % uint64_t(per_frame))
+        return int64_t(record.position);
+    return -1;
+  };
+
+  for (uint64_t line = 0; line < 1000; ++line) {
+    if (!wanted(line))
+      continue;
+    // The line completes just before the target byte is filled
+    const int64_t phase = fill - int64_t(line + 1) * period - 4;
+    if (phase > 0 || phase < -per_frame * period)
+      continue;
+    for (int grid = 0; grid < 16; ++grid) {
+      std::set<int64_t> tried;
+      int64_t trial_phase = phase;
+      for (int trial = 0; trial < 40 && tried.count(trial_phase) == 0; ++trial) {
+        tried.insert(trial_phase);
+        const int64_t position = header_at(trial_phase, line, grid);
+        if (position < 0)
+          break;
+        if (uint64_t(position) == target)
+          return HeaderPlacement{trial_phase, grid, line, target};
+        const double bytes = double(int64_t(target) - position);
+        const int64_t step = int64_t(bytes * kMatrixWords / kMatrixBlockBytes);
+        trial_phase += step != 0 ? step : (bytes > 0 ? 1 : -1);
+        // Within one boundary only the grid frame can close the gap
+        if (std::fabs(bytes) < 16 && tried.count(trial_phase) != 0)
+          break;
+      }
+    }
+  }
+  throw std::runtime_error("no sensor phase puts a video header at stream byte " + std::to_string(target));
 }
 
 } // namespace camera_model

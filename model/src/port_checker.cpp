@@ -117,9 +117,9 @@ void PortModel::expire() {
   }
 }
 
-void PortModel::open_frame(double time_ps, uint8_t frame_tag) {
+void PortModel::open_frame(double time_ps, const FrameOpening& opening) {
   in_frame_ = true;
-  frame_tag_ = frame_tag;
+  frame_tag_ = opening.frame_tag;
   has_lines_ = false;
   real_ = false;
   from_timer_ = false;
@@ -129,6 +129,7 @@ void PortModel::open_frame(double time_ps, uint8_t frame_tag) {
   ready_ps_ = time_ps + cycles(kLead);
   PortEvent event{};
   event.kind = PortEvent::kFrameStart;
+  event.opening = opening;
   event.time_ps = time_ps;
   events_.push_back(event);
 }
@@ -187,7 +188,10 @@ void PortModel::decide(double time_ps) {
   if (!in_frame_) {
     if (!line_ready) {
       // line 0 lost after a whole frame, so the timer opens the next one
-      open_frame(time_ps, uint8_t(frame_tag_ + 1));
+      FrameOpening opening;
+      opening.kind = FrameOpening::kTimer;
+      opening.frame_tag = uint8_t(frame_tag_ + 1);
+      open_frame(time_ps, opening);
       expected_ = 0;
       status_ = true;
       drop_pending_ = false;
@@ -211,7 +215,15 @@ void PortModel::decide(double time_ps) {
     }
     // Joining the camera at its line 0 gives a whole frame
     const bool partial = partial_next_ && head.line.line != 0;
-    open_frame(time_ps, head.line.frame_tag);
+    FrameOpening opening;
+    opening.kind = head.line.line == 0 ? FrameOpening::kLineZero
+                   : partial_next_     ? FrameOpening::kJoined
+                                       : FrameOpening::kLostLineZero;
+    opening.frame_tag = head.line.frame_tag;
+    opening.line = head.line.line;
+    opening.sequence = head.line.sequence;
+    opening.header = head.line.header;
+    open_frame(time_ps, opening);
     expected_ = partial_next_ ? head.line.line : 0;
     status_ = partial || drop_pending_;
     drop_pending_ = false;
@@ -269,6 +281,7 @@ std::vector<PortFrame> collect_frames(std::deque<PortEvent>& events) {
     PortEvent event = events.front();
     if (event.kind == PortEvent::kFrameStart) {
       frames.emplace_back();
+      frames.back().opening = event.opening;
       open = true;
     } else if (event.kind == PortEvent::kLine) {
       if (!open)

@@ -49,6 +49,7 @@ struct CommittedLine {
   uint64_t commit_word;  // word whose arrival completed the line's last matrix
   int codeword;          // codeword of that matrix holding the line's last byte
   int offset;            // block offset of that byte
+  uint64_t header;       // stream byte of the first byte of its container header
 };
 
 // When the bridge commits the line to its line buffer: the arrival of
@@ -155,17 +156,35 @@ struct PortLine {
   std::array<uint16_t, kLinePixels> pixels; // zero for a substitute line
 };
 
+// What opened a camera frame at the port, which decides its timestamp flags.
+// The flags are fixed when VFV rises, so a frame that the timer opened keeps
+// NO_LINE0 even when a real line 0 then arrives within its lead.
+struct FrameOpening {
+  enum Kind {
+    kLineZero,     // the camera's line 0, a real stamp
+    kJoined,       // a later line, joined after a switch from blank frames
+    kLostLineZero, // a later line of a new frame, with substitutes from line 0
+    kTimer,        // the line timer after the blanking, with a substitute line 0
+  } kind = kTimer;
+  uint8_t frame_tag = 0;
+  int line = -1;        // the line that opened it, -1 for the timer
+  uint64_t sequence = 0;
+  uint64_t header = 0;  // stream byte of that line's container header
+};
+
 struct PortEvent {
   enum Kind { kFrameStart, kLine, kFrameEnd } kind;
-  PortLine line;       // kLine only
-  bool status;         // kFrameEnd only
-  double time_ps;      // when the port decided it (kLine: the start of VLV, near enough)
+  PortLine line;        // kLine only
+  bool status;          // kFrameEnd only
+  FrameOpening opening; // kFrameStart only
+  double time_ps;       // when the port decided it (kLine: the start of VLV, near enough)
 };
 
 struct PortFrame {
   std::vector<PortLine> lines;
   bool status = false;
   bool partial = false; // first frame, joined after its line 0
+  FrameOpening opening;
 };
 
 // The port's timer settings: LINE_TIMEOUT of video_port and the blank-frame
@@ -218,7 +237,7 @@ private:
   double next_decision() const;
   void expire();
   void decide(double time_ps);
-  void open_frame(double time_ps, uint8_t frame_tag);
+  void open_frame(double time_ps, const FrameOpening& opening);
   // Only a frame that ended at its active line count with a real line in it
   // lets the timer count the blanking
   void close_frame(double time_ps, bool complete);

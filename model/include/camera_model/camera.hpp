@@ -5,6 +5,7 @@
 #include <array>
 #include <cstdint>
 #include <deque>
+#include <functional>
 #include <memory>
 #include <vector>
 
@@ -106,6 +107,9 @@ public:
   // only the newest 65,536 entries of each are kept.
   std::deque<ContainerRecord>& containers() { return containers_; }
   std::deque<EthernetFrame>& ethernet_sent() { return ethernet_sent_; }
+  // Video containers of line 0, kept apart so that popping containers()
+  // leaves them. Only the newest 4,096 are kept.
+  const std::deque<ContainerRecord>& line_zero_records() const { return line_zeros_; }
 
   // Sensor timing
   int64_t line_ready_word(uint64_t frame, int line) const;
@@ -130,6 +134,23 @@ private:
   std::unique_ptr<State> state_;
   std::deque<ContainerRecord> containers_;
   std::deque<EthernetFrame> ethernet_sent_;
+  std::deque<ContainerRecord> line_zeros_;
 };
+
+// A sensor phase, and a short Ethernet frame just ahead of the line, that
+// put one video line's header on a chosen stream byte. The filler idles keep
+// container boundaries some 16 bytes apart and on odd bytes, so the phase
+// brings the header close and the frame's length picks the byte.
+struct HeaderPlacement {
+  int64_t phase = 0;   // sensor_phase_words
+  int grid = 0;        // the frame ahead of the line has 64 + grid bytes
+  uint64_t line = 0;   // global line, blank periods counted
+  uint64_t header = 0; // stream byte of its header
+};
+// `wanted` picks the global lines that may be used. Throws when none fits.
+HeaderPlacement place_video_header(const CameraConfig& config, uint64_t target,
+                                   const std::function<bool(uint64_t line)>& wanted);
+// Queues the placement's short frame into a camera built with its phase
+void queue_placement_frame(CameraSource& camera, const HeaderPlacement& placement);
 
 } // namespace camera_model
