@@ -1,5 +1,6 @@
 #include "camera_model/ethernet.hpp"
 
+#include <algorithm>
 #include <cstdio>
 #include <stdexcept>
 
@@ -97,14 +98,180 @@ void Steering::age_sweep() {
   }
 }
 
+// VLAN tags
+
+VlanTag VlanTag::stored(uint32_t written) {
+  VlanTag tag;
+  tag.vid = int(written & 0xFFF);
+  tag.pcp = int(written >> 13 & 7);
+  tag.enable = (written >> 31 & 1) && tag.vid != 0 && tag.vid != 0xFFF;
+  return tag;
+}
+
+uint32_t VlanTag::register_value() const {
+  return (enable ? 1u << 31 : 0u) | uint32_t(pcp) << 13 | uint32_t(vid);
+}
+
+bool vlan_tagged(const std::vector<uint8_t>& frame) {
+  return frame.size() >= 16 && (frame[12] << 8 | frame[13]) == kVlanTpid;
+}
+
+int vlan_vid(const std::vector<uint8_t>& frame) { return (frame[14] << 8 | frame[15]) & 0xFFF; }
+
+std::vector<uint8_t> insert_vlan_tag(const std::vector<uint8_t>& frame, uint16_t tci) {
+  if (frame.size() < 16)
+    throw std::invalid_argument("frame too short for a VLAN tag");
+  std::vector<uint8_t> tagged(frame.begin(), frame.begin() + 12);
+  tagged.push_back(uint8_t(kVlanTpid >> 8));
+  tagged.push_back(uint8_t(kVlanTpid));
+  tagged.push_back(uint8_t(tci >> 8));
+  tagged.push_back(uint8_t(tci));
+  tagged.insert(tagged.end(), frame.begin() + 12, frame.end());
+  set_fcs(tagged);
+  return tagged;
+}
+
+std::vector<uint8_t> remove_vlan_tag(const std::vector<uint8_t>& frame) {
+  if (!vlan_tagged(frame) || frame.size() < 20)
+    throw std::invalid_argument("frame carries no VLAN tag");
+  std::vector<uint8_t> untagged(frame.begin(), frame.begin() + 12);
+  untagged.insert(untagged.end(), frame.begin() + 16, frame.end() - 4);
+  if (untagged.size() < size_t(kEthernetMin - 4))
+    untagged.resize(size_t(kEthernetMin - 4), 0);
+  untagged.resize(untagged.size() + 4, 0);
+  set_fcs(untagged);
+  return untagged;
+}
+
+std::optional<std::vector<uint8_t>> upstream_frame(const std::vector<uint8_t>& frame, const VlanTag& tag) {
+  if (!tag.enable)
+    return frame;
+  if (vlan_tagged(frame))
+    return std::nullopt;
+  return insert_vlan_tag(frame, tag.tci());
+}
+
+unsigned vlan_cameras(const std::vector<uint8_t>& frame, const VlanSettings& settings) {
+  const int vid = vlan_tagged(frame) ? vlan_vid(frame) : 0;
+  unsigned cameras = 0;
+  for (int k = 0; k < kCameras; ++k) {
+    const VlanTag& tag = settings[size_t(k)];
+    if (vid == 0 ? !tag.enable : tag.enable && tag.vid == vid)
+      cameras |= 1u << k;
+  }
+  return cameras;
+}
+
+void VlanHistory::set(int camera, double time_ps, const VlanTag& tag) {
+  if (!changes_.empty() && time_ps < changes_.back().time_ps)
+    throw std::invalid_argument("VLAN_TAG writes must come in order");
+  changes_.push_back(Change{time_ps, camera, tag});
+}
+
+VlanTag VlanHistory::at(int camera, double time_ps) const {
+  VlanTag tag;
+  for (const Change& change : changes_) {
+    if (change.time_ps > time_ps)
+      break;
+    if (change.camera == camera)
+      tag = change.tag;
+  }
+  return tag;
+}
+
+VlanSettings VlanHistory::at(double time_ps) const {
+  VlanSettings settings;
+  for (int k = 0; k < kCameras; ++k)
+    settings[size_t(k)] = at(k, time_ps);
+  return settings;
+}
+
+std::vector<VlanTag> VlanHistory::during(int camera, double from_ps, double to_ps) const {
+  std::vector<VlanTag> tags{at(camera, from_ps)};
+  for (const Change& change : changes_)
+    if (change.camera == camera && change.time_ps > from_ps && change.time_ps <= to_ps &&
+        std::find(tags.begin(), tags.end(), change.tag) == tags.end())
+      tags.push_back(change.tag);
+  return tags;
+}
+
+std::vector<VlanSettings> VlanHistory::snapshots(double from_ps, double to_ps) const {
+  std::vector<VlanSettings> all{at(from_ps)};
+  for (const Change& change : changes_)
+    if (change.time_ps > from_ps && change.time_ps <= to_ps) {
+      VlanSettings next = at(change.time_ps);
+      if (next != all.back())
+        all.push_back(next);
+    }
+  return all;
+}
+
+// Downstream decision
+
 DownstreamDecision decide_downstream(const Steering& steering, const std::vector<uint8_t>& frame,
-                                     bool receive_error) {
+                                     bool receive_error, const VlanSettings& vlans) {
   DownstreamDecision decision;
-  decision.accepted = !receive_error && frame.size() >= size_t(kEthernetMin) &&
-                      frame.size() <= size_t(kEthernetMax) && fcs_ok(frame.data(), frame.size());
-  if (decision.accepted)
-    decision.steering = steering.lookup(destination_of(frame));
+  decision.tagged = vlan_tagged(frame);
+  const size_t longest = size_t(decision.tagged ? kEthernetTaggedMax : kEthernetMax);
+  decision.accepted = !receive_error && frame.size() >= size_t(kEthernetMin) && frame.size() <= longest &&
+                      fcs_ok(frame.data(), frame.size());
+  if (!decision.accepted)
+    return decision;
+
+  if (decision.tagged)
+    decision.vid = vlan_vid(frame);
+  const unsigned selected = vlan_cameras(frame, vlans);
+  if (selected == 0) {
+    decision.vlan_drop = true;
+    return decision;
+  }
+  SteeringResult found = steering.lookup(destination_of(frame));
+  if (group_address(destination_of(frame))) {
+    decision.steering.cameras = selected;
+  } else if (!found.flood && (found.cameras & selected) != 0) {
+    decision.steering.cameras = found.cameras;
+  } else {
+    decision.steering.cameras = selected;
+    decision.steering.flood = true;
+  }
+  decision.delivered = decision.tagged ? remove_vlan_tag(frame) : frame;
   return decision;
+}
+
+unsigned DownstreamChoices::certain() const {
+  unsigned cameras = kAllCameras;
+  for (const DownstreamDecision& decision : decisions)
+    cameras &= decision.steering.cameras;
+  return decisions.empty() ? 0 : cameras;
+}
+
+unsigned DownstreamChoices::possible() const {
+  unsigned cameras = 0;
+  for (const DownstreamDecision& decision : decisions)
+    cameras |= decision.steering.cameras;
+  return cameras;
+}
+
+int DownstreamChoices::reaching(unsigned cameras) const {
+  for (size_t i = 0; i < decisions.size(); ++i)
+    if (decisions[i].steering.cameras == cameras)
+      return int(i);
+  return -1;
+}
+
+DownstreamChoices decide_downstream(const Steering& steering, const std::vector<uint8_t>& frame, bool receive_error,
+                                    const VlanHistory& vlans, double from_ps, double to_ps) {
+  DownstreamChoices choices;
+  for (const VlanSettings& settings : vlans.snapshots(from_ps, to_ps)) {
+    DownstreamDecision decision = decide_downstream(steering, frame, receive_error, settings);
+    bool known = false;
+    for (const DownstreamDecision& other : choices.decisions)
+      known = known || (other.steering.cameras == decision.steering.cameras &&
+                        other.steering.flood == decision.steering.flood && other.vlan_drop == decision.vlan_drop);
+    if (!known)
+      choices.decisions.push_back(std::move(decision));
+  }
+  return choices;
 }
 
 // Host traffic
@@ -127,7 +294,24 @@ HostFrame HostTraffic::make(HostFrameKind kind, int camera, int length, bool fcs
     length = config_.min_length + int(random() % uint64_t(config_.max_length - config_.min_length + 1));
   if (length < kEthernetMin || length > kEthernetMax)
     throw std::invalid_argument("host frame length out of range");
+  return build(kind, camera, length, fcs_good);
+}
 
+HostFrame HostTraffic::make_tagged(HostFrameKind kind, uint16_t tci, int camera, int length, bool fcs_good) {
+  if (length == 0)
+    length = config_.min_length + int(random() % uint64_t(config_.max_length - config_.min_length + 1)) + 4;
+  if (length < kEthernetMin || length > kEthernetTaggedMax)
+    throw std::invalid_argument("tagged host frame length out of range");
+  HostFrame frame = build(kind, camera, length - kVlanTagBytes, true);
+  frame.bytes = insert_vlan_tag(frame.bytes, tci);
+  frame.fcs_good = fcs_good;
+  if (!fcs_good)
+    frame.bytes[size_t(length - 1)] ^= 0x01;
+  return frame;
+}
+
+// Frames below 64 bytes are built only to carry a tag
+HostFrame HostTraffic::build(HostFrameKind kind, int camera, int length, bool fcs_good) {
   HostFrame frame;
   frame.kind = kind;
   frame.camera = -1;

@@ -69,7 +69,20 @@ bool MergeChecker::voidable(int camera, const Offered& offered) const {
   return false;
 }
 
-bool MergeChecker::excuse_missing(int camera, const Offered& offered) {
+bool MergeChecker::vlan_droppable(int camera, const Offered& offered, double until_ps) const {
+  if (!vlan_tagged(offered.bytes))
+    return false;
+  for (const VlanTag& tag : vlan_.during(camera, offered.ready_ps, until_ps))
+    if (tag.enable)
+      return true;
+  return false;
+}
+
+bool MergeChecker::excuse_missing(int camera, const Offered& offered, double until_ps) {
+  if (vlan_droppable(camera, offered, until_ps)) {
+    ++stats_.vlan_drops[size_t(camera)];
+    return true;
+  }
   if (voidable(camera, offered)) {
     ++stats_.voided[size_t(camera)];
     return true;
@@ -86,7 +99,7 @@ void MergeChecker::check_lost(double now_ps) {
   for (int k = 0; k < kCameras; ++k) {
     auto& queue = offered_[size_t(k)];
     while (!queue.empty() && queue.front().ready_ps + config_.allowance_ps + config_.lost_after_ps < now_ps) {
-      if (!excuse_missing(k, queue.front()))
+      if (!excuse_missing(k, queue.front(), now_ps))
         error(text("camera %d: the frame complete at %.3f us (%zu bytes) was never sent", k,
                    us(queue.front().ready_ps), queue.front().bytes.size()));
       queue.pop_front();
@@ -109,7 +122,7 @@ void MergeChecker::check_order(int camera, const Offered& chosen, const RgmiiFra
     if (rival == camera)
       break;
     const auto& queue = offered_[size_t(rival)];
-    if (queue.empty() || voidable(rival, queue.front()))
+    if (queue.empty() || voidable(rival, queue.front()) || vlan_droppable(rival, queue.front(), latest))
       continue;
     const Offered& head = queue.front();
     if (head.ready_ps + config_.allowance_ps <= earliest) {
@@ -146,9 +159,14 @@ void MergeChecker::judge(const RgmiiFrame& frame) {
       auto& queue = offered_[size_t(k)];
       if (queue.empty())
         continue;
-      const auto& head = queue.front().bytes;
       size_t kept = frame.bytes.empty() ? 0 : frame.bytes.size() - 1;
-      if (kept > head.size() || !std::equal(frame.bytes.begin(), frame.bytes.begin() + long(kept), head.begin()))
+      bool begins = false;
+      for (const VlanTag& tag : vlan_.during(k, queue.front().ready_ps, frame.start_ps)) {
+        std::optional<std::vector<uint8_t>> head = upstream_frame(queue.front().bytes, tag);
+        begins = begins || (head && kept <= head->size() &&
+                            std::equal(frame.bytes.begin(), frame.bytes.begin() + long(kept), head->begin()));
+      }
+      if (!begins)
         continue;
       for (Reset& reset : resets_[size_t(k)]) {
         if (reset.abort_used || frame.end_ps < reset.start_ps || frame.start_ps > reset.end_ps)
@@ -169,20 +187,38 @@ void MergeChecker::judge(const RgmiiFrame& frame) {
   if (!fcs_good)
     error(text("frame at %.3f us (%zu bytes): bad FCS", start, frame.bytes.size()));
 
+  // The merge reads VLAN_TAG between its choice and the first byte after the SFD
+  const double first_byte = frame.start_ps + double(frame.preamble.size()) * 8000.0;
   for (int k = 0; k < kCameras; ++k) {
     auto& queue = offered_[size_t(k)];
-    auto found = std::find_if(queue.begin(), queue.end(),
-                              [&](const Offered& offered) { return offered.bytes == frame.bytes; });
-    if (found == queue.end())
+    size_t index = queue.size();
+    bool tagged = false;
+    for (size_t i = 0; i < queue.size() && index == queue.size(); ++i) {
+      const double choice = last_camera_ < 0 ? queue[i].ready_ps
+                                             : std::max(queue[i].ready_ps, last_end_ps_ - config_.choice_lead_ps);
+      std::vector<VlanTag> tags = vlan_.during(k, std::min(choice, first_byte), first_byte);
+      for (const VlanTag& tag : tags) {
+        std::optional<std::vector<uint8_t>> sent = upstream_frame(queue[i].bytes, tag);
+        if (sent && *sent == frame.bytes) {
+          index = i;
+          tagged = tag.enable;
+          if (tags.size() > 1)
+            ++stats_.vlan_undecided;
+          break;
+        }
+      }
+    }
+    if (index == queue.size())
       continue;
-    size_t index = size_t(found - queue.begin());
     for (size_t i = 0; i < index; ++i)
-      if (!excuse_missing(k, queue[i]))
+      if (!excuse_missing(k, queue[i], first_byte))
         error(text("camera %d: the frame complete at %.3f us was skipped, and a later one sent at %.3f us", k,
                    us(queue[i].ready_ps), start));
     check_order(k, queue[index], frame);
     queue.erase(queue.begin(), queue.begin() + long(index) + 1);
     ++stats_.frames[size_t(k)];
+    if (tagged)
+      ++stats_.tagged[size_t(k)];
     last_camera_ = k;
     last_end_ps_ = frame.end_ps;
     return;
@@ -194,12 +230,24 @@ void MergeChecker::judge(const RgmiiFrame& frame) {
     auto& queue = offered_[size_t(k)];
     if (queue.empty() || source_of(queue.front().bytes) != source)
       continue;
-    const auto& expected = queue.front().bytes;
-    size_t first = 0;
-    while (first < expected.size() && first < frame.bytes.size() && expected[first] == frame.bytes[first])
-      ++first;
-    error(text("camera %d: frame at %.3f us differs from the one offered from byte %zu (%zu bytes, offered %zu)",
-               k, start, first, frame.bytes.size(), expected.size()));
+    // Compared with the frame as the camera's VLAN_TAG at the first byte makes it
+    const VlanTag tag = vlan_.at(k, first_byte);
+    const std::string setting = tag.enable ? text(", VLAN on with VID %d", tag.vid) : "";
+    std::optional<std::vector<uint8_t>> expected = upstream_frame(queue.front().bytes, tag);
+    if (!expected && frame.bytes == queue.front().bytes) {
+      error(text("camera %d: frame at %.3f us carries a VLAN tag of the camera's own and must be dropped%s", k, start,
+                 setting.c_str()));
+    } else if (!expected) {
+      error(text("camera %d: frame at %.3f us differs from its next frame, which carries a VLAN tag and must be "
+                 "dropped%s",
+                 k, start, setting.c_str()));
+    } else {
+      size_t first = 0;
+      while (first < expected->size() && first < frame.bytes.size() && (*expected)[first] == frame.bytes[first])
+        ++first;
+      error(text("camera %d: frame at %.3f us differs from the one offered from byte %zu (%zu bytes, expected %zu%s)",
+                 k, start, first, frame.bytes.size(), expected->size(), setting.c_str()));
+    }
     queue.pop_front();
     last_camera_ = k;
     last_end_ps_ = frame.end_ps;

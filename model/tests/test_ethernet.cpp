@@ -511,3 +511,357 @@ TEST(merge_checker_excuses_declared_reset) {
       CHECK(checker.stats().voided[2] >= 2);
   }
 }
+
+// VLAN tags
+
+namespace {
+
+std::vector<uint8_t> untagged_frame(MacAddress destination, MacAddress source, size_t length, uint8_t fill) {
+  std::vector<uint8_t> frame(length, 0);
+  put_address(&frame[0], destination);
+  put_address(&frame[6], source);
+  frame[12] = 0x88;
+  frame[13] = 0xB5;
+  for (size_t i = 14; i + 4 < length; ++i)
+    frame[i] = uint8_t(fill + i);
+  set_fcs(frame);
+  return frame;
+}
+
+VlanTag vlan_on(int vid, int pcp = 0) { return VlanTag::stored(1u << 31 | uint32_t(pcp) << 13 | uint32_t(vid)); }
+
+} // namespace
+
+TEST(vlan_register_and_upstream_tag) {
+  // VID 0 and 4,095 store the enable as 0, bit 12 (DEI) is not kept
+  CHECK(VlanTag::stored(0x80000000u | 100).enable);
+  CHECK(!VlanTag::stored(0x80000000u).enable);
+  CHECK(!VlanTag::stored(0x80000FFFu).enable);
+  CHECK(!VlanTag::stored(100).enable);
+  CHECK_EQ(VlanTag::stored(0x8000F064u).register_value(), 0x8000E064u);
+  CHECK_EQ(VlanTag::stored(0x80000FFFu | 3u << 13).register_value(), 0x00006FFFu);
+  CHECK_EQ(vlan_on(100, 5).tci(), uint16_t(0xA064));
+
+  // The tag goes after the source address and the FCS covers it
+  std::vector<uint8_t> frame = untagged_frame(kHostAddress, camera_address(1), 1518, 3);
+  std::optional<std::vector<uint8_t>> sent = upstream_frame(frame, vlan_on(100, 5));
+  CHECK(sent.has_value());
+  if (sent) {
+    CHECK_EQ(sent->size(), size_t(1522));
+    CHECK(std::equal(frame.begin(), frame.begin() + 12, sent->begin()));
+    CHECK((*sent)[12] == 0x81 && (*sent)[13] == 0x00 && (*sent)[14] == 0xA0 && (*sent)[15] == 0x64);
+    CHECK(std::equal(frame.begin() + 12, frame.end() - 4, sent->begin() + 16));
+    CHECK(fcs_ok(sent->data(), sent->size()));
+    CHECK(vlan_tagged(*sent) && vlan_vid(*sent) == 100);
+  }
+  CHECK(upstream_frame(frame, VlanTag()) == frame);
+
+  // A camera frame that carries a tag is dropped while its VLAN is on, and
+  // passes unchanged while it is off
+  std::vector<uint8_t> own = insert_vlan_tag(untagged_frame(kHostAddress, camera_address(1), 64, 4), 0x0007);
+  CHECK(!upstream_frame(own, vlan_on(100)).has_value());
+  CHECK(upstream_frame(own, VlanTag()) == own);
+}
+
+TEST(vlan_downstream_sets_and_padding) {
+  // Camera 0 on VID 100, camera 1 on VID 200, cameras 2 and 3 off
+  VlanSettings vlans{vlan_on(100, 3), vlan_on(200), VlanTag(), VlanTag()};
+  Steering steering;
+  HostTraffic host(HostTrafficConfig{});
+
+  // A 64-byte frame tagged VID 100 reaches camera 0 alone as 64 bytes: its
+  // 56 bytes without tag and FCS, 4 zero bytes and a new FCS
+  HostFrame small = host.make_tagged(HostFrameKind::learned_unicast, 100, 0, 64);
+  CHECK_EQ(small.bytes.size(), size_t(64));
+  DownstreamDecision decision = decide_downstream(steering, small.bytes, false, vlans);
+  CHECK(decision.accepted && decision.tagged && decision.vid == 100 && !decision.vlan_drop);
+  CHECK_EQ(decision.steering.cameras, 1u << 0);
+  CHECK_EQ(decision.delivered.size(), size_t(64));
+  CHECK(std::equal(small.bytes.begin(), small.bytes.begin() + 12, decision.delivered.begin()));
+  CHECK(std::equal(small.bytes.begin() + 16, small.bytes.end() - 4, decision.delivered.begin() + 12));
+  for (size_t i = 56; i < 60; ++i)
+    CHECK_EQ(int(decision.delivered[i]), 0);
+  CHECK(fcs_ok(decision.delivered.data(), decision.delivered.size()));
+
+  // Broadcasts: tagged VID 200 to camera 1, untagged to cameras 2 and 3
+  HostFrame tagged_broadcast = host.make_tagged(HostFrameKind::broadcast, 200, 1, 100);
+  CHECK_EQ(decide_downstream(steering, tagged_broadcast.bytes, false, vlans).steering.cameras, 1u << 1);
+  HostFrame broadcast = host.make(HostFrameKind::broadcast, 2, 64);
+  decision = decide_downstream(steering, broadcast.bytes, false, vlans);
+  CHECK_EQ(decision.steering.cameras, 0xCu);
+  CHECK(decision.delivered == broadcast.bytes);
+
+  // VID 300 and VID 4,095 select nobody, and the drop is counted
+  for (uint16_t tci : {uint16_t(300), uint16_t(0xFFF)}) {
+    decision = decide_downstream(steering, host.make_tagged(HostFrameKind::broadcast, tci, 0, 80).bytes, false, vlans);
+    CHECK(decision.accepted && decision.vlan_drop && decision.steering.cameras == 0 && decision.delivered.empty());
+  }
+
+  // Two cameras on one VID both get it; with no camera on, VID 0 goes to all
+  VlanSettings shared{vlan_on(100), vlan_on(100), VlanTag(), vlan_on(7)};
+  CHECK_EQ(decide_downstream(steering, small.bytes, false, shared).steering.cameras, 0x3u);
+  CHECK_EQ(decide_downstream(steering, host.make_tagged(HostFrameKind::broadcast, 0x2000, 0, 70).bytes).steering.cameras,
+           kAllCameras);
+}
+
+TEST(vlan_priority_tags_and_lengths) {
+  // Priority-tagged frames of 64 and 1,522 bytes to cameras whose VLAN is off
+  VlanSettings vlans{vlan_on(100), VlanTag(), VlanTag(), VlanTag()};
+  Steering steering;
+  steering.learn(camera_address(2), 2);
+  HostTraffic host(HostTrafficConfig{});
+  for (int length : {64, 1522}) {
+    HostFrame frame = host.make_tagged(HostFrameKind::learned_unicast, 0xE000, 2, length);
+    DownstreamDecision decision = decide_downstream(steering, frame.bytes, false, vlans);
+    CHECK(decision.accepted && decision.tagged && decision.vid == 0);
+    CHECK_EQ(decision.steering.cameras, 1u << 2);
+    CHECK_EQ(decision.delivered.size(), size_t(length == 64 ? 64 : 1518));
+    CHECK(!vlan_tagged(decision.delivered));
+    CHECK(fcs_ok(decision.delivered.data(), decision.delivered.size()));
+    CHECK(std::equal(frame.bytes.begin() + 16, frame.bytes.begin() + 56, decision.delivered.begin() + 12));
+  }
+
+  // 1,522 bytes with a tag, 1,518 without, 64 at least either way
+  auto accepted = [&](const std::vector<uint8_t>& bytes) { return decide_downstream(steering, bytes, false, vlans).accepted; };
+  CHECK(accepted(host.make_tagged(HostFrameKind::broadcast, 100, 0, 1522).bytes));
+  std::vector<uint8_t> long_tagged = host.make_tagged(HostFrameKind::broadcast, 100, 0, 1522).bytes;
+  long_tagged.insert(long_tagged.begin() + 20, 0x55);
+  set_fcs(long_tagged);
+  CHECK(!accepted(long_tagged));
+  std::vector<uint8_t> long_plain = untagged_frame(kBroadcastAddress, kHostAddress, 1519, 9);
+  CHECK(!accepted(long_plain));
+  std::vector<uint8_t> short_tagged = insert_vlan_tag(untagged_frame(kBroadcastAddress, kHostAddress, 64, 9), 100);
+  short_tagged.erase(short_tagged.begin() + 20, short_tagged.begin() + 25);
+  set_fcs(short_tagged);
+  CHECK_EQ(short_tagged.size(), size_t(63));
+  CHECK(!accepted(short_tagged));
+  CHECK(!decide_downstream(steering, host.make_tagged(HostFrameKind::broadcast, 100, 0, 64, false).bytes, false, vlans)
+             .accepted);
+
+  // The camera receives what the bridge sends on its return pair: never
+  // tagged and never longer than 1,518 bytes
+  for (int i = 0; i < 200; ++i) {
+    HostFrame frame = host.make_tagged(HostFrameKind::broadcast, uint16_t(i % 3 == 0 ? 0 : 100), 0, 0);
+    DownstreamDecision decision = decide_downstream(steering, frame.bytes, false, vlans);
+    CHECK(decision.accepted);
+    CHECK(decision.delivered.size() >= 64 && decision.delivered.size() <= 1518);
+    CHECK(!vlan_tagged(decision.delivered));
+  }
+}
+
+TEST(vlan_address_rules_within_the_set) {
+  // Cameras 0 and 1 on VID 100, 2 and 3 off. Camera 0 learned, camera 2 static.
+  VlanSettings vlans{vlan_on(100), vlan_on(100), VlanTag(), VlanTag()};
+  Steering steering;
+  steering.learn(camera_address(0), 0);
+  steering.learn(camera_address(3), 3);
+  steering.set_static(2, HostTraffic::static_address(2));
+  HostTraffic host(HostTrafficConfig{});
+  auto reach = [&](const HostFrame& frame) { return decide_downstream(steering, frame.bytes, false, vlans).steering; };
+
+  SteeringResult result = reach(host.make_tagged(HostFrameKind::learned_unicast, 100, 0, 200));
+  CHECK(result.cameras == 1u << 0 && !result.flood);
+  // Held by a camera outside the set: every camera of the set, counted as a flood
+  result = reach(host.make_tagged(HostFrameKind::learned_unicast, 100, 3, 200));
+  CHECK(result.cameras == 0x3u && result.flood);
+  result = reach(host.make(HostFrameKind::learned_unicast, 0, 200));
+  CHECK(result.cameras == 0xCu && result.flood);
+  result = reach(host.make(HostFrameKind::static_unicast, 2, 200));
+  CHECK(result.cameras == 1u << 2 && !result.flood);
+  result = reach(host.make_tagged(HostFrameKind::multicast, 100, 0, 200));
+  CHECK(result.cameras == 0x3u && !result.flood);
+  result = reach(host.make_tagged(HostFrameKind::unknown_unicast, 0, 0, 200));
+  CHECK(result.cameras == 0xCu && result.flood);
+}
+
+TEST(vlan_write_during_a_frame) {
+  VlanHistory history;
+  history.set(1, 10.0e6, vlan_on(100));
+  history.write(1, 50.0e6, 0x00000000u);
+  history.write(2, 60.0e6, 0x80000000u | 100u);
+  CHECK(history.at(1, 9.0e6) == VlanTag());
+  CHECK(history.at(1, 10.0e6) == vlan_on(100));
+  CHECK_EQ(history.during(1, 40.0e6, 55.0e6).size(), size_t(2));
+  CHECK_EQ(history.snapshots(0.0, 100.0e6).size(), size_t(4));
+
+  Steering steering;
+  HostTraffic host(HostTrafficConfig{});
+  HostFrame frame = host.make_tagged(HostFrameKind::broadcast, 100, 0, 300);
+  DownstreamChoices before = decide_downstream(steering, frame.bytes, false, history, 20.0e6, 21.0e6);
+  CHECK_EQ(before.decisions.size(), size_t(1));
+  CHECK_EQ(before.certain(), 1u << 1);
+
+  // Read around the write to camera 1: old or new value, whole. In the
+  // second case no camera is on with VID 100 and the frame is dropped.
+  DownstreamChoices around = decide_downstream(steering, frame.bytes, false, history, 49.0e6, 51.0e6);
+  CHECK_EQ(around.decisions.size(), size_t(2));
+  CHECK_EQ(around.certain(), 0u);
+  CHECK_EQ(around.possible(), 1u << 1);
+  CHECK_EQ(around.reaching(1u << 1), 0);
+  CHECK(around.reaching(0) == 1 && around.decisions[1].vlan_drop);
+
+  // Across both writes: camera 1 and then camera 2, never both
+  DownstreamChoices both = decide_downstream(steering, frame.bytes, false, history, 49.0e6, 61.0e6);
+  CHECK_EQ(both.possible(), 0x6u);
+  CHECK_EQ(both.reaching(0x6u), -1);
+  CHECK(both.reaching(1u << 2) >= 0);
+}
+
+namespace {
+
+// The legal merge above, with each camera's VLAN_TAG read at the choice
+std::vector<RgmiiFrame> legal_vlan_merge(const std::vector<Offer>& offers, double latency_ps,
+                                         const VlanHistory& history) {
+  std::vector<RgmiiFrame> sent = legal_merge(offers, latency_ps);
+  std::vector<RgmiiFrame> kept;
+  for (RgmiiFrame& frame : sent) {
+    int camera = int(source_of(frame.bytes) & 3);
+    std::optional<std::vector<uint8_t>> bytes = upstream_frame(frame.bytes, history.at(camera, frame.start_ps));
+    if (!bytes)
+      continue;
+    frame.end_ps += double(bytes->size() - frame.bytes.size()) * 8000.0;
+    frame.bytes = *bytes;
+    kept.push_back(frame);
+  }
+  return kept;
+}
+
+MergeChecker run_vlan_merge(const std::vector<Offer>& offers, const std::vector<RgmiiFrame>& sent,
+                            const VlanHistory& history, const std::vector<std::pair<int, double>>& writes) {
+  MergeConfig config;
+  config.allowance_ps = 5.0e6;
+  MergeChecker checker(config);
+  for (const auto& [camera, time] : writes)
+    checker.vlan_write(camera, time, history.at(camera, time).register_value());
+  size_t next = 0;
+  for (const RgmiiFrame& frame : sent) {
+    while (next < offers.size() && offers[next].ready_ps <= frame.start_ps) {
+      checker.offer(offers[next].camera, offers[next].bytes, offers[next].ready_ps);
+      ++next;
+    }
+    checker.offered_until(frame.start_ps);
+    checker.transmitted(frame);
+  }
+  double end = sent.empty() ? 0.0 : sent.back().end_ps + 300.0e6;
+  while (next < offers.size())
+    checker.offer(offers[next].camera, offers[next].bytes, offers[next].ready_ps), ++next;
+  checker.offered_until(end);
+  checker.finish(end);
+  return checker;
+}
+
+void print_errors(const MergeChecker& checker) {
+  for (size_t i = 0; i < checker.errors().size() && i < 3; ++i)
+    std::printf("     %s\n", checker.errors()[i].c_str());
+}
+
+} // namespace
+
+TEST(merge_checker_vlan_tags) {
+  // Camera 0 on VID 100 from the start, camera 1 switched on to VID 200 in
+  // mid-traffic, and every third frame of camera 3 carrying its own tag
+  // while camera 3's VLAN is switched on
+  std::vector<Offer> offers = camera_offers(58, 1.5e9);
+  int own_tags = 0;
+  for (Offer& offer : offers)
+    if (offer.camera == 3 && (own_tags++ % 3) == 0 && offer.bytes.size() <= 1514)
+      offer.bytes = insert_vlan_tag(offer.bytes, 0x0042);
+  const double middle = offers[offers.size() / 2].ready_ps;
+  VlanHistory history;
+  history.set(0, 0.0, vlan_on(100, 6));
+  history.set(1, middle, vlan_on(200));
+  history.set(3, middle, vlan_on(300));
+  const std::vector<std::pair<int, double>> writes{{0, 0.0}, {1, middle}, {3, middle}};
+
+  std::vector<RgmiiFrame> good = legal_vlan_merge(offers, 3.0e6, history);
+  MergeChecker checker = run_vlan_merge(offers, good, history, writes);
+  print_errors(checker);
+  const MergeStats& stats = checker.stats();
+  std::printf("     %zu frames, tagged %llu %llu %llu %llu, camera 3 tags dropped %llu, %llu undecided\n", good.size(),
+              (unsigned long long)stats.tagged[0], (unsigned long long)stats.tagged[1],
+              (unsigned long long)stats.tagged[2], (unsigned long long)stats.tagged[3],
+              (unsigned long long)stats.vlan_drops[3], (unsigned long long)stats.vlan_undecided);
+  CHECK(checker.errors().empty());
+  CHECK_EQ(stats.tagged[0], stats.frames[0]);
+  CHECK(stats.tagged[1] > 5 && stats.tagged[1] < stats.frames[1]);
+  CHECK_EQ(stats.tagged[2], uint64_t(0));
+  CHECK(stats.vlan_drops[3] > 2);
+  CHECK_EQ(stats.vlan_drops[0] + stats.vlan_drops[1] + stats.vlan_drops[2], uint64_t(0));
+
+  // One fault at a time; each must give at least one error
+  auto faulty = [&](const char* name, const std::function<void(std::vector<RgmiiFrame>&)>& fault) {
+    std::vector<RgmiiFrame> sent = good;
+    fault(sent);
+    MergeChecker judged = run_vlan_merge(offers, sent, history, writes);
+    std::printf("     %-26s %zu errors: %s\n", name, judged.errors().size(),
+                judged.errors().empty() ? "-" : judged.errors().front().c_str());
+    CHECK(!judged.errors().empty());
+  };
+  auto first_of = [&](std::vector<RgmiiFrame>& sent, int camera, double after) -> RgmiiFrame* {
+    for (RgmiiFrame& frame : sent)
+      if (int(source_of(frame.bytes) & 3) == camera && frame.start_ps > after)
+        return &frame;
+    return nullptr;
+  };
+  faulty("FCS over the untagged frame", [&](auto& sent) {
+    RgmiiFrame* frame = first_of(sent, 0, 0.0);
+    std::copy(frame->bytes.end() - 8, frame->bytes.end() - 4, frame->bytes.end() - 4);
+  });
+  faulty("old VID with the new PCP", [&](auto& sent) {
+    RgmiiFrame* frame = first_of(sent, 0, 0.0);
+    frame->bytes[14] ^= 0x20;
+    set_fcs(frame->bytes);
+  });
+  faulty("tag on a camera that is off", [&](auto& sent) {
+    RgmiiFrame* frame = first_of(sent, 2, 0.0);
+    frame->bytes = insert_vlan_tag(frame->bytes, 100);
+  });
+  faulty("untagged after the write", [&](auto& sent) {
+    RgmiiFrame* frame = first_of(sent, 1, middle + 50.0e6);
+    frame->bytes = remove_vlan_tag(frame->bytes);
+  });
+  faulty("own tag sent while on", [&](auto& sent) {
+    for (const Offer& offer : offers)
+      if (offer.camera == 3 && vlan_tagged(offer.bytes) && offer.ready_ps > middle + 50.0e6) {
+        RgmiiFrame* frame = first_of(sent, 3, offer.ready_ps + 10.0e6);
+        frame->bytes = offer.bytes;
+        return;
+      }
+  });
+  faulty("own tag dropped while off", [&](auto& sent) {
+    for (size_t i = 0; i < sent.size(); ++i)
+      if (vlan_tagged(sent[i].bytes) && int(source_of(sent[i].bytes) & 3) == 3) {
+        sent.erase(sent.begin() + long(i));
+        return;
+      }
+  });
+}
+
+TEST(merge_checker_vlan_write_in_a_frame_window) {
+  // A write that lands between the merge's choice and the first byte after
+  // the SFD: the frame may follow either value, but only one of them whole
+  std::vector<Offer> offers = camera_offers(59, 1.0e9);
+  std::vector<RgmiiFrame> plain = legal_merge(offers, 3.0e6);
+  const RgmiiFrame* target = nullptr;
+  for (const RgmiiFrame& frame : plain)
+    if (target == nullptr && frame.start_ps > 300.0e6 && int(source_of(frame.bytes) & 3) == 2)
+      target = &frame;
+  CHECK(target != nullptr);
+  if (target == nullptr)
+    return;
+  const double write = target->start_ps + 20.0e3;
+  VlanHistory history;
+  history.set(2, write, vlan_on(55));
+  const std::vector<std::pair<int, double>> writes{{2, write}};
+
+  for (bool tag_target : {false, true}) {
+    std::vector<RgmiiFrame> sent = legal_vlan_merge(offers, 3.0e6, history);
+    for (RgmiiFrame& frame : sent)
+      if (frame.start_ps == target->start_ps)
+        frame.bytes = upstream_frame(target->bytes, tag_target ? vlan_on(55) : VlanTag()).value();
+    MergeChecker checker = run_vlan_merge(offers, sent, history, writes);
+    print_errors(checker);
+    CHECK(checker.errors().empty());
+    CHECK(checker.stats().vlan_undecided >= 1);
+  }
+}

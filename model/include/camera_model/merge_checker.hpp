@@ -33,6 +33,9 @@ struct MergeConfig {
 
 struct MergeStats {
   std::array<uint64_t, kCameras> frames{};   // sent and matched
+  std::array<uint64_t, kCameras> tagged{};   // of these, sent with a VLAN tag inserted
+  std::array<uint64_t, kCameras> vlan_drops{}; // tagged camera frames dropped while the camera's VLAN was on
+  uint64_t vlan_undecided = 0;    // frames whose window held two VLAN_TAG values
   std::array<uint64_t, kCameras> voided{};   // missing or cut short after a declared reset
   std::array<uint64_t, kCameras> overflows{}; // missing, excused by allow_overflow
   uint64_t choices_checked = 0;   // round-robin choices with at least one rival decided
@@ -62,6 +65,13 @@ public:
   void merge_reset();
   // The bridge counted so many upstream FIFO overflows for camera k
   void allow_overflow(int camera, uint64_t frames) { overflow_allowance_[size_t(camera)] += frames; }
+
+  // Camera k's VLAN_TAG took this value at time_ps. The merge reads it once
+  // per frame, between its choice and the frame's first byte after the SFD,
+  // so a frame whose window holds a write may follow either value, but one
+  // value whole.
+  void vlan_write(int camera, double time_ps, uint32_t written) { vlan_.write(camera, time_ps, written); }
+  const VlanHistory& vlan() const { return vlan_; }
 
   // Judges what is left and reports frames lost by now_ps
   void finish(double now_ps);
@@ -93,12 +103,16 @@ private:
 
   void judge(const RgmiiFrame& frame);
   bool voidable(int camera, const Offered& offered) const;
-  bool excuse_missing(int camera, const Offered& offered);
+  bool excuse_missing(int camera, const Offered& offered, double until_ps);
+  // The frame carries a tag and the camera's VLAN was on at some time from
+  // its completion to until_ps, so the merge may have dropped it
+  bool vlan_droppable(int camera, const Offered& offered, double until_ps) const;
   void check_order(int camera, const Offered& chosen, const RgmiiFrame& frame);
   void check_lost(double now_ps);
   void error(const std::string& text);
 
   MergeConfig config_;
+  VlanHistory vlan_;
   std::array<std::deque<Offered>, kCameras> offered_;
   std::array<std::vector<Reset>, kCameras> resets_;
   std::array<uint64_t, kCameras> overflow_allowance_{};
