@@ -577,11 +577,13 @@ TEST(vlan_downstream_sets_and_padding) {
   CHECK(decision.accepted && decision.tagged && decision.vid == 100 && !decision.vlan_drop);
   CHECK_EQ(decision.steering.cameras, 1u << 0);
   CHECK_EQ(decision.delivered.size(), size_t(64));
-  CHECK(std::equal(small.bytes.begin(), small.bytes.begin() + 12, decision.delivered.begin()));
-  CHECK(std::equal(small.bytes.begin() + 16, small.bytes.end() - 4, decision.delivered.begin() + 12));
-  for (size_t i = 56; i < 60; ++i)
-    CHECK_EQ(int(decision.delivered[i]), 0);
-  CHECK(fcs_ok(decision.delivered.data(), decision.delivered.size()));
+  if (decision.delivered.size() == 64) {
+    CHECK(std::equal(small.bytes.begin(), small.bytes.begin() + 12, decision.delivered.begin()));
+    CHECK(std::equal(small.bytes.begin() + 16, small.bytes.end() - 4, decision.delivered.begin() + 12));
+    for (size_t i = 56; i < 60; ++i)
+      CHECK_EQ(int(decision.delivered[i]), 0);
+    CHECK(fcs_ok(decision.delivered.data(), decision.delivered.size()));
+  }
 
   // Broadcasts: tagged VID 200 to camera 1, untagged to cameras 2 and 3
   HostFrame tagged_broadcast = host.make_tagged(HostFrameKind::broadcast, 200, 1, 100);
@@ -616,6 +618,8 @@ TEST(vlan_priority_tags_and_lengths) {
     CHECK(decision.accepted && decision.tagged && decision.vid == 0);
     CHECK_EQ(decision.steering.cameras, 1u << 2);
     CHECK_EQ(decision.delivered.size(), size_t(length == 64 ? 64 : 1518));
+    if (decision.delivered.size() < 64)
+      continue;
     CHECK(!vlan_tagged(decision.delivered));
     CHECK(fcs_ok(decision.delivered.data(), decision.delivered.size()));
     CHECK(std::equal(frame.bytes.begin() + 16, frame.bytes.begin() + 56, decision.delivered.begin() + 12));
@@ -789,9 +793,9 @@ TEST(merge_checker_vlan_tags) {
   CHECK_EQ(stats.vlan_drops[0] + stats.vlan_drops[1] + stats.vlan_drops[2], uint64_t(0));
 
   // One fault at a time; each must give at least one error
-  auto faulty = [&](const char* name, const std::function<void(std::vector<RgmiiFrame>&)>& fault) {
+  auto faulty = [&](const char* name, const std::function<bool(std::vector<RgmiiFrame>&)>& fault) {
     std::vector<RgmiiFrame> sent = good;
-    fault(sent);
+    CHECK(fault(sent));
     MergeChecker judged = run_vlan_merge(offers, sent, history, writes);
     std::printf("     %-26s %zu errors: %s\n", name, judged.errors().size(),
                 judged.errors().empty() ? "-" : judged.errors().front().c_str());
@@ -805,35 +809,57 @@ TEST(merge_checker_vlan_tags) {
   };
   faulty("FCS over the untagged frame", [&](auto& sent) {
     RgmiiFrame* frame = first_of(sent, 0, 0.0);
-    std::copy(frame->bytes.end() - 8, frame->bytes.end() - 4, frame->bytes.end() - 4);
+    if (frame != nullptr)
+      std::copy(frame->bytes.end() - 8, frame->bytes.end() - 4, frame->bytes.end() - 4);
+    return frame != nullptr;
   });
   faulty("old VID with the new PCP", [&](auto& sent) {
     RgmiiFrame* frame = first_of(sent, 0, 0.0);
-    frame->bytes[14] ^= 0x20;
-    set_fcs(frame->bytes);
+    if (frame != nullptr) {
+      frame->bytes[14] ^= 0x20;
+      set_fcs(frame->bytes);
+    }
+    return frame != nullptr;
   });
   faulty("tag on a camera that is off", [&](auto& sent) {
     RgmiiFrame* frame = first_of(sent, 2, 0.0);
-    frame->bytes = insert_vlan_tag(frame->bytes, 100);
+    if (frame != nullptr)
+      frame->bytes = insert_vlan_tag(frame->bytes, 100);
+    return frame != nullptr;
   });
   faulty("untagged after the write", [&](auto& sent) {
     RgmiiFrame* frame = first_of(sent, 1, middle + 50.0e6);
+    if (frame == nullptr || !vlan_tagged(frame->bytes))
+      return false;
     frame->bytes = remove_vlan_tag(frame->bytes);
+    return true;
   });
   faulty("own tag sent while on", [&](auto& sent) {
     for (const Offer& offer : offers)
       if (offer.camera == 3 && vlan_tagged(offer.bytes) && offer.ready_ps > middle + 50.0e6) {
         RgmiiFrame* frame = first_of(sent, 3, offer.ready_ps + 10.0e6);
+        if (frame == nullptr)
+          return false;
         frame->bytes = offer.bytes;
-        return;
+        return true;
       }
+    return false;
+  });
+  faulty("untagged frame lost while on", [&](auto& sent) {
+    for (size_t i = 10; i < sent.size(); ++i)
+      if (int(source_of(sent[i].bytes) & 3) == 0) {
+        sent.erase(sent.begin() + long(i));
+        return true;
+      }
+    return false;
   });
   faulty("own tag dropped while off", [&](auto& sent) {
     for (size_t i = 0; i < sent.size(); ++i)
       if (vlan_tagged(sent[i].bytes) && int(source_of(sent[i].bytes) & 3) == 3) {
         sent.erase(sent.begin() + long(i));
-        return;
+        return true;
       }
+    return false;
   });
 }
 
