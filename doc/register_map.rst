@@ -286,7 +286,8 @@ Global registers
      - MAC_RX_DROPS
      - R
      - 0
-     - Bits 31:16 unknown unicast frames sent to all four cameras, bits 15:0
+     - Bits 31:16 unicast frames flooded to every camera that the frame's
+       VID selects (unknown, or held by a camera outside that set), bits 15:0
        frames dropped for lack of room in the receive FIFO (pushed from the
        receive clock)
    * - 0x0054
@@ -686,7 +687,8 @@ FRAME_TIMESTAMP_LOW takes the low half and copies FRAME_TIMESTAMP_HIGH and
 FRAME_INFO into read registers in the same cycle, so reading the three in
 the order LOW, HIGH, INFO gives one frame's values even when the next frame
 starts between the reads. The frame count in FRAME_INFO 31:16 and bits 15:8
-of the flags count the same rises of VFV and wrap.
+of the flags count the same rises of VFV and wrap. The first frame after a
+reset of the port (the sys reset or the camera's sys soft reset) has count 0.
 
 VLAN_TAG is written whole. A write whose VID is 0 or 4,095 stores the enable
 bit as 0, so the camera's VLAN is off and the register reads back with bit 31

@@ -748,6 +748,10 @@ symbol of its line 0 reached the camera's lane pins, in TIME_COUNT units
 interleaver matrix. It is not the time at which line 0 leaves the port,
 because the deinterleaver alone moves that by up to 55 us from frame to frame.
 The first symbol of line 0 is the first byte of its video container header.
+A symbol reaches the pins at the start of the earliest UI that carries any of
+its bits, on the pair with the least skew. This is also the instant that a
+pixel's latency is measured from. The camera model records this time for
+every line 0 it sends, and the testbench judges the stamps against it.
 
 We get there in three steps. The lane side numbers every matrix start and
 tells sys_clk when it happened. sys_clk stamps each mark with TIME_COUNT in a
@@ -775,14 +779,22 @@ table, where n is the lane's number, sampled in the same cycle. The number
 changed together with the toggle, at least two sys_clk cycles before the
 synchronized toggle shows the change, and it then holds for a matrix
 (54.97 us), so it is sampled settled. The mark table has 16 entries of 64
-bits of time and 2 bits of epoch, and no reset.
+bits of time and 2 bits of epoch, which have no reset. Each entry also has a
+valid bit, which the sys reset clears and a mark sets.
 
 Marks come one matrix apart, so entry n is written again 16 matrices
 (879.5 us) after it was last written. A frame's line 0 leaves the port at
 most 205 us after its matrix's mark (55 us to the end of the matrix and the
 150 us latency limit). An entry older than 2^16 cycles (524.3 us) therefore
-belongs to an earlier use of the number: its mark was missed, for example
-while the sys side was in reset, and the frame gets no valid stamp.
+belongs to an earlier use of the number, and the frame gets no valid stamp.
+
+The valid bits are needed because a sys reset restarts TIME_COUNT at 0, so an
+entry left from before the reset can look fresh. For example, a sys reset
+that covers the mark of matrix n leaves entry n with the mark of 16 matrices
+earlier, say count 11,500 of the old run. If the frame's VFV rises at count
+15,000 of the new run, that entry is 3,500 cycles old by the age test alone,
+and the frame would leave VALID with a stamp some 90 us off. An entry that is
+not valid gives NO_MARK instead.
 
 Number through the decode path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -811,7 +823,9 @@ most 8,244, so it takes 13 bits. Counting symbols instead, at 3.33 ns a
 symbol, would leave out the header words and be up to 0.53 us short at the
 end of the matrix (LR-01). For example, line 0's header at block 63, offset
 237 is symbol 238 of codeword 63, word 97 x 79 + 1 + (64 + 63) div 2 = 7,727,
-51.513 us after the mark.
+which starts 51.513 us after the matrix's header word at the pins. Symbol 238
+of an odd codeword is in bits 15:8 of its word, so it reaches the pins two UIs
+(3.3 ns) later, at 51.517 us.
 
 The demultiplexer passes the matrix number and w with the line (lb_matrix,
 lb_offset), and the port takes them from the line's slot record.
@@ -825,11 +839,12 @@ entry lb_matrix of the mark table and forms
     stamp = mark time + round(w x 5 / 6) - D_CAPTURE
 
 where w x 5 / 6 converts link words of 6.667 ns into 8 ns counts, and
-D_CAPTURE is the fixed delay from the matrix header's last bit at the pins to
-the mark's capture on sys_clk, counted in TIME_COUNT units and set in
-``video_port`` (its derivation and value are given with the capture path in
-the RTL, and the top-level timestamp tests measure the error against the
-camera model's pin record).
+D_CAPTURE is the fixed delay from the start of the matrix header word at the
+pins (its first UI on the earliest pair, as for any symbol) to the mark's
+capture on sys_clk, counted in TIME_COUNT units and set in ``video_port``
+(its derivation and value are given with the capture path in the RTL, and
+the top-level timestamp tests measure the error against the camera model's
+pin record).
 
 .. list-table:: Timestamp error budget
    :header-rows: 1
@@ -842,16 +857,19 @@ camera model's pin record).
      - 8
    * - Lane word phase at the mark (one lane cycle)
      - 6.7
-   * - Pair skew, the deskew's 4 lane cycles of range taken as 20 ns
+   * - Pair skew, from the earliest pair, where the pin time is taken, to the
+       latest, which the deskew follows (12 UIs)
      - 20
    * - Crystal offset over one matrix, 200 ppm of 54.97 us
      - 11
    * - Rounding of w x 5 / 6
      - 4
+   * - Symbol in bits 15:8 of its word, two UIs after the word starts
+     - 3.3
    * - Total
-     - 57.7
+     - 61.0
 
-The bound is 100 ns, so 42 ns remain for the error of D_CAPTURE itself.
+The bound is 100 ns, so 39 ns remain for the error of D_CAPTURE itself.
 
 Flags and special frames
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -883,8 +901,9 @@ FRAME_INFO register (register map).
        rise of VFV. The stamp is on the old time base and VALID is clear
    * - 4
      - NO_MARK
-     - Line 0's mark table entry is older than 2^16 cycles. The stamp is
-       zero and VALID is clear
+     - Line 0's mark table entry is not valid, or it has the epoch of the
+       rise of VFV and is older than 2^16 cycles. The stamp is zero and
+       VALID is clear
    * - 15:8
      - FRAME_COUNT
      - Bits 7:0 of the port's frame count, which counts every rise of VFV
@@ -897,6 +916,18 @@ the old time base with VALID clear, and the first frame whose matrix starts
 after the load has a valid stamp on the new base. Four loads within 205 us
 would wrap the epoch, and the host must space its loads by more than that.
 A blank frame stamped in the cycle of a load takes the loaded value.
+
+The age of an entry is TIME_COUNT less the entry's time, as an unsigned 64-bit
+difference, and it is tested only when the epochs match, because an age taken
+across a load means nothing. A camera frame therefore carries at most one of
+NO_LINE0, NO_MARK and RELOADED, and VALID when it carries none. For example, a
+frame in flight across a load that moves TIME_COUNT back by 1 ms is RELOADED
+with its stamp on the old base, and not NO_MARK.
+
+The flags are fixed when VFV rises. A frame that the line timer opens after
+the blanking, because line 0 is late or lost, carries NO_LINE0 even when the
+real line 0 commits within the frame's 32-cycle lead and is sent in place of
+the substitute.
 
 Resets
 ------
