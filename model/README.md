@@ -42,10 +42,13 @@ top-level testbench uses beside the ones above.
 | `Steering` | `ethernet.hpp` | The address table and the delivery rules of the downstream path |
 | `HostTraffic` | `ethernet.hpp` | Downstream frames from the host: ARP broadcast, multicast, unicast to a learned, a static or an unknown address |
 | `MergeChecker` | `merge_checker.hpp` | Checks the frames on RGMII transmit against the frames each camera offered |
+| `VlanHistory` | `ethernet.hpp` | The VLAN_TAG registers over time, for frames that read them around a write |
+| `TimeCount`, `FrameStamps` | `timestamps.hpp` | TIME_COUNT as the bench runs it, and the stamp and flags that each port frame must carry |
 
 Time inside the camera is counted in words of its own 150 MHz clock, and the
 sensor runs from the same crystal, so the 20.833 us line period is exactly
-3,125 words. Picoseconds only appear in `LinkClock` and `PairSerializer`.
+3,125 words. Picoseconds only appear in `LinkClock`, `PairSerializer` and
+the frame timestamps.
 
 The scheduler fills the container stream in real time, one matrix period
 ahead of sending it. `fill_word(b)` gives the word in which stream byte b is
@@ -138,6 +141,114 @@ messages are made, only from `traffic_start_word` to `traffic_end_word`, and
 FCS byte (`EthernetFrame::bad_fcs`). Each delivery also names the codeword of
 its matrix that holds its last byte (`codeword`), so a bench can tell when the
 bridge's deinterleaver has read it.
+
+## Frame timestamps
+
+`timestamps.hpp` holds the camera side of the frame timestamps and their
+check. The pin time of a symbol is the start of the earliest UI that carries
+any of its bits: UI 4 w + s of the link word w that holds it, where s is 0 for
+bits 7:0 and 2 for bits 15:8, on the pair with the least skew, with the
+crystal's offset and drift. That is the instant a pixel's latency is measured
+from. We take the earliest pair because the bridge cannot see the skew: its
+deskew follows the latest pair, so the stamp runs late by at most the spread
+between the pairs (12 UIs, 20 ns, in the harness budget), which is the pair
+skew term of the specification's error budget. Times are integer picoseconds,
+rounded as `CameraPins` rounds its edges.
+
+The camera keeps every line 0 container it places (`line_zero_records()`,
+apart from `containers()`, which the bench pops), and these give the stimulus
+record without looking at the bridge.
+
+| Call | Gives |
+|---|---|
+| `line_zero_pins(link)` | Every frame whose line 0 the camera sent, oldest first |
+| `line_zero_pins(link, tag)` | The newest frame with that container frame tag |
+| `line_zero_pins_at(link, header)` | The frame whose line 0 header is at that stream byte |
+| `symbol_place(byte)`, `arrival_word(i, j)` | Matrix, codeword, symbol, link word w and UI slot of a stream byte |
+| `pin_time_ps(serializer, word, slot)`, `symbol_pin_time_ps` | Pin time of a UI or a stream byte |
+
+Each `LineZeroPins` has the frame number and tag, the header's stream byte
+and place, `pin_ps`, `matrix_pin_ps` (the matrix's header word) and
+`on_pins`, which is false when a dropout swallowed the word.
+
+`TimeCount` follows TIME_COUNT as the bench runs it: `start(t)` at the
+sys_clk edge from which it holds 0 after a sys reset, `stop(t)` when the sys
+reset is asserted, and `load(t, value)` at the edge of the cycle in which a
+load of TIME_COUNT_LOW takes effect. The origin must be right to a cycle,
+because the bound is 12.5 cycles.
+
+`FrameStamps` gives what each port frame must carry. `camera_frame(opening,
+vfv_ps, count)` takes the `FrameOpening` of a `kFrameStart` event of
+`PortModel`, the VCLK edge at which VFV was first seen high and the bench's
+own count of VFV rises since the port's reset. `blank_frame(vfv_ps, count)` is
+for the port's blank frames. The expectation holds one outcome, or two when a
+load, a sys reset or a window edge leaves the port a choice:
+
+| Opening | Flags | Stamp |
+|---|---|---|
+| `kLineZero` | VALID | Within 0.1 us of line 0's pin time |
+| `kLineZero`, a load between the mark and VFV | RELOADED | The same, on the time base of the mark |
+| `kLineZero`, the mark taken before the last sys reset, or older than 2^16 cycles on one base | NO_MARK | 0 |
+| `kJoined`, `kLostLineZero`, `kTimer` | NO_LINE0 | 0 |
+| Blank frame | VALID, BLANK | TIME_COUNT in a cycle from `vfv_lag_cycles` before the VFV edge to it |
+
+The mark is taken somewhere from `mark_delay_min_ps` to `mark_delay_max_ps`
+(0 to 1 us) after the matrix's header word reaches the pins, so a load or
+reset in that window allows both outcomes. A test that wants one outcome
+keeps its loads and resets away from matrix starts. `check(expected, words)`
+compares the stamp and flags words, `read_lead(vd, n, words)` takes them from
+VD in cycles 8 to 12 after the rise of VFV and requires zero in the other
+cycles up to n, and `check_registers` takes FRAME_TIMESTAMP_LOW, HIGH and
+FRAME_INFO. `check_loose` judges a frame whose start the port model did not
+see: it accepts a blank frame, NO_LINE0, NO_MARK after a reset or load, or a
+stamp that one of the camera's line 0 headers of the last 206 us allows.
+Each check returns `ok`, the error text and, for a real line 0, the stamp's
+error in picoseconds.
+
+`PortEvent::opening` tells how the port opened a frame: with the camera's
+line 0, with a later line after a switch from blank frames, with a later line
+of a new frame whose line 0 was lost, or by the line timer. Every
+`CommittedLine` also carries the stream byte of its container header
+(`header`), from which the bridge's lb_matrix and lb_offset follow.
+
+`place_video_header(config, byte, wanted)` finds a sensor phase and a short
+Ethernet frame that put a video line's header on a given stream byte, as the
+worst-case runs need, and `queue_placement_frame` queues that frame.
+
+## VLAN tags
+
+`VlanTag::stored(value)` is what VLAN_TAG keeps for a write (the enable
+cleared for VID 0 and 4,095). Upstream, `upstream_frame(frame, tag)` gives the
+frame the merge sends: unchanged while the camera's VLAN is off, tagged after
+the source address with a fresh FCS while it is on, and nothing while it is on
+and the camera's frame already carries TPID 0x8100. Downstream,
+`decide_downstream(steering, frame, rx_error, settings)` now also takes the
+four VLAN_TAG values. It accepts 64 to 1,518 bytes, or 1,522 with a tag,
+selects the cameras by VID (`vlan_cameras`), applies the address rules within
+that set, and gives `delivered`, the bytes every camera reached receives: the
+tag removed, zeros up to 60 bytes and a fresh FCS. `vlan_drop` marks a frame
+that selected no camera (MAC_VLAN_DROPS), and `steering.flood` one flooded
+within the set (MAC_RX_DROPS 31:16). Without settings every camera is off, as
+in release 1.0.
+
+A VLAN_TAG write takes effect at a frame boundary, so the bench gives each
+write at the time it landed. `VlanHistory` keeps them, and
+`decide_downstream(steering, frame, rx_error, history, from_ps, to_ps)` gives
+a `DownstreamChoices` with one decision per snapshot of the four registers in
+that window: `certain()` and `possible()` are the cameras that every and some
+decision reach, and `reaching(mask)` finds the decision that matches what the
+cameras got. The window runs from the frame's start on RGMII to the latest
+time its first byte can reach the downstream side.
+
+`MergeChecker::vlan_write(camera, t, value)` does the same upstream. A
+transmitted frame may follow any value that the camera's register held from
+the merge's earliest choice to its first byte after the SFD, but one value
+whole. A half-tagged frame (old VID with new PCP, an FCS over the untagged
+bytes, a tag on a camera that is off) matches no offered frame and is an
+error. A tagged camera frame that is never sent is a VLAN drop when the
+camera's VLAN was on at some time from its completion to when it was passed
+over, and a lost frame otherwise. `stats()` counts `tagged`, `vlan_drops`
+(compare with VLAN_EVENTS) and `vlan_undecided`.
 
 ## Return channel
 
@@ -235,3 +346,10 @@ takes the reading below.
 - The reference aligns after 16 frames with at most one bad header and takes
   the next matrix start. The bridge needs longer, which only matters while
   the checker is loose.
+- A line 0 with flagged pixels but an intact header is a real line 0, and its
+  frame's stamp is VALID.
+- Downstream, the address table's answer is taken as in 1.0 (group bit,
+  static address of the lowest camera, learned entry) and then held against
+  the VID's set. An address whose camera lies outside the set is flooded
+  within the set, even when another camera of the set has the same static
+  address.
