@@ -1499,8 +1499,9 @@ subject to the rules below.
        each camera's lane domain is reset in the order of Resets above and
        released after its clock monitor has seen a good window. The video
        ports' dec sides stop accepting lines. rgmii_rx is reset with sys.
-       After release each port sends blank frames until its camera's link is
-       up
+       TIME_COUNT restarts from 0 with epoch 0, and every mark table entry
+       becomes not valid. After release each port sends blank frames until
+       its camera's link is up
    * - dec (RESET_N low, or PLL B not locked)
      - Every deinterleaver, decoder, descrambler and demultiplexer restarts,
        and the lane FIFOs' dec sides are reset, so the lane sides refuse
@@ -1522,7 +1523,8 @@ subject to the rules below.
    * - Camera k sys side (soft reset)
      - Video port k drives VFV, VLV, VFLAG and VD low and its dec side stops
        accepting lines. After release the port empties the line buffer and
-       sends blank frames until the link is up
+       sends blank frames until the link is up. Its frame count restarts at
+       0. The camera's mark table is kept, because TIME_COUNT runs on
    * - rgmii_rx (sys, SOFT_RESET bit 28, or the RGMII clock missing)
      - The receive side drops any frame in progress, and a frame that was
        being copied from the receive FIFO when the reset came is discarded

@@ -8,7 +8,7 @@ against. It is plain C++17 with no library beyond the standard one.
 
 ```
 make -C model lib        # build/model/libcamera_model.a
-make -C model test       # unit tests, about 12 s
+make -C model test       # unit tests, about 15 s
 make -C model residual   # residual-error rates, several minutes on 2 cores
 ```
 
