@@ -228,8 +228,8 @@ selects the cameras by VID (`vlan_cameras`), applies the address rules within
 that set, and gives `delivered`, the bytes every camera reached receives: the
 tag removed, zeros up to 60 bytes and a fresh FCS. `vlan_drop` marks a frame
 that selected no camera (MAC_VLAN_DROPS), and `steering.flood` one flooded
-within the set (MAC_RX_DROPS 31:16). Without settings every camera is off, as
-in release 1.0.
+within the set (MAC_RX_DROPS 31:16). Without settings every camera's VLAN is
+off, so untagged frames go as in release 1.0.
 
 A VLAN_TAG write takes effect at a frame boundary, so the bench gives each
 write at the time it landed. `VlanHistory` keeps them, and
