@@ -877,6 +877,10 @@ symbol of its line 0 reached the camera's lane pins, in TIME_COUNT units
 interleaver matrix. It is not the time at which line 0 leaves the port,
 because the deinterleaver alone moves that by up to 55 us from frame to frame.
 The first symbol of line 0 is the first byte of its video container header.
+A symbol reaches the pins at the start of the earliest UI that carries any of
+its bits, on the pair with the least skew. This is also the instant that a
+pixel's latency is measured from. The camera model records this time for
+every line 0 it sends, and the testbench judges the stamps against it.
 
 We get there in three steps. The lane side numbers every matrix start and
 tells sys_clk when it happened. sys_clk stamps each mark with TIME_COUNT in a
@@ -959,14 +963,22 @@ changed together with the toggle, at least two sys_clk cycles before the
 synchronized toggle shows the change, and it then holds until the next mark,
 a matrix (54.97 us) later and never sooner than 16 frames, so it is sampled
 settled. The mark table has 16 entries of 64 bits of time and 2 bits of
-epoch, and no reset.
+epoch, which have no reset. Each entry also has a valid bit, which the sys
+reset clears and a mark sets.
 
 Marks come one matrix apart, so entry n is written again 16 matrices
 (879.5 us) after it was last written. A frame's line 0 leaves the port at
 most 205 us after its matrix's mark (55 us to the end of the matrix and the
 150 us latency limit). An entry older than 2^16 cycles (524.3 us) therefore
-belongs to an earlier use of the number: its mark was missed, for example
-while the sys side was in reset, and the frame gets no valid stamp.
+belongs to an earlier use of the number, and the frame gets no valid stamp.
+
+The valid bits are needed because a sys reset restarts TIME_COUNT at 0, so an
+entry left from before the reset can look fresh. For example, a sys reset
+that covers the mark of matrix n leaves entry n with the mark of 16 matrices
+earlier, say count 11,500 of the old run. If the frame's VFV rises at count
+15,000 of the new run, that entry is 3,500 cycles old by the age test alone,
+and the frame would leave VALID with a stamp some 90 us off. An entry that is
+not valid gives NO_MARK instead.
 
 Number through the decode path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1004,7 +1016,9 @@ most 8,244, so it takes 13 bits. Counting symbols instead, at 3.33 ns a
 symbol, would leave out the header words and be up to 0.53 us short at the
 end of the matrix (LR-01). For example, line 0's header at block 63, offset
 237 is symbol 238 of codeword 63, word 97 x 79 + 1 + (64 + 63) div 2 = 7,727,
-51.513 us after the mark.
+which starts 51.513 us after the matrix's header word at the pins. Symbol 238
+of an odd codeword is in bits 15:8 of its word, so it reaches the pins two UIs
+(3.3 ns) later, at 51.517 us.
 
 The first byte can lie in the beat before the one that completes the header,
 and in a header that straddles two blocks it lies in the codeword before. In
@@ -1032,12 +1046,13 @@ entry lb_matrix of the mark table and forms
 
 where w x 5 / 6 converts link words of 6.667 ns into 8 ns counts, and
 D_CAPTURE is the fixed delay from the start of the matrix header word at the
-pins to the mark's capture on sys_clk, counted in TIME_COUNT units and set in
-``video_port`` (its derivation and value are given with the capture path in
-the RTL, and the top-level timestamp tests measure the error against the
-camera model's pin record). D_CAPTURE is one word (6.67 ns) longer than the
-delay from the header's last bit, because word w starts w - 1 words after the
-header word ends. Its lane-side part is given under Matrix numbers and marks.
+pins (its first UI on the earliest pair, as for any symbol) to the mark's
+capture on sys_clk, counted in TIME_COUNT units and set in ``video_port``
+(its derivation and value are given with the capture path in the RTL, and
+the top-level timestamp tests measure the error against the camera model's
+pin record). D_CAPTURE is one word (6.67 ns) longer than the delay from the
+header's last bit, because word w starts w - 1 words after the header word
+ends. Its lane-side part is given under Matrix numbers and marks.
 
 .. list-table:: Timestamp error budget
    :header-rows: 1
@@ -1051,13 +1066,14 @@ header word ends. Its lane-side part is given under Matrix numbers and marks.
    * - Lane word phase and DELAYF delay at the mark (9.875 to 11.1 lane
        cycles)
      - 8.2
-   * - Pair skew, the deskew's 4 lane cycles of range taken as 20 ns
+   * - Pair skew, from the earliest pair, where the pin time is taken, to the
+       latest, which the deskew follows (12 UIs)
      - 20
    * - Crystal offset over one matrix, 200 ppm of 54.97 us
      - 11
    * - Rounding of w x 5 / 6
      - 4
-   * - First symbol in the high byte of word w
+   * - Symbol in bits 15:8 of its word, two UIs after the word starts
      - 3.3
    * - Total
      - 62.5
@@ -1094,8 +1110,9 @@ FRAME_INFO register (register map).
        rise of VFV. The stamp is on the old time base and VALID is clear
    * - 4
      - NO_MARK
-     - Line 0's mark table entry is older than 2^16 cycles. The stamp is
-       zero and VALID is clear
+     - Line 0's mark table entry is not valid, or it has the epoch of the
+       rise of VFV and is older than 2^16 cycles. The stamp is zero and
+       VALID is clear
    * - 15:8
      - FRAME_COUNT
      - Bits 7:0 of the port's frame count, which counts every rise of VFV
@@ -1108,6 +1125,18 @@ the old time base with VALID clear, and the first frame whose matrix starts
 after the load has a valid stamp on the new base. Four loads within 205 us
 would wrap the epoch, and the host must space its loads by more than that.
 A blank frame stamped in the cycle of a load takes the loaded value.
+
+The age of an entry is TIME_COUNT less the entry's time, as an unsigned 64-bit
+difference, and it is tested only when the epochs match, because an age taken
+across a load means nothing. A camera frame therefore carries at most one of
+NO_LINE0, NO_MARK and RELOADED, and VALID when it carries none. For example, a
+frame in flight across a load that moves TIME_COUNT back by 1 ms is RELOADED
+with its stamp on the old base, and not NO_MARK.
+
+The flags are fixed when VFV rises. A frame that the line timer opens after
+the blanking, because line 0 is late or lost, carries NO_LINE0 even when the
+real line 0 commits within the frame's 32-cycle lead and is sent in place of
+the substitute.
 
 Resets
 ------
@@ -1681,8 +1710,9 @@ subject to the rules below.
        each camera's lane domain is reset in the order of Resets above and
        released after its clock monitor has seen a good window. The video
        ports' dec sides stop accepting lines. rgmii_rx is reset with sys.
-       After release each port sends blank frames until its camera's link is
-       up
+       TIME_COUNT restarts from 0 with epoch 0, and every mark table entry
+       becomes not valid. After release each port sends blank frames until
+       its camera's link is up
    * - dec (RESET_N low, or PLL B not locked)
      - Every deinterleaver, decoder, descrambler and demultiplexer restarts,
        and the lane FIFOs' dec sides are reset, so the lane sides refuse
@@ -1704,7 +1734,8 @@ subject to the rules below.
    * - Camera k sys side (soft reset)
      - Video port k drives VFV, VLV, VFLAG and VD low and its dec side stops
        accepting lines. After release the port empties the line buffer and
-       sends blank frames until the link is up
+       sends blank frames until the link is up. Its frame count restarts at
+       0. The camera's mark table is kept, because TIME_COUNT runs on
    * - rgmii_rx (sys, SOFT_RESET bit 28, or the RGMII clock missing)
      - The receive side drops any frame in progress, and a frame that was
        being copied from the receive FIFO when the reset came is discarded
