@@ -538,8 +538,8 @@ commit f1630de, and from the routed runs recorded in ``runs/``. Chain cases are 
      - passed
    * - R4-14
      - note
-     - A control message that starts in the first three dec_clk cycles
-       after a dec reset is dropped, before the FIFO's write side leaves
+     - A control message that starts in the first two dec_clk cycles
+       after a dec reset (three before R4-22) is dropped, before the FIFO's write side leaves
        the reset handshake.
      - None. The demultiplexer gives no payload for a matrix period after a
        dec reset, and the drop is counted.

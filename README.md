@@ -93,17 +93,20 @@ records only.
 |---|---|---|
 | Release run | `make full` passes in 80 min 34 s: CI, four seeds placed and routed with every check, bitstream, full-length run, worst-case runs, long framer run and gate-level test | f1630de, `runs/release_f1630de.md` |
 | Place and route, four seeds | Every clock met on all four seeds: dec_clk 100.14 to 109.19 MHz (90), sys_clk 136.52 to 140.85 MHz (125), lane clocks 192.49 to 227.53 MHz (150), rgmii_rx_clk 142.49 to 154.01 MHz (125). Placed with the static placer and no placement regions | f1630de, `runs/release_f1630de.md` |
+| Place and route after 1.0 | With the new training search, PLL A's even divider and the registered control FIFO write, every clock met on all four seeds with hold, crossings, pin plan and floorplan passing: dec_clk 109.33 to 129.48 MHz, sys_clk 126.87 to 143.00 MHz, lane clocks 176.24 to 238.55 MHz, rgmii_rx_clk 140.00 to 161.42 MHz, worst hold slack 0.243 ns, 2,621 crossings | e6803fb, `runs/pnr_e6803fb.md` |
 | Hold | 81,504 register inputs per seed meet hold with a clock skew bound of 0.084 ns (nextpnr's modelled clock spread; the data sheet figure is waived, see known issues), worst slack 0.243 ns; no violation from nextpnr | f1630de, `doc/clocks_resets.rst` (Hold and clock skew) |
 | Crossings | 2,621 paths between clocks on every seed, each ending in a synchronizer or FIFO and shorter than the faster clock's period in routed delay, none failing; table per clock pair in `doc/crossing_delays.rst` | f1630de, seed 1 |
 | Floorplan | The region table passes its 57 rules against the synthesis (`make floorplan`, CI). Routed without regions, the seeds hold 88, 85, 89 and 85 of the report's 100 rules, and the report lists each departure | f1630de, `doc/floorplan.rst` |
 | Bitstream | Seed 1 packs, 2,229,065 bytes, SHA-256 9b6749adb1206e7e3cce41fec8e92cc27d85801c22a9efefe2e7384134ad9e1e (not kept) | f1630de, `make bitstream` |
 | Utilization | 55,573 LUT4 sites (66 %) and 130 DP16KD, against the estimates of 50,700 and 130 | f1630de, `make synth` |
-| Units alone, a third above their clocks | RS decoder 182.4 to 187.3 MHz at 120 MHz; lane logic 208.7 to 231.7 MHz and lane FIFO write side 252.5 to 270.9 MHz at 200 MHz; register block with mailboxes 179.0 to 180.9 MHz, upstream Ethernet FIFO 178.0 to 198.5 MHz on sys_clk and 158.4 to 172.1 MHz on dec_clk, control FIFO 168.0 to 174.2 MHz, at 167 and 120 MHz | `runs/rs_decoder_ooc.md`, `runs/lane_capture_ooc.md`, `runs/spi_regs_mailbox_ooc.md`, `runs/upstream_ooc.md` |
-| I/O timing budgets | On paper from the data sheet and Trellis figures with board and far-end figures assumed: camera lanes 0.29 ns a side (misses 0.3), video 1.6 / 2.1 ns, RGMII transmit 0.5 / 0.4 ns (edge-aligned TXC, PHY transmit delay on), RGMII receive 0.58 ns, return pairs 2.45 ns, MDIO 2.67 ns at least, SPI 11.5 ns. Every budgeted output leaves from an ODDRX1F, and every port's IOBUF settings match its budget | `doc/interface.rst` (Timing budgets), `make lint pack` in the release run |
+| Units alone, a third above their clocks | RS decoder 182.4 to 187.3 MHz at 120 MHz; lane logic 208.7 to 231.7 MHz and lane FIFO write side 252.5 to 270.9 MHz at 200 MHz; register block with mailboxes 179.0 to 180.9 MHz, upstream Ethernet FIFO 178.0 to 198.5 MHz on sys_clk and 158.4 to 172.1 MHz on dec_clk, control FIFO 168.0 to 174.2 MHz, at 167 and 120 MHz. After 1.0: the demultiplexer with its upstream FIFOs 143.12 to 150.49 MHz on dec_clk and 188.57 to 194.06 MHz on sys_clk (2ac7b11); the lane logic with the new training search 217.82 to 227.63 MHz (7dd11cc) | `runs/rs_decoder_ooc.md`, `runs/lane_capture_ooc.md`, `runs/spi_regs_mailbox_ooc.md`, `runs/upstream_ooc.md`, `runs/demux_ooc.md` |
+| I/O timing budgets | On paper from the data sheet and Trellis figures with board and far-end figures assumed: camera lanes 0.210 ns a side with an assumed DELAYF drift (misses 0.3; 0.338 ns without drift, e6803fb), video 1.6 / 2.1 ns, RGMII transmit 0.5 / 0.4 ns (edge-aligned TXC, PHY transmit delay on, sys_clk from an even PLL divider since bacf4b7), RGMII receive 0.58 ns, return pairs 2.45 ns, MDIO 2.67 ns at least, SPI 11.5 ns. Every budgeted output leaves from an ODDRX1F, and every port's IOBUF settings match its budget | `doc/interface.rst` (Timing budgets), `make lint pack` in the release run |
 | PLL references | Each PLL's CLKI on its dedicated wire (B3 to the upper left PLL, B29 to the upper right PLL), PLL B's phase detector at 25 MHz | `runs/pll_reference.md` |
 | Residual errors | Bursts of 400 to 512 symbols: no codeword broken in 40,000 bursts each (about 2.6 million codewords); 513 to 700 symbols: 1.1e-5 to 2.6e-5 miscorrections per broken codeword; BER 5e-4: 1.05e-6 uncorrectable per codeword | `runs/residual_errors.md` |
 | Unit testbenches | `tests/eth` (packet FIFOs, merge and MAC, address table with ageing bounds and collisions, receive with the reads held, return framer, MDIO turnarounds) and `tests/upstream` (upstream Ethernet FIFO 1,867 checks, control FIFO 2,143 checks) 0 failures; `tests/sys`, `tests/dec`, `tests/lane`, `tests/cdc`, `tests/rs_decoder` pass | f1630de, `make unit` |
 | Chain testbench | 24 of 24 cases as expected, 2 of them listed misses | f1630de, `make unit` |
+| Eye training | `tests/lane` sweeps one pair over 0 to 128 DELAYF taps in steps of 4 against a 29-tap eye: all 33 phases align within 80.6 to 109.7 us and train within 2 taps of the centre of a whole eye copy; a held pair and a wrong centre fail as they must. `narrow_eye` passes at the top level with camera 1 at the phase that defeated the old start taps. Worst-phase training derived at 131.4 us (specification, Eye training). On f1630de's search the sweep failed 4 phases and `narrow_eye` failed (`runs/lane_training_sweep.md`) | e6803fb, `make ci` |
+| Top-level testbench, CI set on e6803fb | 36 of 36 named tests pass, `narrow_eye` added; `recovery_2ms` 224.9 and 287.9 us (a three-frame tap check delays camera 2 past a matrix start) | e6803fb, `make ci` in 18 min 11 s with the machine shared |
 | Top-level testbench, CI set | 35 of 35 named tests pass: four cameras at the pins, every port bit for bit against the reference with the port's timing, upstream Ethernet at 100 Mb/s on every camera, an upstream FIFO overflow, flagged frames, dropped control messages, downstream delivery (DR-07), the return pair's capacity (DR-06), control messages both ways, MDIO and every reset | f1630de, `make sim` |
 | Worst latency, lane pin to port | 127.373 us after each port's first line and 130.965 us for the first line after a switch from blank frames, over two whole frames on all four cameras with 100 Mb/s of Ethernet each (bounds 127.8 and 145.2 us). After three lost lines 138.408 to 138.422 us on the four cameras (bound 148.6 us), first line after a switch at its worst phase 144.939 to 144.955 us (bound 145.2 us), against 150 us | f1630de, `fulllength` and `worstcase` |
 | Sustained port rate | 98.294 to 98.327 Mpixel/s per port over 3,072 lines, each within 0.1 % of its camera's rate | f1630de, `fulllength` |
@@ -197,12 +200,18 @@ with it.
    board and far-end figures, and several device figures (GDDRX1 output
    skew, GDDRX1 input window, PLL duty cycle and jitter, the DELAYF step)
    still to be confirmed against the data sheet's tables. The camera lane
-   budget has 0.29 ns a side, 0.01 ns short of the 0.3 ns a production
-   board needs, and counts no drift of a trained DELAYF (review R4-6). The
-   DELAYF start taps are up to 32 taps apart against an eye of 29 taps, so
-   for some pair phases the search may cycle (R4-7, not tested). PLL A's
-   odd output divider leaves the duty cycle that RGMII transmit hold rests
-   on unconfirmed (R4-8).
+   budget misses the 0.3 ns a production board needs: 0.210 ns a side
+   (review R4-6, `doc/interface.rst`, Camera lanes). Training now centres a
+   whole eye to one tap, which alone would leave 0.338 ns, but the drift of
+   the trained DELAYF against the edge clock over voltage and temperature
+   is charged at an assumed 5 % of the largest trained delay (0.128 ns),
+   because neither the data sheet read here nor the Trellis data gives a
+   figure. Keeping the DELAYF centred while the link runs, from an eye
+   measure that costs no data, is not built. The 22-tap start spacing and
+   the whole-eye rule rest on the model's unconfirmed 25 ps tap. Below
+   about 19 ps a 29-tap eye may have no whole copy in range, and training
+   then takes a cut window on its second round, later than the recovery
+   budget allows.
 7. The data sheet's PLL input jitter tolerance and output jitter could not be
    read, so the reference jitter each PLL sees (about 30 ps peak to peak
    from an assumed oscillator) is not compared with the tolerance.
@@ -227,7 +236,7 @@ with it.
     maximal frames (R4-16). No top-level test uses the address table's host
     registers.
 14. `control_upstream` drops, and counts, a message that starts in one of the
-    first three dec_clk cycles after a dec reset (R4-14), which the
+    first two dec_clk cycles after a dec reset (R4-14), which the
     demultiplexer never sends. `ethernet_overflow` checks the number of
     frames dropped against UP_DROPS, not which frames.
 15. The address table takes learns and lookups at least 2 cycles apart
