@@ -197,6 +197,19 @@ module bridge_top (
   logic [10:0]        active_lines;
   logic [15:0]        line_period;
   logic [7:0]         blank_lines;
+  logic [63:0]        time_count;
+  logic [1:0]         time_epoch;
+  logic [3:0]         frame_strobe;
+  logic [3:0][63:0]   frame_stamp;
+  logic [3:0][15:0]   frame_flags, frame_count;
+  logic [3:0]         vlan_tag_drop;
+  logic               vlan_vid_drop;
+  // VLAN_TAG of each camera, for the merge and the downstream side
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]         vlan_enable;
+  logic [3:0][2:0]    vlan_pcp;
+  logic [3:0][11:0]   vlan_vid;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   spi_regs u_regs (
     .sys_clk           (sys_clk),
@@ -265,8 +278,33 @@ module bridge_top (
     .table_busy           (table_busy),
     .table_read_entry     (table_read_entry),
     .soft_reset_ethernet  (soft_reset_ethernet),
-    .soft_reset_rgmii     (soft_reset_rgmii)
+    .soft_reset_rgmii     (soft_reset_rgmii),
+    .time_count           (time_count),
+    .time_epoch           (time_epoch),
+    .frame_strobe         (frame_strobe),
+    .frame_stamp          (frame_stamp),
+    .frame_flags          (frame_flags),
+    .frame_count          (frame_count),
+    .vlan_enable          (vlan_enable),
+    .vlan_pcp             (vlan_pcp),
+    .vlan_vid             (vlan_vid),
+    .vlan_tag_drop        (vlan_tag_drop),
+    .vlan_vid_drop        (vlan_vid_drop)
   );
+
+  // The merge and the downstream side do not count VLAN drops yet
+  assign vlan_tag_drop = '0;
+  assign vlan_vid_drop = 1'b0;
+
+  // Matrix marks from the lane captures, and the matrix and arrival offset of
+  // each line from the decode paths. Until those units drive them they are
+  // tied to zero here, so no mark is taken and every real frame is NO_MARK.
+  logic [3:0]         lane_mark_toggle;
+  logic [3:0][3:0]    lane_mark_number;
+  logic [3:0][3:0]    lb_matrix;
+  logic [3:0][12:0]   lb_offset;
+
+  assign {lane_mark_toggle, lane_mark_number, lb_matrix, lb_offset} = '0;
 
   // Merge, address table and downstream steering, all on sys_clk
   logic [3:0]      up_frame_ready, up_valid, up_last, up_in_reset, up_read;
@@ -514,6 +552,23 @@ module bridge_top (
       if (sys_rst) cam_sys_rst <= 1'b1;
       else         cam_sys_rst <= soft_reset_sys[k];
 
+    // Matrix marks on sys_clk, looked up by the port for line 0's matrix
+    logic [3:0]  lookup_matrix;
+    logic [63:0] lookup_time;
+    logic [1:0]  lookup_epoch;
+
+    stamp_marks u_marks (
+      .sys_clk       (sys_clk),
+      .sys_rst       (cam_sys_rst),
+      .mark_toggle   (lane_mark_toggle[k]),
+      .mark_number   (lane_mark_number[k]),
+      .time_count    (time_count),
+      .time_epoch    (time_epoch),
+      .lookup_matrix (lookup_matrix),
+      .lookup_time   (lookup_time),
+      .lookup_epoch  (lookup_epoch)
+    );
+
     // Video line buffer and port
     logic [15:0] vid_data_core;
     logic        vid_fv_core, vid_lv_core, vid_flag_core;
@@ -530,6 +585,8 @@ module bridge_top (
       .lb_data          (lb_data),
       .lb_line          (lb_line),
       .lb_frame         (lb_frame),
+      .lb_matrix        (lb_matrix[k]),
+      .lb_offset        (lb_offset[k]),
       .lb_ready         (lb_ready),
       .sys_clk          (sys_clk),
       .sys_rst          (cam_sys_rst),
@@ -546,7 +603,16 @@ module bridge_top (
       .blank_frames     (blank_frames[k]),
       .partial_frames   (partial_frames[k]),
       .dropped_lines    (dropped_lines[k]),
-      .port_live        (port_live[k])
+      .port_live        (port_live[k]),
+      .time_count       (time_count),
+      .time_epoch       (time_epoch),
+      .lookup_matrix    (lookup_matrix),
+      .lookup_time      (lookup_time),
+      .lookup_epoch     (lookup_epoch),
+      .frame_strobe     (frame_strobe[k]),
+      .frame_stamp      (frame_stamp[k]),
+      .frame_flags      (frame_flags[k]),
+      .frame_count      (frame_count[k])
     );
 
     // VCLK leaves inverted, so the receiver's rising edge falls mid-bit

@@ -78,11 +78,23 @@ module spi_regs (
   input  logic                          table_busy,
   input  logic [51:0]                   table_read_entry,
   output logic [3:0]                    soft_reset_ethernet,
-  output logic                          soft_reset_rgmii
+  output logic                          soft_reset_rgmii,
+
+  output logic [63:0]                   time_count,
+  output logic [1:0]                    time_epoch,
+  input  logic [3:0]                    frame_strobe,
+  input  logic [3:0][63:0]              frame_stamp,
+  input  logic [3:0][15:0]              frame_flags,
+  input  logic [3:0][15:0]              frame_count,
+  output logic [3:0]                    vlan_enable,
+  output logic [3:0][2:0]               vlan_pcp,
+  output logic [3:0][11:0]              vlan_vid,
+  input  logic [3:0]                    vlan_tag_drop,
+  input  logic                          vlan_vid_drop
 );
 
   localparam logic [31:0] IDENTIFICATION = 32'h4553_5258;  // "ESRX"
-  localparam logic [31:0] VERSION        = 32'h0001_0001;
+  localparam logic [31:0] VERSION        = 32'h0001_0002;
 
   // global register indices
   localparam int REG_ID                 = 'h00;
@@ -97,6 +109,7 @@ module spi_regs (
   localparam int REG_BLANK_LINE_PERIOD  = 'h09;
   localparam int REG_BLANK_LINES        = 'h0A;
   localparam int REG_SCRATCH            = 'h0B;
+  localparam int REG_TIME_COUNT_LOW     = 'h0C;
   localparam int REG_PHY_CONTROL        = 'h0D;
   localparam int REG_RGMII_RX_FRAMES    = 'h0E;
   localparam int REG_MDIO_ACCESS        = 'h0F;
@@ -105,11 +118,14 @@ module spi_regs (
   localparam int REG_MAC_RX_FRAMES      = 'h12;
   localparam int REG_MAC_RX_ERRORS      = 'h13;
   localparam int REG_MAC_RX_DROPS       = 'h14;
+  localparam int REG_TIME_COUNT_HIGH    = 'h15;
+  localparam int REG_MAC_VLAN_DROPS     = 'h16;
   localparam int REG_TABLE_INDEX        = 'h18;
   localparam int REG_TABLE_ENTRY_LOW    = 'h19;
   localparam int REG_TABLE_ENTRY_HIGH   = 'h1A;
   localparam int REG_TABLE_COMMAND      = 'h1B;
-  localparam int REGISTERS              = 28;
+  // global registers reach 0x1B, and camera blocks 0x1D
+  localparam int REGISTERS              = 30;
 
   localparam logic [1:0] TABLE_COMMAND_READ  = 2'd1;
   localparam logic [1:0] TABLE_COMMAND_WRITE = 2'd2;
@@ -119,7 +135,7 @@ module spi_regs (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0] address;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        read_request, read_valid, write_strobe;
+  logic        read_request, read_started, read_taken, read_valid, write_strobe;
   logic [31:0] read_data, write_data;
 
   spi_slave u_slave (
@@ -131,6 +147,8 @@ module spi_regs (
     .spi_miso     (spi_miso),
     .address      (address),
     .read_request (read_request),
+    .read_started (read_started),
+    .read_taken   (read_taken),
     .read_valid   (read_valid),
     .read_data    (read_data),
     .write_strobe (write_strobe),
@@ -146,6 +164,7 @@ module spi_regs (
   // first read stage, one-hot register select
   logic [REGISTERS-1:0] register_select;
   logic [7:0]           block_selected;
+  logic [2:0]           request_delayed;
 
   always_ff @(posedge sys_clk or posedge sys_rst)
     if (sys_rst) begin
@@ -198,7 +217,19 @@ module spi_regs (
       .write_data       (write_data),
       .static_address   (static_address[camera]),
       .static_valid     (static_valid[camera]),
+      .vlan_tag_drop    (vlan_tag_drop[camera]),
+      .frame_strobe     (frame_strobe[camera]),
+      .frame_stamp      (frame_stamp[camera]),
+      .frame_flags      (frame_flags[camera]),
+      .frame_count      (frame_count[camera]),
+      .vlan_enable      (vlan_enable[camera]),
+      .vlan_pcp         (vlan_pcp[camera]),
+      .vlan_vid         (vlan_vid[camera]),
       .register_select  (register_select),
+      .read_fetch       (request_delayed[0]),
+      .read_block       (block_selected == 8'h10 + 8'(camera)),
+      .read_started     (read_started),
+      .read_taken       (read_taken),
       .register_data    (camera_data[camera]),
       .events           (camera_events[camera])
     );
@@ -285,6 +316,56 @@ module spi_regs (
     end else begin
       soft_reset_ethernet <= soft_reset[27:24];
       soft_reset_rgmii    <= soft_reset[28];
+    end
+
+  // Time counter. A read of the low half takes the high half in the same
+  // cycle, and a write of the low half loads the high half staged before it.
+  // The SPI slave fetches each word while the word before it is sent, so a
+  // fetch of the low half may be the read-ahead at the end of a frame, which
+  // the host never samples. The high half therefore follows the low half
+  // onto MISO and is shown only once the host has taken the low half's
+  // first bit.
+  logic [31:0] time_high_staged, time_high_fetched, time_high_sent, time_high_read;
+  logic [15:0] vlan_vid_drops;
+  logic        time_low_fetch, time_low_fetched, time_low_sent;
+
+  assign time_low_fetch = request_delayed[0] && block_selected == 8'h00 &&
+                          register_select[REG_TIME_COUNT_LOW];
+
+  always_ff @(posedge sys_clk or posedge sys_rst)
+    if (sys_rst) begin
+      time_count        <= '0;
+      time_epoch        <= '0;
+      time_high_staged  <= '0;
+      time_high_fetched <= '0;
+      time_high_sent    <= '0;
+      time_high_read    <= '0;
+      time_low_fetched  <= 1'b0;
+      time_low_sent     <= 1'b0;
+      vlan_vid_drops    <= '0;
+    end else begin
+      if (write_global && register_index == 6'(REG_TIME_COUNT_LOW)) begin
+        time_count <= {time_high_staged, write_data};
+        time_epoch <= time_epoch + 1'b1;
+      end else begin
+        time_count <= time_count + 1'b1;
+      end
+
+      if (write_global && register_index == 6'(REG_TIME_COUNT_HIGH))
+        time_high_staged <= write_data;
+      if (read_taken && time_low_sent)
+        time_high_read <= time_high_sent;
+      if (read_started) begin
+        time_low_sent  <= time_low_fetched;
+        time_high_sent <= time_high_fetched;
+      end
+      if (request_delayed[0])
+        time_low_fetched <= time_low_fetch;
+      if (time_low_fetch)
+        time_high_fetched <= time_count[63:32];
+
+      if (vlan_vid_drop)
+        vlan_vid_drops <= vlan_vid_drops + 1'b1;
     end
 
   // PHY management
@@ -404,6 +485,7 @@ module spi_regs (
     global_fields[REG_BLANK_LINE_PERIOD]  = {16'b0, line_period};
     global_fields[REG_BLANK_LINES]        = {24'b0, blank_lines};
     global_fields[REG_SCRATCH]            = scratch;
+    global_fields[REG_TIME_COUNT_LOW]     = time_count[31:0];
     global_fields[REG_PHY_CONTROL]        = {23'b0, phy_control, 8'b0};
     global_fields[REG_RGMII_RX_FRAMES]    = {16'b0, rgmii_rx_frames};
     global_fields[REG_MDIO_ACCESS]        = {mdio_busy, 4'b0, mdio_read, mdio_phy_address,
@@ -413,6 +495,8 @@ module spi_regs (
     global_fields[REG_MAC_RX_FRAMES]      = mac_rx_frames;
     global_fields[REG_MAC_RX_ERRORS]      = {mac_rx_fcs_errors, mac_rx_length_errors};
     global_fields[REG_MAC_RX_DROPS]       = {mac_floods, mac_rx_overflows};
+    global_fields[REG_TIME_COUNT_HIGH]    = time_high_read;
+    global_fields[REG_MAC_VLAN_DROPS]     = {16'b0, vlan_vid_drops};
     global_fields[REG_TABLE_INDEX]        = {22'b0, table_index};
     global_fields[REG_TABLE_ENTRY_LOW]    = table_entry_low;
     global_fields[REG_TABLE_ENTRY_HIGH]   = table_entry_high;
@@ -425,7 +509,6 @@ module spi_regs (
 
   // third read stage, block select
   logic [7:0] block_delayed;
-  logic [2:0] request_delayed;
 
   always_ff @(posedge sys_clk or posedge sys_rst)
     if (sys_rst) begin

@@ -16,6 +16,8 @@ module spi_slave (
 
   output logic [15:0] address,
   output logic        read_request,
+  output logic        read_started,     // the word fetched last goes onto MISO
+  output logic        read_taken,       // and the host samples its first bit
   input  logic        read_valid,
   input  logic [31:0] read_data,
   output logic        write_strobe,
@@ -78,11 +80,15 @@ module spi_slave (
       next_word    <= '0;
       address      <= '0;
       read_request <= 1'b0;
+      read_started <= 1'b0;
+      read_taken   <= 1'b0;
       write_strobe <= 1'b0;
       write_data   <= '0;
       spi_miso     <= 1'b0;
     end else begin
       read_request <= 1'b0;
+      read_started <= 1'b0;
+      read_taken   <= 1'b0;
       write_strobe <= 1'b0;
 
       if (read_valid)
@@ -95,6 +101,11 @@ module spi_slave (
         out_count <= '0;
         spi_miso  <= 1'b0;
       end else begin
+        // The word put on MISO at the last falling edge is sent only if a
+        // rising edge follows before CS_N rises
+        if (sck_rise && field == FIELD_DATA && reading && out_count == 5'd1)
+          read_taken <= 1'b1;
+
         // input bits on the rising edge
         if (sck_rise) begin
           shift_in  <= shifted[30:0];
@@ -145,6 +156,7 @@ module spi_slave (
             shift_out    <= {next_word[30:0], 1'b0};
             address      <= address + 16'd4;
             read_request <= 1'b1;
+            read_started <= 1'b1;
           end else begin
             spi_miso  <= shift_out[31];
             shift_out <= {shift_out[30:0], 1'b0};

@@ -7,9 +7,11 @@
 // whose number jumps further than the elapsed line periods allow. While the
 // link is down it sends flagged blank frames from a local timing generator,
 // empties the buffer through a flush handshake, and switches back at a line
-// boundary.
+// boundary. Each frame carries a timestamp, formed from line 0's mark and
+// arrival offset before VFV rises and sent on VD after the rise.
 module video_port #(
-  parameter int LINE_TIMEOUT = 5000   // sys_clk cycles, 40.0 us
+  parameter int LINE_TIMEOUT = 5000,  // sys_clk cycles, 40.0 us
+  parameter int D_CAPTURE    = 11     // TIME_COUNT units, derived below
 ) (
   input  logic        dec_clk,
   input  logic        dec_rst,
@@ -22,6 +24,8 @@ module video_port #(
   input  logic [31:0] lb_data,
   input  logic [10:0] lb_line,
   input  logic [7:0]  lb_frame,
+  input  logic [3:0]  lb_matrix,
+  input  logic [12:0] lb_offset,
   output logic        lb_ready,
 
   input  logic        sys_clk,
@@ -43,7 +47,17 @@ module video_port #(
   output logic [15:0] blank_frames,
   output logic [15:0] partial_frames,
   output logic [15:0] dropped_lines,
-  output logic        port_live
+  output logic        port_live,
+
+  input  logic [63:0] time_count,
+  input  logic [1:0]  time_epoch,
+  output logic [3:0]  lookup_matrix,
+  input  logic [63:0] lookup_time,
+  input  logic [1:0]  lookup_epoch,
+  output logic        frame_strobe,
+  output logic [63:0] frame_stamp,
+  output logic [15:0] frame_flags,
+  output logic [15:0] frame_count
 );
 
   import bridge_pkg::LINE_PIXELS;
@@ -132,6 +146,8 @@ module video_port #(
   logic [10:0] slot_line   [3];
   logic [7:0]  slot_frame  [3];
   logic        slot_flagged [3];
+  logic [3:0]  slot_matrix [3];
+  logic [12:0] slot_offset [3];
 
   logic line_open, flush_active, accepting, start_accepted, commit_accepted;
   logic [1:0] write_slot;
@@ -148,6 +164,8 @@ module video_port #(
       slot_line[write_slot]    <= lb_line;
       slot_frame[write_slot]   <= lb_frame;
       slot_flagged[write_slot] <= lb_flagged;
+      slot_matrix[write_slot]  <= lb_matrix;
+      slot_offset[write_slot]  <= lb_offset;
     end
 
     if (!dec_rst && flush_request_in_dec && !flush_ack)
@@ -344,6 +362,7 @@ module video_port #(
   logic [11:0]  expected_line, frame_active;
   logic         frame_has_lines, frame_partial, frame_bad, drop_pending, substitute_due;
   logic         frame_real, frame_from_timer, frame_due_armed, frame_due;
+  logic         frame_line0;
   logic [7:0]   gap_periods;
   logic [10:0]  drop_credit;
   logic [1:0]   quiet;
@@ -365,6 +384,8 @@ module video_port #(
   logic [11:0] head_allowance;
   logic [15:0] head_stamp, next_age;
   logic [7:0]  head_frame;
+  logic [3:0]  head_matrix;
+  logic [12:0] head_offset;
   logic        next_available, next_flagged, next_expected, next_ahead, next_new_frame;
   logic        next_leftover, next_complete, next_first_partial, next_out_of_range;
   logic        next_too_far;
@@ -382,6 +403,8 @@ module video_port #(
       head_stamp         <= '0;
       next_age           <= '0;
       head_frame         <= '0;
+      head_matrix        <= '0;
+      head_offset        <= '0;
       next_available     <= 1'b0;
       next_flagged       <= 1'b0;
       next_expected      <= 1'b0;
@@ -400,6 +423,8 @@ module video_port #(
       head_line      <= slot_line[count_slot(read_count)];
       head_frame     <= slot_frame[count_slot(read_count)];
       head_flagged   <= slot_flagged[count_slot(read_count)];
+      head_matrix    <= slot_matrix[count_slot(read_count)];
+      head_offset    <= slot_offset[count_slot(read_count)];
       head_periods   <= slot_periods[count_slot(read_count)];
       head_allowance <= 12'(slot_periods[count_slot(read_count)]) + 12'(drop_credit);
       head_stamp     <= slot_stamp[count_slot(read_count)];
@@ -448,6 +473,7 @@ module video_port #(
       substitute_due     <= 1'b0;
       frame_real         <= 1'b0;
       frame_from_timer   <= 1'b0;
+      frame_line0        <= 1'b0;
       frame_due_armed    <= 1'b0;
       frame_due          <= 1'b0;
       gap_periods        <= '0;
@@ -604,6 +630,7 @@ module video_port #(
                 first_after_switch <= 1'b0;
                 frame_real         <= 1'b0;
                 frame_from_timer   <= 1'b0;
+                frame_line0        <= next_line == '0;
                 frame_due_armed    <= 1'b0;
                 frame_due          <= 1'b0;
               end
@@ -623,6 +650,7 @@ module video_port #(
               substitute_due   <= 1'b1;
               frame_real       <= 1'b0;
               frame_from_timer <= 1'b1;
+              frame_line0      <= 1'b0;
               frame_due_armed  <= 1'b0;
               frame_due        <= 1'b0;
             end
@@ -736,7 +764,8 @@ module video_port #(
     end
 
   // Output pipeline, matched to the two-cycle buffer read latency
-  logic [1:0] fv_delayed, lv_delayed, flag_delayed, zero_delayed, bad_delayed;
+  logic [1:0]  fv_delayed, lv_delayed, flag_delayed, zero_delayed, bad_delayed;
+  logic [15:0] stamp_word;
 
   always_ff @(posedge sys_clk or posedge sys_rst)
     if (sys_rst) begin
@@ -761,13 +790,145 @@ module video_port #(
       vid_fv   <= fv_delayed[1];
       vid_lv   <= lv_delayed[1];
       vid_flag <= flag_delayed[1];
-      vid_data <= lv_delayed[1] && !zero_delayed[1] ? buffer_data : '0;
+      vid_data <= !lv_delayed[1]  ? stamp_word :
+                  zero_delayed[1] ? '0 : buffer_data;
 
       if (vid_fv && !fv_delayed[1])
         frame_status <= bad_delayed[1];
 
       port_live <= mode_live;
     end
+
+  // ---------------------------------------------------------------------------
+  // frame timestamps
+
+  // The head record is settled from the cycle before the sequencer opens a
+  // frame, and VFV rises four cycles after that decision. The mark lookup and
+  // the offset arithmetic below run freely from the head record in four
+  // stages, so their results are ready at the edge that raises VFV.
+
+  // D_CAPTURE runs from the start of the matrix header word at the pins to
+  // the count that its mark records: 5.83 ns to the middle of the header's
+  // last bit, 10.625 - slip / 4 lane cycles plus the DELAYF delay on the
+  // latest pair to the toggle (10.5 cycles, 70.0 ns on average), 8 to 16 ns
+  // through the synchronizer (12.0 ns), and 4.0 ns more because the count at
+  // an instant lies half a count below it. That is 91.83 ns or 11.48 counts.
+  // The lane figure rests on the IDDRX2F simulation model.
+
+  // Mark age is taken from the count of four cycles before that edge
+  localparam int AGE_LEAD = 4;
+
+  // Word offset w into 8 ns counts: round(5w / 6) = w - (w + 2) div 6, and
+  // u div 3 = (u x 0x5556) >> 16 for u = (w + 2) div 2 below 2^15, with
+  // 0x5555 = 5 x 17 x 257 taken as shifts and adds.
+  logic [63:0]        time_held;
+  logic [12:0]        offset_half;
+  logic [14:0]        offset_base;
+  logic [12:0]        half_later;
+  logic [14:0]        half_times5;
+  logic [18:0]        half_times85;
+  // bits 15:0 lie below the binary point
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [26:0]        half_times21846;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [63:0]        mark_base, mark_age, base_later, stamp_real;
+  logic [10:0]        sixths;
+  logic               mark_stale, stale_later;
+
+  assign lookup_matrix   = head_matrix;
+  assign half_times5     = 15'(offset_half) + {offset_half, 2'b00};
+  assign half_times21846 = 27'(half_times85) + {half_times85, 8'b0} + 27'(half_later);
+
+  always_ff @(posedge sys_clk) begin
+    time_held <= time_count;
+
+    // stage 1, beside the mark lookup
+    offset_half <= 13'((14'(head_offset) + 14'd2) >> 1);
+    offset_base <= 15'(head_offset) - 15'(D_CAPTURE);
+
+    // stage 2
+    half_later   <= offset_half;
+    half_times85 <= 19'(half_times5) + {half_times5, 4'b0000};
+    mark_base    <= lookup_time + {{49{offset_base[14]}}, offset_base};
+    mark_age     <= time_held - lookup_time;
+
+    // stage 3
+    sixths      <= half_times21846[26:16];
+    base_later  <= mark_base;
+    mark_stale  <= mark_age[63:16] != '0 || mark_age[15:0] >= 16'(65536 - AGE_LEAD);
+
+    // stage 4
+    stamp_real  <= base_later - 64'(sixths);
+    stale_later <= mark_stale;
+  end
+
+  // Stamp, flags and count, taken at the edge that raises VFV
+  localparam int FLAG_VALID    = 0;
+  localparam int FLAG_BLANK    = 1;
+  localparam int FLAG_NO_LINE0 = 2;
+  localparam int FLAG_RELOADED = 3;
+  localparam int FLAG_NO_MARK  = 4;
+
+  logic [1:0]  blank_delayed;
+  logic        rising;
+  logic [15:0] frame_counter;
+  logic [3:0]  word_cycle;
+
+  assign rising = fv_delayed[1] && !vid_fv;
+
+  always_ff @(posedge sys_clk or posedge sys_rst)
+    if (sys_rst) begin
+      blank_delayed <= '0;
+      frame_strobe  <= 1'b0;
+      frame_stamp   <= '0;
+      frame_flags   <= '0;
+      frame_count   <= '0;
+      frame_counter <= '0;
+      word_cycle    <= '1;
+    end else begin
+      blank_delayed <= {blank_delayed[0], !mode_live};
+      frame_strobe  <= rising;
+
+      if (word_cycle != '1)
+        word_cycle <= word_cycle + 1'b1;
+
+      if (rising) begin
+        word_cycle    <= '0;
+        frame_count   <= frame_counter;
+        frame_counter <= frame_counter + 1'b1;
+        frame_flags   <= {frame_counter[7:0], 8'b0};
+
+        if (blank_delayed[1]) begin
+          frame_stamp <= time_count;
+          frame_flags[FLAG_VALID] <= 1'b1;
+          frame_flags[FLAG_BLANK] <= 1'b1;
+        end else if (!frame_line0) begin
+          frame_stamp <= '0;
+          frame_flags[FLAG_NO_LINE0] <= 1'b1;
+        end else if (lookup_epoch != time_epoch) begin
+          // the age means nothing across a load, so RELOADED comes first
+          frame_stamp <= stamp_real;
+          frame_flags[FLAG_RELOADED] <= 1'b1;
+        end else if (stale_later) begin
+          frame_stamp <= '0;
+          frame_flags[FLAG_NO_MARK] <= 1'b1;
+        end else begin
+          frame_stamp <= stamp_real;
+          frame_flags[FLAG_VALID] <= 1'b1;
+        end
+      end
+    end
+
+  // In-band words, on VD in cycles 8 to 12 after VFV rises
+  always_comb
+    case (word_cycle)
+      4'd7:    stamp_word = frame_stamp[15:0];
+      4'd8:    stamp_word = frame_stamp[31:16];
+      4'd9:    stamp_word = frame_stamp[47:32];
+      4'd10:   stamp_word = frame_stamp[63:48];
+      4'd11:   stamp_word = frame_flags;
+      default: stamp_word = '0;
+    endcase
 
   // Statistics counters, one cycle behind the strobes so that their carry
   // chains stay off the port's decision paths

@@ -8,6 +8,7 @@ PACKAGE := $(RTL)/bridge_pkg.sv
 CDC     := $(RTL)/cdc/sync_bit.sv $(RTL)/cdc/status_push.sv
 
 VIDEO_RTL   := $(RTL)/video_line_buffer.sv $(RTL)/video_port.sv
+MARKS_RTL   := $(RTL)/cdc/handshake_capture.sv $(RTL)/stamp_marks.sv
 MONITOR_RTL := $(RTL)/clock_divider.sv $(RTL)/clock_monitor.sv
 SPI_RTL     := $(RTL)/spi_slave.sv $(RTL)/regs_camera.sv $(RTL)/regs_mailbox.sv $(RTL)/mdio_master.sv \
                $(RTL)/spi_regs.sv
@@ -29,7 +30,8 @@ lint:
 	verilator --lint-only -Wall lint.vlt $(PACKAGE) $(RTL)/cdc/sync_bit.sv $(SPI_RTL) --top-module spi_regs
 	verilator --lint-only -Wall lint.vlt $(RTL)/cdc/sync_bit.sv $(MONITOR_RTL) --top-module clock_monitor
 	verilator --lint-only -Wall lint.vlt $(RTL)/clock_divider.sv --top-module clock_divider
-	yosys -q -p "read_slang $(PACKAGE) $(RTL)/cdc/sync_bit.sv $(VIDEO_RTL) $(MONITOR_RTL) $(SPI_RTL); hierarchy -check -top video_port"
+	verilator --lint-only -Wall lint.vlt $(RTL)/cdc/sync_bit.sv $(MARKS_RTL) --top-module stamp_marks
+	yosys -q -p "read_slang $(PACKAGE) $(RTL)/cdc/sync_bit.sv $(VIDEO_RTL) $(MONITOR_RTL) $(SPI_RTL) $(MARKS_RTL); hierarchy -check -top video_port"
 
 clock_monitor: $(BUILD)/tb_clock_monitor/Vtb_clock_monitor
 	$<
@@ -56,11 +58,11 @@ $(BUILD)/tb_spi_regs/Vtb_spi_regs: tb_spi_regs.sv $(SPI_RTL) $(CDC) $(PACKAGE)
 	  $(PACKAGE) $(CDC) $(SPI_RTL) tb_spi_regs.sv
 
 # Icarus, four-state
-reset_x: tb_reset_x.sv $(VIDEO_RTL) $(MONITOR_RTL) $(SPI_RTL) $(PACKAGE)
+reset_x: tb_reset_x.sv $(VIDEO_RTL) $(MONITOR_RTL) $(SPI_RTL) $(MARKS_RTL) $(PACKAGE)
 	mkdir -p $(BUILD)/icarus
 	rm -f $(BUILD)/icarus/tb_reset_x.vvp
 	iverilog -g2012 -o $(BUILD)/icarus/tb_reset_x.vvp -s tb_reset_x \
-	  $(PACKAGE) $(RTL)/cdc/sync_bit.sv $(VIDEO_RTL) $(MONITOR_RTL) $(SPI_RTL) tb_reset_x.sv \
+	  $(PACKAGE) $(RTL)/cdc/sync_bit.sv $(VIDEO_RTL) $(MONITOR_RTL) $(SPI_RTL) $(MARKS_RTL) tb_reset_x.sv \
 	  > $(BUILD)/icarus/tb_reset_x.log 2>&1 || { cat $(BUILD)/icarus/tb_reset_x.log; exit 1; }
 	@# Icarus notes that an always_comb over a packed array is sensitive to all of it
 	@grep -v 'sorry: constant selects' $(BUILD)/icarus/tb_reset_x.log || true

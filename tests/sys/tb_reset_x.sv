@@ -12,20 +12,35 @@ module tb_reset_x;
   always #5.556 dec_clk  = ~dec_clk;
   always #3.333 lane_clk = ~lane_clk;
 
-  // video port with an idle write port and the link down
+  // video port with an idle write port and the link down, and its mark
+  // table with the lane's toggle still
   logic        lb_ready, vid_fv, vid_lv, vid_flag, frame_status, port_live;
   logic [15:0] vid_data, substitute_lines, blank_frames, partial_frames;
+  logic [63:0] time_count, lookup_time, frame_stamp;
+  logic [1:0]  time_epoch, lookup_epoch;
+  logic [3:0]  lookup_matrix;
+  logic        frame_strobe;
+  logic [15:0] frame_flags, frame_count;
 
   video_port u_port (
     .dec_clk (dec_clk), .dec_rst (dec_rst),
     .lb_start (1'b0), .lb_write (1'b0), .lb_commit (1'b0), .lb_abort (1'b0), .lb_flagged (1'b0),
     .lb_address (10'd0), .lb_data (32'd0), .lb_line (11'd0), .lb_frame (8'd0),
-    .lb_ready (lb_ready),
+    .lb_matrix (4'd0), .lb_offset (13'd0), .lb_ready (lb_ready),
     .sys_clk (sys_clk), .sys_rst (sys_rst), .link_up (1'b0),
     .active_lines (11'd4), .line_period (16'd2604), .blank_lines (8'd2),
     .vid_data (vid_data), .vid_fv (vid_fv), .vid_lv (vid_lv), .vid_flag (vid_flag),
     .frame_status (frame_status), .substitute_lines (substitute_lines),
-    .blank_frames (blank_frames), .partial_frames (partial_frames), .port_live (port_live)
+    .blank_frames (blank_frames), .partial_frames (partial_frames), .port_live (port_live),
+    .time_count (time_count), .time_epoch (time_epoch), .lookup_matrix (lookup_matrix),
+    .lookup_time (lookup_time), .lookup_epoch (lookup_epoch), .frame_strobe (frame_strobe),
+    .frame_stamp (frame_stamp), .frame_flags (frame_flags), .frame_count (frame_count)
+  );
+
+  stamp_marks u_marks (
+    .sys_clk (sys_clk), .sys_rst (sys_rst), .mark_toggle (1'b0), .mark_number (4'd0),
+    .time_count (time_count), .time_epoch (time_epoch), .lookup_matrix (lookup_matrix),
+    .lookup_time (lookup_time), .lookup_epoch (lookup_epoch)
   );
 
   // register block with its pins idle
@@ -41,6 +56,9 @@ module tb_reset_x;
   logic [9:0]  table_index;
   logic        table_read, table_write, soft_reset_rgmii;
   logic [51:0] table_write_entry;
+  logic [3:0]  vlan_enable;
+  logic [3:0][2:0]  vlan_pcp;
+  logic [3:0][11:0] vlan_vid;
 
   spi_regs u_regs (
     .sys_clk (sys_clk), .sys_rst (sys_rst),
@@ -64,7 +82,12 @@ module tb_reset_x;
     .static_address (static_address), .static_valid (static_valid),
     .table_index (table_index), .table_read (table_read), .table_write (table_write),
     .table_write_entry (table_write_entry), .table_busy (1'b0), .table_read_entry ('0),
-    .soft_reset_ethernet (soft_reset_ethernet), .soft_reset_rgmii (soft_reset_rgmii)
+    .soft_reset_ethernet (soft_reset_ethernet), .soft_reset_rgmii (soft_reset_rgmii),
+    .time_count (time_count), .time_epoch (time_epoch),
+    .frame_strobe ({3'b0, frame_strobe}), .frame_stamp ({192'b0, frame_stamp}),
+    .frame_flags ({48'b0, frame_flags}), .frame_count ({48'b0, frame_count}),
+    .vlan_enable (vlan_enable), .vlan_pcp (vlan_pcp), .vlan_vid (vlan_vid),
+    .vlan_tag_drop (4'h0), .vlan_vid_drop (1'b0)
   );
 
   // clock monitor on a running lane clock
@@ -102,6 +125,10 @@ module tb_reset_x;
     check_known("address table access", {table_index, table_read, table_write});
     check_known("address table entry", {12'b0, table_write_entry});
     check_known("soft resets of the Ethernet side", {soft_reset_ethernet, soft_reset_rgmii});
+    check_known("time count", {time_count});
+    check_known("frame stamp", {frame_strobe, frame_stamp});
+    check_known("frame flags and count", {frame_flags, frame_count});
+    check_known("VLAN tags", {vlan_enable, vlan_pcp, vlan_vid});
     check_known("clock monitor", {clock_good, window_count});
   endtask
 

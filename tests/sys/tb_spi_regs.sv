@@ -80,6 +80,18 @@ module tb_spi_regs;
   logic [3:0]         soft_reset_ethernet;
   logic               soft_reset_rgmii;
 
+  // Timestamp and VLAN ports held still
+  logic [63:0]        time_count;
+  logic [1:0]         time_epoch;
+  logic [3:0]         frame_strobe = '0;
+  logic [3:0][63:0]   frame_stamp = '0;
+  logic [3:0][15:0]   frame_flags = '0, frame_count = '0;
+  logic [3:0]         vlan_enable;
+  logic [3:0][2:0]    vlan_pcp;
+  logic [3:0][11:0]   vlan_vid;
+  logic [3:0]         vlan_tag_drop = '0;
+  logic               vlan_vid_drop = 1'b0;
+
   spi_regs dut (.*);
 
   // Camera 1 status arrives through the real push primitive from its own
@@ -292,7 +304,7 @@ module tb_spi_regs;
     read_register(16'h0000, value);
     check(value == 32'h4553_5258, $sformatf("ID %08h", value));
     read_register(16'h0004, value);
-    check(value == 32'h0001_0001, $sformatf("version %08h", value));
+    check(value == 32'h0001_0002, $sformatf("version %08h", value));
 
     // geometry defaults and outputs
     read_register(16'h0020, value);
@@ -458,7 +470,7 @@ module tb_spi_regs;
     #50000.0;
     @(negedge sys_clk) sys_rst = 1'b0;
     read_register(16'h0004, value);
-    check(value == 32'h0001_0001, "read starting in the first cycle after reset");
+    check(value == 32'h0001_0002, "read starting in the first cycle after reset");
 
     // a frame whose CS_N fell before the reset ended is ignored to its end
     spi_cs_n = 1'b0;

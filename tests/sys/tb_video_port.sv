@@ -57,6 +57,8 @@ module tb_video_port;
   logic [31:0] lb_data = '0;
   logic [10:0] lb_line = '0;
   logic [7:0]  lb_frame = '0;
+  logic [3:0]  lb_matrix = '0;
+  logic [12:0] lb_offset = '0;
   logic        lb_ready;
 
   // sys side
@@ -67,6 +69,18 @@ module tb_video_port;
   logic [15:0] vid_data;
   logic        vid_fv, vid_lv, vid_flag, frame_status, port_live;
   logic [15:0] substitute_lines, blank_frames, partial_frames, dropped_lines;
+
+  // timestamp side, with no marks
+  logic [63:0] time_count = '0;
+  logic [1:0]  time_epoch = '0;
+  logic [3:0]  lookup_matrix;
+  logic [63:0] lookup_time = '0;
+  logic [1:0]  lookup_epoch = '0;
+  logic        frame_strobe;
+  logic [63:0] frame_stamp;
+  logic [15:0] frame_flags, frame_count;
+
+  always @(posedge sys_clk) time_count <= sys_rst ? '0 : time_count + 1'b1;
 
   video_port #(.LINE_TIMEOUT(TIMEOUT)) dut (.*);
 
@@ -316,6 +330,7 @@ module tb_video_port;
   longint fv_rose = 0, fv_fell = -1000, lv_rose = 0, lv_fell = -1000;
   int     lv_length = 0;
   logic [15:0] pixels [2048];
+  logic [15:0] stamp_word;
   bit          flags [2048];
   bit          frame_ending = 0;
 
@@ -360,8 +375,17 @@ module tb_video_port;
         end
         lv_length++;
       end else begin
+        // VD outside VLV is zero apart from the port's own timestamp words
         if (timing_checks) begin
-          check_timing(vid_data == '0 && !vid_flag, "data or VFLAG outside VLV");
+          case (vid_fv ? sys_cycle - fv_rose : 0)
+            8:       stamp_word = frame_stamp[15:0];
+            9:       stamp_word = frame_stamp[31:16];
+            10:      stamp_word = frame_stamp[47:32];
+            11:      stamp_word = frame_stamp[63:48];
+            12:      stamp_word = frame_flags;
+            default: stamp_word = '0;
+          endcase
+          check_timing(vid_data == stamp_word && !vid_flag, "data or VFLAG outside VLV");
         end
         if (lv_last) begin
           line_seen_t seen;
