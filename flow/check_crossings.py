@@ -47,17 +47,18 @@ def from_file(design, cell_name, source):
 GEARING_RESETS = {"IDDRX2F": "RST", "ODDRX1F": "RST", "IOLOGIC": "LSR", "SIOLOGIC": "LSR"}
 
 
-# The line buffer keeps each slot's line number, frame and flag in dec_clk
-# registers beside the slot's memory. They are written before the write line
-# count moves and read only for slots the synchronized count shows as
-# committed, the same protocol as a FIFO memory read. Flattening can leave
-# these flops with the top level's source only, so the video_port instance
-# name (u_video in bridge_top) also identifies them.
-LINE_RECORD = ("rtl/video_port.sv", {"head_line", "head_frame", "head_flagged"})
+# The line buffer keeps each slot's line number, frame, flag, matrix number
+# and arrival offset in dec_clk registers beside the slot's memory. They are
+# written before the write line count moves and read only for slots the
+# synchronized count shows as committed, the same protocol as a FIFO memory
+# read. Flattening can leave these flops with the top level's source only, so
+# the video_port instance name (u_video in bridge_top) also identifies them.
+LINE_RECORD = ("rtl/video_port.sv", {"head_line", "head_frame", "head_flagged", "head_matrix", "head_offset"})
 
-# The packet FIFO's committed pointer moves by whole packets, so it crosses as
-# a binary word held stable until a toggle has passed two flops, and the read
-# side takes it only after that. Its capture register is the only flop of
+# The packet FIFO's committed pointer moves by whole packets, and the lane's
+# matrix number changes once a matrix with its mark toggle. Each crosses as a
+# binary word held stable until a toggle has passed two flops, and the other
+# side takes it only after that. The capture register is the only flop of
 # handshake_capture, so the source file identifies it.
 POINTER_HANDSHAKE = "rtl/cdc/handshake_capture.sv"
 

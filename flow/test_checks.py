@@ -21,6 +21,10 @@ DESIGNS = {
     "unsynchronized": ["cdc_unsynchronized.sv"],
     "tapped": ["cdc_harness.sv"],
     "hold": ["hold_violation.sv"],
+    "record": ["record/cdc_harness.sv", "record/rtl/video_port.sv"],
+    "record_unlisted": ["record/cdc_harness.sv", "record_unlisted/rtl/video_port.sv"],
+    "marks": ["marks/cdc_harness.sv", "../../../rtl/stamp_marks.sv"],
+    "marks_direct": ["marks/cdc_harness.sv", "marks_direct/stamp_marks.sv"],
 }
 
 

@@ -85,12 +85,10 @@ module stamp_marks (
     if (sys_rst)            written <= '0;
     else if (write_pending) written[number] <= 1'b1;
 
-  // lookup
-  always_ff @(posedge sys_clk or posedge sys_rst)
-    if (sys_rst) begin
-      lookup_time  <= UNWRITTEN_TIME;
-      lookup_epoch <= '0;
-    end else if (written[lookup_matrix]) begin
+  // Lookup. The time has no reset, so that an unwritten entry can set and
+  // clear its flops through their synchronous set and reset.
+  always_ff @(posedge sys_clk)
+    if (written[lookup_matrix]) begin
       {lookup_epoch, lookup_time} <= marks[lookup_matrix];
     end else begin
       lookup_time  <= UNWRITTEN_TIME;

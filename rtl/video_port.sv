@@ -265,7 +265,11 @@ module video_port #(
   end
 
   assign active_clamped = active_held == '0 ? 11'd1 : active_held;
-  assign period_clamped = period_held < MIN_LINE_PERIOD ? MIN_LINE_PERIOD : period_held;
+
+  // The clamped period is registered too, so its compare and the timeout
+  // compare behind it take a cycle each
+  always_ff @(posedge sys_clk)
+    period_clamped <= period_held < MIN_LINE_PERIOD ? MIN_LINE_PERIOD : period_held;
 
   // Timer limits as last counts. They follow registers that rarely change, so
   // they are registered to keep the clamps out of the timer compares.
@@ -369,7 +373,10 @@ module video_port #(
   logic         link_lost, wait_done, fv_now, lv_now;
 
   assign link_lost = going_down || !link_ok;
-  assign wait_done = wait_count >= (wait_after_line ? 7'(GAP - 1) : 7'(LEAD - 1));
+  // wait_count >= GAP - 1 (63) and >= LEAD - 1 (31) as bit tests, because
+  // synthesis made the compare a carry chain on the sequencer's critical path
+  assign wait_done = wait_after_line ? wait_count[6] || &wait_count[5:0]
+                                     : |wait_count[6:5] || &wait_count[4:0];
   assign fv_now    = mode_live ? state != PORT_IDLE : blank_fv;
   assign lv_now    = mode_live ? state == PORT_LINE : blank_lv;
 
@@ -384,8 +391,10 @@ module video_port #(
   logic [11:0] head_allowance;
   logic [15:0] head_stamp, next_age;
   logic [7:0]  head_frame;
-  logic [3:0]  head_matrix;
-  logic [12:0] head_offset;
+  // The crossing check finds the slot record by its capture flops' names,
+  // which synthesis drops where only adders read them
+  (* keep *) logic [3:0]  head_matrix;
+  (* keep *) logic [12:0] head_offset;
   logic        next_available, next_flagged, next_expected, next_ahead, next_new_frame;
   logic        next_leftover, next_complete, next_first_partial, next_out_of_range;
   logic        next_too_far;
@@ -821,23 +830,22 @@ module video_port #(
   // Word offset w into 8 ns counts: round(5w / 6) = w - (w + 2) div 6, and
   // u div 3 = (u x 0x5556) >> 16 for u = (w + 2) div 2 below 2^15, with
   // 0x5555 = 5 x 17 x 257 taken as shifts and adds.
-  logic [63:0]        time_held;
-  logic [12:0]        offset_half;
-  logic [14:0]        offset_base;
-  logic [12:0]        half_later;
+  logic [63:0]        time_held, mark_held, mark_later, mark_age, stamp_real;
+  logic [12:0]        offset_half, half_later;
+  logic [14:0]        offset_base, base_held, base_later, stamp_offset;
   logic [14:0]        half_times5;
   logic [18:0]        half_times85;
   // bits 15:0 lie below the binary point
   /* verilator lint_off UNUSEDSIGNAL */
   logic [26:0]        half_times21846;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [63:0]        mark_base, mark_age, base_later, stamp_real;
   logic [10:0]        sixths;
   logic               mark_stale, stale_later;
 
   assign lookup_matrix   = head_matrix;
   assign half_times5     = 15'(offset_half) + {offset_half, 2'b00};
   assign half_times21846 = 27'(half_times85) + {half_times85, 8'b0} + 27'(half_later);
+  assign stamp_offset    = base_later - 15'(sixths);
 
   always_ff @(posedge sys_clk) begin
     time_held <= time_count;
@@ -849,16 +857,18 @@ module video_port #(
     // stage 2
     half_later   <= offset_half;
     half_times85 <= 19'(half_times5) + {half_times5, 4'b0000};
-    mark_base    <= lookup_time + {{49{offset_base[14]}}, offset_base};
+    base_held    <= offset_base;
+    mark_held    <= lookup_time;
     mark_age     <= time_held - lookup_time;
 
     // stage 3
-    sixths      <= half_times21846[26:16];
-    base_later  <= mark_base;
-    mark_stale  <= mark_age[63:16] != '0 || mark_age[15:0] >= 16'(65536 - AGE_LEAD);
+    sixths     <= half_times21846[26:16];
+    base_later <= base_held;
+    mark_later <= mark_held;
+    mark_stale <= mark_age[63:16] != '0 || mark_age[15:0] >= 16'(65536 - AGE_LEAD);
 
     // stage 4
-    stamp_real  <= base_later - 64'(sixths);
+    stamp_real  <= mark_later + {{49{stamp_offset[14]}}, stamp_offset};
     stale_later <= mark_stale;
   end
 

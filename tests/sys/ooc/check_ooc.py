@@ -7,11 +7,13 @@ from pathlib import Path
 
 TARGETS = {
     "video_port": {"sys_clk": 167.0, "dec_clk": 120.0},
+    "stamp_marks": {"sys_clk": 167.0},
     "spi_regs": {"sys_clk": 167.0},
 }
 
-# Estimates per instance: LUT4 and DP16KD
-ESTIMATES = {"video_port": (900, 6), "spi_regs": (2500, 2)}
+# Estimates per instance: LUT4 and DP16KD. The mark table counts with the
+# video port's estimate.
+ESTIMATES = {"video_port": (900, 6), "stamp_marks": (0, 0), "spi_regs": (2500, 2)}
 
 FMAX = re.compile(r"Max frequency for clock '(\w+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 USED = re.compile(r"Info:\s+(\w+):\s+(\d+)/\s*(\d+)")
@@ -71,7 +73,7 @@ def main():
             failed += 1
 
         cells = synthesis_cells(build / f"{unit}.stat")
-        if "TRELLIS_COMB" not in used or "DP16KD" not in used:
+        if "TRELLIS_COMB" not in used or ("DP16KD" not in used and ESTIMATES[unit][1]):
             print(f"FAIL {unit}: no utilisation in the nextpnr log")
             failed += 1
             continue
@@ -81,7 +83,7 @@ def main():
               f"{cells.get('TRELLIS_DPR16X4', 0)} DPR16X4, {cells.get('TRELLIS_FF', 0)} FF, "
               f"{luts} LUT4 equivalents against {lut_estimate}; "
               f"{used['TRELLIS_COMB']} TRELLIS_COMB placed; "
-              f"{used['DP16KD']} DP16KD against {ram_estimate}")
+              f"{used.get('DP16KD', 0)} DP16KD against {ram_estimate}")
     print(f"ooc: {passed} passed, {failed} failed")
     return 1 if failed else 0
 
