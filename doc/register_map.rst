@@ -688,10 +688,17 @@ the order LOW, HIGH, INFO gives one frame's values even when the next frame
 starts between the reads. The frame count in FRAME_INFO 31:16 and bits 15:8
 of the flags count the same rises of VFV and wrap.
 
+The SPI slave fetches each read word while the word before it is sent, so
+the word after the last of a read frame is fetched but never sent. The copy
+that a read of FRAME_TIMESTAMP_LOW makes is therefore taken when the word is
+fetched and shown only once the host has clocked in its first bit. A read
+frame that ends at BLANK_FRAMES (0x40) leaves FRAME_TIMESTAMP_HIGH and
+FRAME_INFO as they were.
+
 VLAN_TAG is written whole. A write whose VID is 0 or 4,095 stores the enable
 bit as 0, so the camera's VLAN is off and the register reads back with bit 31
-clear. The merge and the downstream side each take the register once per
-frame (interface, VLAN tags).
+clear. Bits 30:16 and 12 read as zero. The merge and the downstream side each
+take the register once per frame (interface, VLAN tags).
 
 Time counter
 ~~~~~~~~~~~~
@@ -703,7 +710,11 @@ TIME_COUNT_HIGH and then TIME_COUNT_LOW, and the counter takes both halves
 in the cycle the write of TIME_COUNT_LOW completes and counts on from there.
 Every load increments the 2-bit time base epoch that marks the stamps of
 frames in flight (specification, Frame timestamps). A read of TIME_COUNT_LOW
-in the cycle of a load returns the loaded value's low half.
+in the cycle of a load returns the loaded value's low half. As with
+FRAME_TIMESTAMP_LOW, the copy of the high half is shown only once the host
+has clocked in the first bit of the low half, so a read frame that ends at
+SCRATCH (0x002C) leaves TIME_COUNT_HIGH as it was. A write of TIME_COUNT_HIGH
+alone changes neither the count nor what TIME_COUNT_HIGH reads.
 
 Stale status
 ~~~~~~~~~~~~
@@ -829,6 +840,11 @@ hardware update can meet.
    * - FRAME_TIMESTAMP_LOW read in the cycle VFV rises
      - The read takes the frame before or the new frame, all three
        registers from the same one
+   * - Other registers read between FRAME_TIMESTAMP_LOW and HIGH, or
+       between TIME_COUNT_LOW and HIGH
+     - HIGH and FRAME_INFO still belong to the last LOW word the host
+       clocked in, even when a read frame ends just before LOW and so
+       fetches it ahead
    * - TIME_COUNT_LOW written while a mark or a blank frame's VFV is stamped
      - A stamp in the cycle of the load takes the loaded value and the new
        epoch, and a stamp in the cycle before takes the old value and epoch

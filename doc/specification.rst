@@ -784,6 +784,14 @@ most 205 us after its matrix's mark (55 us to the end of the matrix and the
 belongs to an earlier use of the number: its mark was missed, for example
 while the sys side was in reset, and the frame gets no valid stamp.
 
+A reset of the camera's sys side (the sys reset, or its own soft reset)
+marks every entry as unwritten, and a lookup of an unwritten entry is treated
+as a mark more than 2^16 cycles old. The synchronized toggle level found in
+the first three cycles after that reset is taken as the starting level and
+makes no mark, because a toggle left changed from before the reset belongs to
+a matrix whose real mark was missed. Such a matrix therefore gets NO_MARK
+rather than the time the reset ended.
+
 Number through the decode path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -806,8 +814,10 @@ codeword i arrives at the pins in link word
 
     w = 97 (j div 3) + 1 + ((j mod 3) 64 + i) div 2
 
-after the matrix's header word (word 0). A matrix has 8,245 words and w is at
-most 8,244, so it takes 13 bits. Counting symbols instead, at 3.33 ns a
+after the matrix's header word (word 0). A container byte is symbol 1 to
+238, so w is at most 7,727 (symbol 238 of codeword 63) and takes 13 bits. The
+parity symbols reach word 8,244, which would need 14, but never hold a
+header. Counting symbols instead, at 3.33 ns a
 symbol, would leave out the header words and be up to 0.53 us short at the
 end of the matrix (LR-01). For example, line 0's header at block 63, offset
 237 is symbol 238 of codeword 63, word 97 x 79 + 1 + (64 + 63) div 2 = 7,727,
@@ -824,12 +834,65 @@ entry lb_matrix of the mark table and forms
 
     stamp = mark time + round(w x 5 / 6) - D_CAPTURE
 
-where w x 5 / 6 converts link words of 6.667 ns into 8 ns counts, and
-D_CAPTURE is the fixed delay from the matrix header's last bit at the pins to
-the mark's capture on sys_clk, counted in TIME_COUNT units and set in
-``video_port`` (its derivation and value are given with the capture path in
-the RTL, and the top-level timestamp tests measure the error against the
-camera model's pin record).
+where w x 5 / 6 converts link words of 6.667 ns into 8 ns counts, rounded
+half up, and D_CAPTURE is the fixed delay from the start of the matrix header
+word at the pins to the count that its mark records, in TIME_COUNT units. It
+is the parameter D_CAPTURE of ``video_port``, 11. The top-level timestamp
+tests measure the error against the camera model's pin record.
+
+.. list-table:: D_CAPTURE
+   :header-rows: 1
+
+   * - Step
+     - ns
+   * - Start of the header word to the middle of its last bit (3.5 UI)
+     - 5.83
+   * - Middle of the last bit to the toggle, on the latest pair: 10.625 -
+       slip / 4 lane cycles plus the pair's DELAYF delay, 10.5 cycles on
+       average
+     - 70.0
+   * - Toggle to the start of the count the mark records, two flops (8 to
+       16 ns)
+     - 12.0
+   * - The count at an instant lies on average half a count below it
+     - 4.0
+   * - Total, 11.48 counts, taken as 11
+     - 91.83
+
+The lane figure holds for the IDDRX2F simulation model, whose latency may
+differ from the cell's own by part of a lane cycle. That has not been
+measured in the device.
+
+The port reads the mark and converts the offset in four register stages that
+run from the head of the line buffer. The head is settled from the cycle
+before the port decides to open a frame, and VFV rises four cycles after that
+decision, so the stamp is ready when VFV rises. The conversion uses
+round(5w / 6) = w - (w + 2) div 6, with the division as a multiply by
+0x5556 built from shifts and adds, and no multiplier block.
+
+.. list-table:: Timestamp signals between units (sys_clk)
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - time_count[63:0], time_epoch[1:0]
+     - ``spi_regs`` to ``stamp_marks`` and ``video_port``
+     - TIME_COUNT and the time base epoch, changed together by a load
+   * - lookup_matrix[3:0]
+     - ``video_port`` to ``stamp_marks``
+     - Matrix number of the line at the head of the buffer
+   * - lookup_time[63:0], lookup_epoch[1:0]
+     - ``stamp_marks`` to ``video_port``
+     - Entry lookup_matrix of the mark table, one cycle after lookup_matrix.
+       An unwritten entry reads as time 0xFFFF_FFFF_FFFF_0000 with the
+       current epoch
+   * - frame_strobe
+     - ``video_port`` to ``spi_regs``
+     - Pulse in the first cycle VFV is high
+   * - frame_stamp[63:0], frame_flags[15:0], frame_count[15:0]
+     - ``video_port`` to ``spi_regs``
+     - The frame's stamp, flags and count, from frame_strobe to the next
 
 .. list-table:: Timestamp error budget
    :header-rows: 1
@@ -871,8 +934,9 @@ FRAME_INFO register (register map).
        frame
    * - 1
      - BLANK
-     - The frame is a blank frame. Its stamp is TIME_COUNT in the cycle VFV
-       rose, and VALID is set
+     - The frame is a blank frame. Its stamp is TIME_COUNT at the clock edge
+       that raises VFV, which is the count of the last cycle before VFV is
+       high, and VALID is set
    * - 2
      - NO_LINE0
      - The frame has no real line 0: it was joined at a later line after a
@@ -883,15 +947,21 @@ FRAME_INFO register (register map).
        rise of VFV. The stamp is on the old time base and VALID is clear
    * - 4
      - NO_MARK
-     - Line 0's mark table entry is older than 2^16 cycles. The stamp is
-       zero and VALID is clear
+     - Line 0's mark table entry is 2^16 cycles or more older than the rise
+       of VFV, or unwritten, and the epochs agree. The stamp is zero and
+       VALID is clear
    * - 15:8
      - FRAME_COUNT
      - Bits 7:0 of the port's frame count, which counts every rise of VFV
 
-Every load of TIME_COUNT increments a 2-bit epoch, and each mark records the
-epoch with its time. A stamp whose mark epoch differs from the epoch when VFV
-rises is RELOADED. Frames in flight across a load, whose mark was taken
+The port judges every flag at the clock edge that raises VFV, from TIME_COUNT
+and the epoch as they stand in the cycle before that edge. At most one of
+VALID, NO_LINE0, RELOADED and NO_MARK is set for a camera frame, and BLANK
+comes with VALID alone. Every load of TIME_COUNT increments a 2-bit epoch,
+and each mark records the epoch with its time. A stamp whose mark epoch
+differs from the epoch when VFV rises is RELOADED, and RELOADED is judged
+before NO_MARK, because the age of a mark means nothing across a load.
+Frames in flight across a load, whose mark was taken
 before the load and whose VFV rises after it, therefore carry their stamp on
 the old time base with VALID clear, and the first frame whose matrix starts
 after the load has a valid stamp on the new base. Four loads within 205 us
@@ -1468,6 +1538,8 @@ subject to the rules below.
        each camera's lane domain is reset in the order of Resets above and
        released after its clock monitor has seen a good window. The video
        ports' dec sides stop accepting lines. rgmii_rx is reset with sys.
+       TIME_COUNT and its epoch restart from zero, every mark table entry is
+       unwritten and every port's frame count restarts from zero.
        After release each port sends blank frames until its camera's link is
        up
    * - dec (RESET_N low, or PLL B not locked)
@@ -1490,8 +1562,10 @@ subject to the rules below.
        The other cameras are not affected
    * - Camera k sys side (soft reset)
      - Video port k drives VFV, VLV, VFLAG and VD low and its dec side stops
-       accepting lines. After release the port empties the line buffer and
-       sends blank frames until the link is up
+       accepting lines. Its mark table entries are unwritten and its frame
+       count restarts from zero, while TIME_COUNT and the camera's FRAME
+       registers keep their values. After release the port empties the line
+       buffer and sends blank frames until the link is up
    * - rgmii_rx (sys, SOFT_RESET bit 28, or the RGMII clock missing)
      - The receive side drops any frame in progress, and a frame that was
        being copied from the receive FIFO when the reset came is discarded

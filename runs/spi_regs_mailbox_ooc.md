@@ -122,3 +122,50 @@ LUT4 and the extra wide multiplexers come from was not traced.
 
 The full design was not placed and routed with this change, so whether seed
 2's sys_clk now meets 125 MHz in context is not known.
+
+## Register map 1.2, time counter, frame and VLAN registers
+
+The register block gained TIME_COUNT (a 64-bit counter with its load and the
+copy of the high half), MAC_VLAN_DROPS, and per camera VLAN_TAG, the frame
+registers with their read copies and VLAN_EVENTS. A read of a low half now
+takes its copy when the word is fetched and shows it only once the host has
+clocked in the word's first bit, for which `spi_slave` gives two more pulses.
+Both commits were run like 4a0e619 above: cddbf2d (the RTL of release 1.0)
+from a `git archive`, and e172da4 in its worktree, with the Yosys command of
+`tests/sys/ooc/run_ooc.sh` for `spi_regs` and nextpnr on seeds 1 to 4, three
+at a time.
+
+| Seed | cddbf2d | e172da4 |
+|---|---|---|
+| 1 | 178.95 MHz | 179.34 MHz |
+| 2 | 180.05 MHz | 167.62 MHz |
+| 3 | 180.93 MHz | 169.29 MHz |
+| 4 | 180.60 MHz | 172.50 MHz |
+
+| Commit | LUT4 | PFUMX | L6MUX21 | CCU2C | FF | DP16KD |
+|---|---|---|---|---|---|---|
+| cddbf2d | 3,942 | 483 | 161 | 101 | 1,567 | 1 |
+| e172da4 | 4,433 | 487 | 159 | 173 | 3,071 | 1 |
+
+The base figures repeat those of 4a0e619 to the hundredth. The 72 new CCU2C
+are the time counter (32) and the five 16-bit VLAN counters (40). Most of the
+491 new LUT4 are read multiplexer for 592 new readable bits and the load
+multiplexer of the counter. The 1,504 new flops are the counter with its
+staged and copied halves (some 210), and per camera the latched frame (96),
+its read copies in three steps (192), VLAN_TAG and VLAN_EVENTS.
+
+Every seed still passes. Seed 1 ends as before on the TX_DATA block RAM into
+its fabric register (4.26 ns logic, 1.31 ns routing). Seeds 2 and 3 end on
+the register write decode into the clock enables of a camera's static
+address, now with more routing than the same path had in the base:
+
+```
+Info: 1.24 ns logic, 4.72 ns routing
+Info: Max frequency for clock 'sys_clk': 167.62 MHz (PASS at 167.00 MHz)
+```
+
+Seed 2 keeps 0.6 MHz of margin. None of the new paths is the worst on any
+seed, and the time counter's carry chain does not appear among them. The
+frame inputs from the ports, TIME_COUNT's fanout to the ports and mark tables,
+and the VLAN ports are timed only in the whole design, which was not placed
+and routed with this change.

@@ -92,3 +92,69 @@ paths between dec_clk and sys_clk but does not constrain them. The SPI timing
 budget in the register map rests on assumed board and buffer figures that no
 tool here checks. The utilization figures come from Yosys before packing and
 from nextpnr's placed TRELLIS_COMB count (801 and 2,132).
+
+## Frame timestamps, video_port and stamp_marks
+
+Release 1.1 gives each port a timestamp pipeline (the mark lookup, the
+conversion of the arrival offset into 8 ns counts, a 64-bit add, the 64-bit
+age of the mark) and a mark table per camera (`stamp_marks`). Both units were
+synthesized alone with the Yosys commands of `tests/sys/ooc/run_ooc.sh` and
+placed and routed with `nextpnr-ecp5 --85k --package CABGA756 --speed 8
+--out-of-context --pre-pack tests/sys/ooc/<unit>_clocks.py --seed N --report
+... --detailed-timing-report` on seeds 1 to 4, three at a time (nextpnr
+0.11.1, Yosys 0.69). The base is cddbf2d, whose RTL is that of release 1.0,
+from a `git archive`.
+
+| video_port sys_clk | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| cddbf2d, release 1.0 | 168.98 MHz | 159.18 MHz, fail | 158.33 MHz, fail | 169.41 MHz |
+| Timestamps added, sequencer as in 1.0 | 158.15 MHz, fail | 159.72 MHz, fail | 159.54 MHz, fail | 155.06 MHz, fail |
+| 3001140 | 176.87 MHz | 180.38 MHz | 169.58 MHz | 174.09 MHz |
+
+dec_clk passes at 120 MHz on every run (158.45 to 208.86 MHz), and
+`stamp_marks` reaches 260.76, 264.62, 255.36 and 267.02 MHz at 167 MHz.
+
+| Unit | LUT4 | PFUMX | L6MUX21 | CCU2C | DPR16X4 | FF | DP16KD |
+|---|---|---|---|---|---|---|---|
+| video_port, cddbf2d | 728 | 92 | 18 | 228 | 5 | 731 | 6 |
+| video_port, 3001140 | 954 | 152 | 10 | 355 | 10 | 1,289 | 6 |
+| stamp_marks, 3001140 | 64 | 19 | 10 | 0 | 17 | 158 | 0 |
+
+## Cause and fix
+
+Release 1.0's port already missed 167 MHz alone on seeds 2 and 3, which no
+earlier record shows because the last run here was on seeds 1 to 3 of an
+older port. Its worst paths run through the sequencer from a counter compare
+into the clock enables of the counters, mostly in routing (2.23 ns logic and
+4.05 ns routing on seed 2). The timestamp logic added placement pressure and
+every seed then missed on the same kind of path:
+
+```
+Info: 2.05 ns logic, 4.40 ns routing
+ERROR: Max frequency for clock 'sys_clk': 155.06 MHz (FAIL at 167.00 MHz)
+```
+
+The compare of `wait_count` with a constant chosen by `wait_after_line` had
+become a carry chain at the head of that path, so it is now two bit tests and
+a select. The next worst path ran from the line period register through the
+clamp to the minimum line period and the timeout compare into
+`timeout_last`, and the clamped period now has a register of its own, which
+delays a new geometry by one more cycle. The stamp was first written as two
+64-bit adds (e172da4) and, before the second row was run, changed to one add
+of the mark time and a 15-bit offset, which saves 32 CCU2C per port. That add
+is now the worst path of seed 1:
+
+```
+Info: 3.43 ns logic, 2.23 ns routing
+Info: Max frequency for clock 'sys_clk': 176.87 MHz (PASS at 167.00 MHz)
+```
+
+Seed 3 now ends on the port's line compare `next_too_far` and seed 4 on the
+block RAM's clock to output into its fabric register, both of release 1.0.
+`tests/sys` passes with both changes to the sequencer.
+
+## Not checked here
+
+The paths between the port and its mark table, and from the register
+block's TIME_COUNT into both, are timed only in the whole design. The
+timestamp logic was not placed and routed in context.
