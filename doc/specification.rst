@@ -836,28 +836,28 @@ entry lb_matrix of the mark table and forms
 
 where w x 5 / 6 converts link words of 6.667 ns into 8 ns counts, rounded
 half up, and D_CAPTURE is the fixed delay from the start of the matrix header
-word at the pins to the count that its mark records, in TIME_COUNT units. It
-is the parameter D_CAPTURE of ``video_port``, 11. The top-level timestamp
-tests measure the error against the camera model's pin record.
+word at the pins to the start of the count that its mark records, in
+TIME_COUNT units. It is the parameter D_CAPTURE of ``video_port``, 11, so the
+stamp is the count whose cycle starts nearest the start of word w, within the
+budget below. The top-level timestamp tests measure the error against the
+camera model's pin record.
 
 .. list-table:: D_CAPTURE
    :header-rows: 1
 
    * - Step
      - ns
-   * - Start of the header word to the middle of its last bit (3.5 UI)
-     - 5.83
-   * - Middle of the last bit to the toggle, on the latest pair: 10.625 -
-       slip / 4 lane cycles plus the pair's DELAYF delay, 10.5 cycles on
-       average
+   * - Start of the header word to its end, one word
+     - 6.67
+   * - End of the header word to the toggle on the latest pair, 10.625 -
+       slip / 4 lane cycles plus the pair's DELAYF delay (Matrix numbers and
+       marks), 10.5 cycles on average
      - 70.0
    * - Toggle to the start of the count the mark records, two flops (8 to
        16 ns)
      - 12.0
-   * - The count at an instant lies on average half a count below it
-     - 4.0
-   * - Total, 11.48 counts, taken as 11
-     - 91.83
+   * - Total, 11.08 counts, taken as 11
+     - 88.67
 
 The lane figure holds for the IDDRX2F simulation model, whose latency may
 differ from the cell's own by part of a lane cycle. That has not been

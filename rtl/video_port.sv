@@ -817,12 +817,12 @@ module video_port #(
   // stages, so their results are ready at the edge that raises VFV.
 
   // D_CAPTURE runs from the start of the matrix header word at the pins to
-  // the count that its mark records: 5.83 ns to the middle of the header's
-  // last bit, 10.625 - slip / 4 lane cycles plus the DELAYF delay on the
-  // latest pair to the toggle (10.5 cycles, 70.0 ns on average), 8 to 16 ns
-  // through the synchronizer (12.0 ns), and 4.0 ns more because the count at
-  // an instant lies half a count below it. That is 91.83 ns or 11.48 counts.
-  // The lane figure rests on the IDDRX2F simulation model.
+  // the start of the count that its mark records: one word (6.67 ns) to the
+  // end of the header word, 10.625 - slip / 4 lane cycles plus the DELAYF
+  // delay on the latest pair to the toggle (10.5 cycles, 70.0 ns on
+  // average), and 8 to 16 ns (12.0 ns) through the synchronizer. That is
+  // 88.67 ns or 11.08 counts. The lane figure rests on the IDDRX2F
+  // simulation model.
 
   // Mark age is taken from the count of four cycles before that edge
   localparam int AGE_LEAD = 4;
