@@ -680,8 +680,9 @@ switch between video and blank frames.
 Frame timestamps and VLAN tags
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The port latches the stamp, the flags and the frame count of each frame into
-the three FRAME registers in the cycle VFV rises. A read of
+The port gives the stamp, the flags and the frame count of each frame in the
+cycle VFV rises, and the three FRAME registers take them in the next cycle,
+behind a register stage between the port and the register block. A read of
 FRAME_TIMESTAMP_LOW takes the low half and copies FRAME_TIMESTAMP_HIGH and
 FRAME_INFO into read registers in the same cycle, so reading the three in
 the order LOW, HIGH, INFO gives one frame's values even when the next frame

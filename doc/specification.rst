@@ -784,13 +784,14 @@ most 205 us after its matrix's mark (55 us to the end of the matrix and the
 belongs to an earlier use of the number: its mark was missed, for example
 while the sys side was in reset, and the frame gets no valid stamp.
 
-A reset of the camera's sys side (the sys reset, or its own soft reset)
-marks every entry as unwritten, and a lookup of an unwritten entry is treated
-as a mark more than 2^16 cycles old. The synchronized toggle level found in
-the first three cycles after that reset is taken as the starting level and
-makes no mark, because a toggle left changed from before the reset belongs to
-a matrix whose real mark was missed. Such a matrix therefore gets NO_MARK
-rather than the time the reset ended.
+A change of the toggle that reaches the synchronizer while the sys side is
+in reset makes no mark, and a change after the reset ends is taken like any
+other, including one in the first cycle. A sys reset also restarts
+TIME_COUNT from zero, so an entry written before it would be measured
+against a count on another base and could even look recent. Every entry that
+has not been written since the last sys reset therefore reads as a mark
+older than 2^16 cycles with the current epoch, and a frame whose line 0 lies
+in that matrix gets NO_MARK.
 
 Number through the decode path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -892,7 +893,16 @@ round(5w / 6) = w - (w + 2) div 6, with the division as a multiply by
      - Pulse in the first cycle VFV is high
    * - frame_stamp[63:0], frame_flags[15:0], frame_count[15:0]
      - ``video_port`` to ``spi_regs``
-     - The frame's stamp, flags and count, from frame_strobe to the next
+     - The frame's stamp, flags and count, from frame_strobe to the next. In
+       the cycle of frame_strobe the stamp and flags follow time_count and
+       time_epoch through logic, and they are held after it
+
+The port prepares the stamp and flags at the edge that raises VFV and settles
+them in the strobe cycle from TIME_COUNT and the epoch of that cycle. Between
+each port and ``spi_regs`` the strobe and the values pass one register stage
+in ``bridge_top``, so that no path runs from the register block through a
+port and back within one cycle, and the FRAME registers take each frame in
+the cycle after VFV rises.
 
 .. list-table:: Timestamp error budget
    :header-rows: 1
@@ -934,9 +944,8 @@ FRAME_INFO register (register map).
        frame
    * - 1
      - BLANK
-     - The frame is a blank frame. Its stamp is TIME_COUNT at the clock edge
-       that raises VFV, which is the count of the last cycle before VFV is
-       high, and VALID is set
+     - The frame is a blank frame. Its stamp is TIME_COUNT in the cycle VFV
+       rose, and VALID is set
    * - 2
      - NO_LINE0
      - The frame has no real line 0: it was joined at a later line after a
@@ -954,11 +963,12 @@ FRAME_INFO register (register map).
      - FRAME_COUNT
      - Bits 7:0 of the port's frame count, which counts every rise of VFV
 
-The port judges every flag at the clock edge that raises VFV, from TIME_COUNT
-and the epoch as they stand in the cycle before that edge. At most one of
-VALID, NO_LINE0, RELOADED and NO_MARK is set for a camera frame, and BLANK
-comes with VALID alone. Every load of TIME_COUNT increments a 2-bit epoch,
-and each mark records the epoch with its time. A stamp whose mark epoch
+The cycle VFV rises is the first cycle in which VFV is high, and the port
+takes TIME_COUNT and the epoch of that cycle for the stamp of a blank frame
+and for RELOADED and NO_MARK, so a load that lands on the edge that raises VFV
+is seen. At most one of VALID, NO_LINE0, RELOADED and NO_MARK is set for a
+camera frame, and BLANK comes with VALID alone. Every load of TIME_COUNT
+increments a 2-bit epoch, and each mark records the epoch with its time. A stamp whose mark epoch
 differs from the epoch when VFV rises is RELOADED, and RELOADED is judged
 before NO_MARK, because the age of a mark means nothing across a load.
 Frames in flight across a load, whose mark was taken

@@ -572,6 +572,9 @@ module bridge_top (
     // Video line buffer and port
     logic [15:0] vid_data_core;
     logic        vid_fv_core, vid_lv_core, vid_flag_core;
+    logic        port_frame_strobe;
+    logic [63:0] port_frame_stamp;
+    logic [15:0] port_frame_flags, port_frame_count;
 
     video_port u_video (
       .dec_clk          (dec_clk),
@@ -609,11 +612,28 @@ module bridge_top (
       .lookup_matrix    (lookup_matrix),
       .lookup_time      (lookup_time),
       .lookup_epoch     (lookup_epoch),
-      .frame_strobe     (frame_strobe[k]),
-      .frame_stamp      (frame_stamp[k]),
-      .frame_flags      (frame_flags[k]),
-      .frame_count      (frame_count[k])
+      .frame_strobe     (port_frame_strobe),
+      .frame_stamp      (port_frame_stamp),
+      .frame_flags      (port_frame_flags),
+      .frame_count      (port_frame_count)
     );
+
+    // The register block takes the frame values a cycle late, from these
+    // flops. In the cycle VFV rises the port gives them straight from
+    // TIME_COUNT, and the register block's own latch would close a path from
+    // the register block through the port and back within one cycle.
+    always_ff @(posedge sys_clk or posedge sys_rst)
+      if (sys_rst) begin
+        frame_strobe[k] <= 1'b0;
+        frame_stamp[k]  <= '0;
+        frame_flags[k]  <= '0;
+        frame_count[k]  <= '0;
+      end else begin
+        frame_strobe[k] <= port_frame_strobe;
+        frame_stamp[k]  <= port_frame_stamp;
+        frame_flags[k]  <= port_frame_flags;
+        frame_count[k]  <= port_frame_count;
+      end
 
     // VCLK leaves inverted, so the receiver's rising edge falls mid-bit
     ODDRX1F u_vclk (.SCLK (sys_clk), .RST (1'b0), .D0 (1'b0), .D1 (1'b1), .Q (vid_clk[k]));

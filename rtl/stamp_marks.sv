@@ -6,7 +6,10 @@
 // port reads the entry of line 0's matrix back when it opens a frame.
 module stamp_marks (
   input  logic        sys_clk,
+  // sys_rst also gates the marks, as a level
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        sys_rst,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        mark_toggle,
   input  logic [3:0]  mark_number,
   input  logic [63:0] time_count,
@@ -21,28 +24,20 @@ module stamp_marks (
   // reach, so the port flags the frame NO_MARK.
   localparam logic [63:0] UNWRITTEN_TIME = 64'hFFFF_FFFF_FFFF_0000;
 
-  // toggle
-  logic       toggle_sync, toggle_seen, mark_seen;
-  logic [1:0] settle;
+  // The toggle's synchronizer and its last level run through the reset, so a
+  // change that arrives during the reset makes no mark and one in the first
+  // cycle after it does. A toggle left changed from before the reset would
+  // otherwise stamp a matrix whose real mark was missed.
+  logic toggle_sync, toggle_seen, mark_seen;
 
   sync_bit u_toggle_sync (
-    .clk (sys_clk), .rst (sys_rst), .in (mark_toggle), .out (toggle_sync)
+    .clk (sys_clk), .rst (1'b0), .in (mark_toggle), .out (toggle_sync)
   );
 
-  // The level found after the reset is the starting point and makes no mark.
-  // A mark left from before the reset would otherwise stamp a matrix whose
-  // real mark fell before or during the reset.
-  assign mark_seen = settle == 2'd3 && toggle_sync != toggle_seen;
+  always_ff @(posedge sys_clk)
+    toggle_seen <= toggle_sync;
 
-  always_ff @(posedge sys_clk or posedge sys_rst)
-    if (sys_rst) begin
-      settle      <= '0;
-      toggle_seen <= 1'b0;
-    end else begin
-      if (settle != 2'd3)
-        settle <= settle + 1'b1;
-      toggle_seen <= toggle_sync;
-    end
+  assign mark_seen = !sys_rst && toggle_sync != toggle_seen;
 
   // The lane holds the number for a whole matrix after the toggle, so it is
   // settled when the synchronized toggle shows the change

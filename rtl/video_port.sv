@@ -824,8 +824,9 @@ module video_port #(
   // 88.67 ns or 11.08 counts. The lane figure rests on the IDDRX2F
   // simulation model.
 
-  // Mark age is taken from the count of four cycles before that edge
-  localparam int AGE_LEAD = 4;
+  // The mark's age is taken from the count five cycles before the first
+  // cycle VFV is high
+  localparam int AGE_LEAD = 5;
 
   // Word offset w into 8 ns counts: round(5w / 6) = w - (w + 2) div 6, and
   // u div 3 = (u x 0x5556) >> 16 for u = (w + 2) div 2 below 2^15, with
@@ -872,7 +873,11 @@ module video_port #(
     stale_later <= mark_stale;
   end
 
-  // Stamp, flags and count, taken at the edge that raises VFV
+  // Stamp, flags and count. The port prepares them at the edge that raises
+  // VFV and settles them from TIME_COUNT and the epoch of the first cycle VFV
+  // is high, so a load that lands on that edge is seen. In that cycle the
+  // outputs are therefore combinational from time_count and time_epoch, and
+  // they are held from the next cycle on.
   localparam int FLAG_VALID    = 0;
   localparam int FLAG_BLANK    = 1;
   localparam int FLAG_NO_LINE0 = 2;
@@ -880,18 +885,38 @@ module video_port #(
   localparam int FLAG_NO_MARK  = 4;
 
   logic [1:0]  blank_delayed;
-  logic        rising;
-  logic [15:0] frame_counter;
+  logic        rising, stamp_blank, stamp_line0, stamp_stale, epoch_same, stamp_zero;
+  logic [63:0] stamp_held;
+  logic [15:0] flags_held, frame_counter;
   logic [3:0]  word_cycle;
 
-  assign rising = fv_delayed[1] && !vid_fv;
+  assign rising     = fv_delayed[1] && !vid_fv;
+  assign epoch_same = lookup_epoch == time_epoch;
+
+  // RELOADED comes ahead of NO_MARK, because the age means nothing across a
+  // load
+  assign stamp_zero  = frame_strobe && !stamp_blank && (!stamp_line0 || (epoch_same && stamp_stale));
+  assign frame_stamp = frame_strobe && stamp_blank ? time_count :
+                       stamp_zero                  ? '0 : stamp_held;
+
+  always_comb begin
+    frame_flags = flags_held;
+    if (frame_strobe && !stamp_blank && stamp_line0) begin
+      frame_flags[FLAG_VALID]    = epoch_same && !stamp_stale;
+      frame_flags[FLAG_RELOADED] = !epoch_same;
+      frame_flags[FLAG_NO_MARK]  = epoch_same && stamp_stale;
+    end
+  end
 
   always_ff @(posedge sys_clk or posedge sys_rst)
     if (sys_rst) begin
       blank_delayed <= '0;
       frame_strobe  <= 1'b0;
-      frame_stamp   <= '0;
-      frame_flags   <= '0;
+      stamp_blank   <= 1'b0;
+      stamp_line0   <= 1'b0;
+      stamp_stale   <= 1'b0;
+      stamp_held    <= '0;
+      flags_held    <= '0;
       frame_count   <= '0;
       frame_counter <= '0;
       word_cycle    <= '1;
@@ -906,37 +931,28 @@ module video_port #(
         word_cycle    <= '0;
         frame_count   <= frame_counter;
         frame_counter <= frame_counter + 1'b1;
-        frame_flags   <= {frame_counter[7:0], 8'b0};
-
-        if (blank_delayed[1]) begin
-          frame_stamp <= time_count;
-          frame_flags[FLAG_VALID] <= 1'b1;
-          frame_flags[FLAG_BLANK] <= 1'b1;
-        end else if (!frame_line0) begin
-          frame_stamp <= '0;
-          frame_flags[FLAG_NO_LINE0] <= 1'b1;
-        end else if (lookup_epoch != time_epoch) begin
-          // the age means nothing across a load, so RELOADED comes first
-          frame_stamp <= stamp_real;
-          frame_flags[FLAG_RELOADED] <= 1'b1;
-        end else if (stale_later) begin
-          frame_stamp <= '0;
-          frame_flags[FLAG_NO_MARK] <= 1'b1;
-        end else begin
-          frame_stamp <= stamp_real;
-          frame_flags[FLAG_VALID] <= 1'b1;
-        end
+        stamp_blank   <= blank_delayed[1];
+        stamp_line0   <= frame_line0;
+        stamp_stale   <= stale_later;
+        stamp_held    <= stamp_real;
+        flags_held    <= {frame_counter[7:0], 8'b0};
+        flags_held[FLAG_VALID]    <= blank_delayed[1];
+        flags_held[FLAG_BLANK]    <= blank_delayed[1];
+        flags_held[FLAG_NO_LINE0] <= !blank_delayed[1] && !frame_line0;
+      end else if (frame_strobe) begin
+        stamp_held <= frame_stamp;
+        flags_held <= frame_flags;
       end
     end
 
   // In-band words, on VD in cycles 8 to 12 after VFV rises
   always_comb
     case (word_cycle)
-      4'd7:    stamp_word = frame_stamp[15:0];
-      4'd8:    stamp_word = frame_stamp[31:16];
-      4'd9:    stamp_word = frame_stamp[47:32];
-      4'd10:   stamp_word = frame_stamp[63:48];
-      4'd11:   stamp_word = frame_flags;
+      4'd7:    stamp_word = stamp_held[15:0];
+      4'd8:    stamp_word = stamp_held[31:16];
+      4'd9:    stamp_word = stamp_held[47:32];
+      4'd10:   stamp_word = stamp_held[63:48];
+      4'd11:   stamp_word = flags_held;
       default: stamp_word = '0;
     endcase
 
