@@ -110,15 +110,19 @@ from a `git archive`.
 | cddbf2d, release 1.0 | 168.98 MHz | 159.18 MHz, fail | 158.33 MHz, fail | 169.41 MHz |
 | Timestamps added, sequencer as in 1.0 | 158.15 MHz, fail | 159.72 MHz, fail | 159.54 MHz, fail | 155.06 MHz, fail |
 | 3001140 | 176.87 MHz | 180.38 MHz | 169.58 MHz | 174.09 MHz |
+| 4549d22, stamp settled in the strobe cycle | 177.09 MHz | 183.52 MHz | 178.70 MHz | 175.47 MHz |
 
-dec_clk passes at 120 MHz on every run (158.45 to 208.86 MHz), and
-`stamp_marks` reaches 260.76, 264.62, 255.36 and 267.02 MHz at 167 MHz.
+dec_clk passes at 120 MHz on every run (158.45 to 208.86 MHz). `stamp_marks`
+reaches 260.76, 264.62, 255.36 and 267.02 MHz at 167 MHz on 3001140, and
+254.26, 261.44, 251.32 and 267.17 MHz on 4549d22.
 
 | Unit | LUT4 | PFUMX | L6MUX21 | CCU2C | DPR16X4 | FF | DP16KD |
 |---|---|---|---|---|---|---|---|
 | video_port, cddbf2d | 728 | 92 | 18 | 228 | 5 | 731 | 6 |
 | video_port, 3001140 | 954 | 152 | 10 | 355 | 10 | 1,289 | 6 |
+| video_port, 4549d22 | 948 | 77 | 6 | 356 | 10 | 1,303 | 6 |
 | stamp_marks, 3001140 | 64 | 19 | 10 | 0 | 17 | 158 | 0 |
+| stamp_marks, 4549d22 | 61 | 19 | 10 | 0 | 17 | 156 | 0 |
 
 ## Cause and fix
 
@@ -149,12 +153,18 @@ Info: 3.43 ns logic, 2.23 ns routing
 Info: Max frequency for clock 'sys_clk': 176.87 MHz (PASS at 167.00 MHz)
 ```
 
-Seed 3 now ends on the port's line compare `next_too_far` and seed 4 on the
-block RAM's clock to output into its fabric register, both of release 1.0.
-`tests/sys` passes with both changes to the sequencer.
+On 3001140 seed 3 ended on the port's line compare `next_too_far` and seed 4
+on the block RAM's clock to output into its fabric register, both of release
+1.0. 4549d22 settles the stamp and flags in the strobe cycle from TIME_COUNT
+and the epoch (specification, Frame timestamps), and its worst paths are the
+stamp add on seeds 1 and 4 (3.41 ns logic, 2.29 ns routing on seed 4) and
+sequencer paths of release 1.0 on seeds 2 and 3. `tests/sys` passes with both
+changes to the sequencer.
 
 ## Not checked here
 
 The paths between the port and its mark table, and from the register
-block's TIME_COUNT into both, are timed only in the whole design. The
-timestamp logic was not placed and routed in context.
+block's TIME_COUNT into both, are timed only in the whole design, and so is
+the path in the strobe cycle from TIME_COUNT through the port's output logic
+to the register stage in `bridge_top`. The timestamp logic was not placed
+and routed in context.
