@@ -169,6 +169,8 @@ module chain_top (
     .lb_data          (lb_data),
     .lb_line          (lb_line),
     .lb_frame         (lb_frame),
+    .lb_matrix        (4'd0),
+    .lb_offset        (13'd0),
     .lb_ready         (lb_ready),
     .sys_clk          (sys_clk),
     .sys_rst          (cam_sys_rst),
@@ -184,7 +186,16 @@ module chain_top (
     .substitute_lines (substitute_lines),
     .blank_frames     (blank_frames),
     .partial_frames   (partial_frames),
-    .port_live        (port_live)
+    .port_live        (port_live),
+    .time_count       (64'd0),
+    .time_epoch       (2'd0),
+    .lookup_matrix    (),
+    .lookup_time      (64'd0),
+    .lookup_epoch     (2'd0),
+    .frame_strobe     (),
+    .frame_stamp      (),
+    .frame_flags      (),
+    .frame_count      ()
   );
 
   // Probes

@@ -422,6 +422,11 @@ bool PortCheck::next_event(PortEvent& event) {
   return true;
 }
 
+// The frame's timestamp and flags words, in cycles 8 to 12 after VFV rises
+bool PortCheck::timestamp_word(uint64_t cycle) const {
+  return in_frame_ && cycle - fv_rise_cycle_ >= 8 && cycle - fv_rise_cycle_ <= 12;
+}
+
 void PortCheck::sample(const PortPins& pins, double time_ps) {
   ++cycle_;
 
@@ -460,7 +465,7 @@ void PortCheck::sample(const PortPins& pins, double time_ps) {
       flags_[size_t(pixel_)] = pins.flag;
     }
     ++pixel_;
-  } else if (pins.data != 0 && data_errors_++ < 4) {
+  } else if (pins.data != 0 && !timestamp_word(cycle_) && data_errors_++ < 4) {
     error(time_ps, "VD is " + hex(pins.data) + " while VLV is low");
   }
 

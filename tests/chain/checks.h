@@ -175,6 +175,8 @@ public:
 private:
   enum class Mode { kUp, kDown };
 
+  bool timestamp_word(uint64_t cycle) const;
+
   // An observation waits, with the pin state that its comparison needs,
   // until the model has decided the same event
   struct Observation {

@@ -38,7 +38,7 @@ FIFO read-side reset request through `reset_bridge`, and the FIFO write side
 | decoder | Every codeword at the decoder output: 255 symbols, uncorrectable, corrected count, break mark and index |
 | descrambler | Every block at the descrambler output: 238 bytes and their flags, and the bad bit |
 | commit | Every `lb_commit` (line number, frame tag, flag) against the reference's committed lines, in order. A line may be missing only after an `lb_start` with `lb_ready` low, and that is allowed only while three lines are held |
-| port | Every port line: 2,048 pixels, VFLAG over the whole line, line order, substitute lines, frame starts and ends and the frame status, against `PortModel` fed with the committed lines. Blank frames: every line flagged and zero, the line period and the line count of the geometry. Timing: VLV 2,048 cycles, at least 64 cycles low between lines and between frames, at least 32 cycles from VFV to the first VLV, VD zero outside lines |
+| port | Every port line: 2,048 pixels, VFLAG over the whole line, line order, substitute lines, frame starts and ends and the frame status, against `PortModel` fed with the committed lines. Blank frames: every line flagged and zero, the line period and the line count of the geometry. Timing: VLV 2,048 cycles, at least 64 cycles low between lines and between frames, at least 32 cycles from VFV to the first VLV, VD zero outside lines apart from the timestamp words in cycles 8 to 12 after VFV rises |
 | status | The dec path's status counters against the reference's counters at the end of a run without a dec reset |
 | case | The case's own conditions, for example that the crafted word really miscorrects |
 | bench | Anything the bench cannot decide, such as a condition that never arrives |
