@@ -296,16 +296,6 @@ module bridge_top (
   assign vlan_tag_drop = '0;
   assign vlan_vid_drop = 1'b0;
 
-  // Matrix marks from the lane captures, and the matrix and arrival offset of
-  // each line from the decode paths. Until those units drive them they are
-  // tied to zero here, so no mark is taken and every real frame is NO_MARK.
-  logic [3:0]         lane_mark_toggle;
-  logic [3:0][3:0]    lane_mark_number;
-  logic [3:0][3:0]    lb_matrix;
-  logic [3:0][12:0]   lb_offset;
-
-  assign {lane_mark_toggle, lane_mark_number, lb_matrix, lb_offset} = '0;
-
   // Merge, address table and downstream steering, all on sys_clk
   logic [3:0]      up_frame_ready, up_valid, up_last, up_in_reset, up_read;
   logic [3:0][7:0] up_data;
@@ -391,6 +381,17 @@ module bridge_top (
   // nextpnr picks the edge clocks from the pins, so no placement is given
   localparam string ECLKSYNC_LOC [4] = '{"", "", "", ""};
   localparam string CLKDIV_LOC   [4] = '{"", "", "", ""};
+
+  // Matrix marks from the lane captures, and the matrix and arrival offset of
+  // each line from the decode paths, for the frame timestamps. Until those
+  // units drive them they are tied to zero here, so no mark is taken and
+  // every real frame is NO_MARK.
+  logic [3:0]       lane_mark_toggle;
+  logic [3:0][3:0]  lane_mark_number;
+  logic [3:0][3:0]  lb_matrix;
+  logic [3:0][12:0] lb_offset;
+
+  assign {lane_mark_toggle, lane_mark_number, lb_matrix, lb_offset} = '0;
 
   for (genvar k = 0; k < 4; k++) begin : camera
 
