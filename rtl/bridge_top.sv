@@ -197,6 +197,19 @@ module bridge_top (
   logic [10:0]        active_lines;
   logic [15:0]        line_period;
   logic [7:0]         blank_lines;
+  logic [63:0]        time_count;
+  logic [1:0]         time_epoch;
+  logic [3:0]         frame_strobe;
+  logic [3:0][63:0]   frame_stamp;
+  logic [3:0][15:0]   frame_flags, frame_count;
+  logic [3:0]         vlan_tag_drop;
+  logic               vlan_vid_drop;
+  // VLAN_TAG of each camera, for the merge and the downstream side
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]         vlan_enable;
+  logic [3:0][2:0]    vlan_pcp;
+  logic [3:0][11:0]   vlan_vid;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   spi_regs u_regs (
     .sys_clk           (sys_clk),
@@ -265,8 +278,23 @@ module bridge_top (
     .table_busy           (table_busy),
     .table_read_entry     (table_read_entry),
     .soft_reset_ethernet  (soft_reset_ethernet),
-    .soft_reset_rgmii     (soft_reset_rgmii)
+    .soft_reset_rgmii     (soft_reset_rgmii),
+    .time_count           (time_count),
+    .time_epoch           (time_epoch),
+    .frame_strobe         (frame_strobe),
+    .frame_stamp          (frame_stamp),
+    .frame_flags          (frame_flags),
+    .frame_count          (frame_count),
+    .vlan_enable          (vlan_enable),
+    .vlan_pcp             (vlan_pcp),
+    .vlan_vid             (vlan_vid),
+    .vlan_tag_drop        (vlan_tag_drop),
+    .vlan_vid_drop        (vlan_vid_drop)
   );
+
+  // The merge and the downstream side do not count VLAN drops yet
+  assign vlan_tag_drop = '0;
+  assign vlan_vid_drop = 1'b0;
 
   // Merge, address table and downstream steering, all on sys_clk
   logic [3:0]      up_frame_ready, up_valid, up_last, up_in_reset, up_read;
@@ -354,15 +382,12 @@ module bridge_top (
   localparam string ECLKSYNC_LOC [4] = '{"", "", "", ""};
   localparam string CLKDIV_LOC   [4] = '{"", "", "", ""};
 
-  // Matrix marks from the lane side and line 0 offsets from the decode path,
-  // for the frame timestamps. The video ports do not take them yet, so lint
-  // is told that they are unused.
-  /* verilator lint_off UNUSEDSIGNAL */
+  // Matrix marks from the lane captures, and the matrix and arrival offset of
+  // each line from the decode paths, for the frame timestamps
   logic [3:0]       lane_mark_toggle;
   logic [3:0][3:0]  lane_mark_number;
   logic [3:0][3:0]  lb_matrix;
   logic [3:0][12:0] lb_offset;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar k = 0; k < 4; k++) begin : camera
 
@@ -528,9 +553,29 @@ module bridge_top (
       if (sys_rst) cam_sys_rst <= 1'b1;
       else         cam_sys_rst <= soft_reset_sys[k];
 
+    // Matrix marks on sys_clk, looked up by the port for line 0's matrix
+    logic [3:0]  lookup_matrix;
+    logic [63:0] lookup_time;
+    logic [1:0]  lookup_epoch;
+
+    stamp_marks u_marks (
+      .sys_clk       (sys_clk),
+      .sys_rst       (cam_sys_rst),
+      .mark_toggle   (lane_mark_toggle[k]),
+      .mark_number   (lane_mark_number[k]),
+      .time_count    (time_count),
+      .time_epoch    (time_epoch),
+      .lookup_matrix (lookup_matrix),
+      .lookup_time   (lookup_time),
+      .lookup_epoch  (lookup_epoch)
+    );
+
     // Video line buffer and port
     logic [15:0] vid_data_core;
     logic        vid_fv_core, vid_lv_core, vid_flag_core;
+    logic        port_frame_strobe;
+    logic [63:0] port_frame_stamp;
+    logic [15:0] port_frame_flags, port_frame_count;
 
     video_port u_video (
       .dec_clk          (dec_clk),
@@ -544,6 +589,8 @@ module bridge_top (
       .lb_data          (lb_data),
       .lb_line          (lb_line),
       .lb_frame         (lb_frame),
+      .lb_matrix        (lb_matrix[k]),
+      .lb_offset        (lb_offset[k]),
       .lb_ready         (lb_ready),
       .sys_clk          (sys_clk),
       .sys_rst          (cam_sys_rst),
@@ -560,8 +607,34 @@ module bridge_top (
       .blank_frames     (blank_frames[k]),
       .partial_frames   (partial_frames[k]),
       .dropped_lines    (dropped_lines[k]),
-      .port_live        (port_live[k])
+      .port_live        (port_live[k]),
+      .time_count       (time_count),
+      .time_epoch       (time_epoch),
+      .lookup_matrix    (lookup_matrix),
+      .lookup_time      (lookup_time),
+      .lookup_epoch     (lookup_epoch),
+      .frame_strobe     (port_frame_strobe),
+      .frame_stamp      (port_frame_stamp),
+      .frame_flags      (port_frame_flags),
+      .frame_count      (port_frame_count)
     );
+
+    // The register block takes the frame values a cycle late, from these
+    // flops. In the cycle VFV rises the port gives them straight from
+    // TIME_COUNT, and the register block's own latch would close a path from
+    // the register block through the port and back within one cycle.
+    always_ff @(posedge sys_clk or posedge sys_rst)
+      if (sys_rst) begin
+        frame_strobe[k] <= 1'b0;
+        frame_stamp[k]  <= '0;
+        frame_flags[k]  <= '0;
+        frame_count[k]  <= '0;
+      end else begin
+        frame_strobe[k] <= port_frame_strobe;
+        frame_stamp[k]  <= port_frame_stamp;
+        frame_flags[k]  <= port_frame_flags;
+        frame_count[k]  <= port_frame_count;
+      end
 
     // VCLK leaves inverted, so the receiver's rising edge falls mid-bit
     ODDRX1F u_vclk (.SCLK (sys_clk), .RST (1'b0), .D0 (1'b0), .D1 (1'b1), .Q (vid_clk[k]));

@@ -7,9 +7,11 @@
 // whose number jumps further than the elapsed line periods allow. While the
 // link is down it sends flagged blank frames from a local timing generator,
 // empties the buffer through a flush handshake, and switches back at a line
-// boundary.
+// boundary. Each frame carries a timestamp, formed from line 0's mark and
+// arrival offset before VFV rises and sent on VD after the rise.
 module video_port #(
-  parameter int LINE_TIMEOUT = 5000   // sys_clk cycles, 40.0 us
+  parameter int LINE_TIMEOUT = 5000,  // sys_clk cycles, 40.0 us
+  parameter int D_CAPTURE    = 11     // TIME_COUNT units, derived below
 ) (
   input  logic        dec_clk,
   input  logic        dec_rst,
@@ -22,6 +24,8 @@ module video_port #(
   input  logic [31:0] lb_data,
   input  logic [10:0] lb_line,
   input  logic [7:0]  lb_frame,
+  input  logic [3:0]  lb_matrix,
+  input  logic [12:0] lb_offset,
   output logic        lb_ready,
 
   input  logic        sys_clk,
@@ -43,7 +47,17 @@ module video_port #(
   output logic [15:0] blank_frames,
   output logic [15:0] partial_frames,
   output logic [15:0] dropped_lines,
-  output logic        port_live
+  output logic        port_live,
+
+  input  logic [63:0] time_count,
+  input  logic [1:0]  time_epoch,
+  output logic [3:0]  lookup_matrix,
+  input  logic [63:0] lookup_time,
+  input  logic [1:0]  lookup_epoch,
+  output logic        frame_strobe,
+  output logic [63:0] frame_stamp,
+  output logic [15:0] frame_flags,
+  output logic [15:0] frame_count
 );
 
   import bridge_pkg::LINE_PIXELS;
@@ -132,6 +146,8 @@ module video_port #(
   logic [10:0] slot_line   [3];
   logic [7:0]  slot_frame  [3];
   logic        slot_flagged [3];
+  logic [3:0]  slot_matrix [3];
+  logic [12:0] slot_offset [3];
 
   logic line_open, flush_active, accepting, start_accepted, commit_accepted;
   logic [1:0] write_slot;
@@ -148,6 +164,8 @@ module video_port #(
       slot_line[write_slot]    <= lb_line;
       slot_frame[write_slot]   <= lb_frame;
       slot_flagged[write_slot] <= lb_flagged;
+      slot_matrix[write_slot]  <= lb_matrix;
+      slot_offset[write_slot]  <= lb_offset;
     end
 
     if (!dec_rst && flush_request_in_dec && !flush_ack)
@@ -247,7 +265,11 @@ module video_port #(
   end
 
   assign active_clamped = active_held == '0 ? 11'd1 : active_held;
-  assign period_clamped = period_held < MIN_LINE_PERIOD ? MIN_LINE_PERIOD : period_held;
+
+  // The clamped period is registered too, so its compare and the timeout
+  // compare behind it take a cycle each
+  always_ff @(posedge sys_clk)
+    period_clamped <= period_held < MIN_LINE_PERIOD ? MIN_LINE_PERIOD : period_held;
 
   // Timer limits as last counts. They follow registers that rarely change, so
   // they are registered to keep the clamps out of the timer compares.
@@ -344,13 +366,17 @@ module video_port #(
   logic [11:0]  expected_line, frame_active;
   logic         frame_has_lines, frame_partial, frame_bad, drop_pending, substitute_due;
   logic         frame_real, frame_from_timer, frame_due_armed, frame_due;
+  logic         frame_line0;
   logic [7:0]   gap_periods;
   logic [10:0]  drop_credit;
   logic [1:0]   quiet;
   logic         link_lost, wait_done, fv_now, lv_now;
 
   assign link_lost = going_down || !link_ok;
-  assign wait_done = wait_count >= (wait_after_line ? 7'(GAP - 1) : 7'(LEAD - 1));
+  // wait_count >= GAP - 1 (63) and >= LEAD - 1 (31) as bit tests, because
+  // synthesis made the compare a carry chain on the sequencer's critical path
+  assign wait_done = wait_after_line ? wait_count[6] || &wait_count[5:0]
+                                     : |wait_count[6:5] || &wait_count[4:0];
   assign fv_now    = mode_live ? state != PORT_IDLE : blank_fv;
   assign lv_now    = mode_live ? state == PORT_LINE : blank_lv;
 
@@ -365,6 +391,10 @@ module video_port #(
   logic [11:0] head_allowance;
   logic [15:0] head_stamp, next_age;
   logic [7:0]  head_frame;
+  // The crossing check finds the slot record by its capture flops' names,
+  // which synthesis drops where only adders read them
+  (* keep *) logic [3:0]  head_matrix;
+  (* keep *) logic [12:0] head_offset;
   logic        next_available, next_flagged, next_expected, next_ahead, next_new_frame;
   logic        next_leftover, next_complete, next_first_partial, next_out_of_range;
   logic        next_too_far;
@@ -382,6 +412,8 @@ module video_port #(
       head_stamp         <= '0;
       next_age           <= '0;
       head_frame         <= '0;
+      head_matrix        <= '0;
+      head_offset        <= '0;
       next_available     <= 1'b0;
       next_flagged       <= 1'b0;
       next_expected      <= 1'b0;
@@ -400,6 +432,8 @@ module video_port #(
       head_line      <= slot_line[count_slot(read_count)];
       head_frame     <= slot_frame[count_slot(read_count)];
       head_flagged   <= slot_flagged[count_slot(read_count)];
+      head_matrix    <= slot_matrix[count_slot(read_count)];
+      head_offset    <= slot_offset[count_slot(read_count)];
       head_periods   <= slot_periods[count_slot(read_count)];
       head_allowance <= 12'(slot_periods[count_slot(read_count)]) + 12'(drop_credit);
       head_stamp     <= slot_stamp[count_slot(read_count)];
@@ -448,6 +482,7 @@ module video_port #(
       substitute_due     <= 1'b0;
       frame_real         <= 1'b0;
       frame_from_timer   <= 1'b0;
+      frame_line0        <= 1'b0;
       frame_due_armed    <= 1'b0;
       frame_due          <= 1'b0;
       gap_periods        <= '0;
@@ -604,6 +639,7 @@ module video_port #(
                 first_after_switch <= 1'b0;
                 frame_real         <= 1'b0;
                 frame_from_timer   <= 1'b0;
+                frame_line0        <= next_line == '0;
                 frame_due_armed    <= 1'b0;
                 frame_due          <= 1'b0;
               end
@@ -623,6 +659,7 @@ module video_port #(
               substitute_due   <= 1'b1;
               frame_real       <= 1'b0;
               frame_from_timer <= 1'b1;
+              frame_line0      <= 1'b0;
               frame_due_armed  <= 1'b0;
               frame_due        <= 1'b0;
             end
@@ -736,7 +773,8 @@ module video_port #(
     end
 
   // Output pipeline, matched to the two-cycle buffer read latency
-  logic [1:0] fv_delayed, lv_delayed, flag_delayed, zero_delayed, bad_delayed;
+  logic [1:0]  fv_delayed, lv_delayed, flag_delayed, zero_delayed, bad_delayed;
+  logic [15:0] stamp_word;
 
   always_ff @(posedge sys_clk or posedge sys_rst)
     if (sys_rst) begin
@@ -761,13 +799,162 @@ module video_port #(
       vid_fv   <= fv_delayed[1];
       vid_lv   <= lv_delayed[1];
       vid_flag <= flag_delayed[1];
-      vid_data <= lv_delayed[1] && !zero_delayed[1] ? buffer_data : '0;
+      vid_data <= !lv_delayed[1]  ? stamp_word :
+                  zero_delayed[1] ? '0 : buffer_data;
 
       if (vid_fv && !fv_delayed[1])
         frame_status <= bad_delayed[1];
 
       port_live <= mode_live;
     end
+
+  // ---------------------------------------------------------------------------
+  // frame timestamps
+
+  // The head record is settled from the cycle before the sequencer opens a
+  // frame, and VFV rises four cycles after that decision. The mark lookup and
+  // the offset arithmetic below run freely from the head record in four
+  // stages, so their results are ready at the edge that raises VFV.
+
+  // D_CAPTURE runs from the start of the matrix header word at the pins to
+  // the start of the count that its mark records: one word (6.67 ns) to the
+  // end of the header word, 10.625 - slip / 4 lane cycles plus the DELAYF
+  // delay on the latest pair to the toggle (10.5 cycles, 70.0 ns on
+  // average), and 8 to 16 ns (12.0 ns) through the synchronizer. That is
+  // 88.67 ns or 11.08 counts. The lane figure rests on the IDDRX2F
+  // simulation model.
+
+  // The mark's age is taken from the count five cycles before the first
+  // cycle VFV is high
+  localparam int AGE_LEAD = 5;
+
+  // Word offset w into 8 ns counts: round(5w / 6) = w - (w + 2) div 6, and
+  // u div 3 = (u x 0x5556) >> 16 for u = (w + 2) div 2 below 2^15, with
+  // 0x5555 = 5 x 17 x 257 taken as shifts and adds.
+  logic [63:0]        time_held, mark_held, mark_later, mark_age, stamp_real;
+  logic [12:0]        offset_half, half_later;
+  logic [14:0]        offset_base, base_held, base_later, stamp_offset;
+  logic [14:0]        half_times5;
+  logic [18:0]        half_times85;
+  // bits 15:0 lie below the binary point
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [26:0]        half_times21846;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [10:0]        sixths;
+  logic               mark_stale, stale_later;
+
+  assign lookup_matrix   = head_matrix;
+  assign half_times5     = 15'(offset_half) + {offset_half, 2'b00};
+  assign half_times21846 = 27'(half_times85) + {half_times85, 8'b0} + 27'(half_later);
+  assign stamp_offset    = base_later - 15'(sixths);
+
+  always_ff @(posedge sys_clk) begin
+    time_held <= time_count;
+
+    // stage 1, beside the mark lookup
+    offset_half <= 13'((14'(head_offset) + 14'd2) >> 1);
+    offset_base <= 15'(head_offset) - 15'(D_CAPTURE);
+
+    // stage 2
+    half_later   <= offset_half;
+    half_times85 <= 19'(half_times5) + {half_times5, 4'b0000};
+    base_held    <= offset_base;
+    mark_held    <= lookup_time;
+    mark_age     <= time_held - lookup_time;
+
+    // stage 3
+    sixths     <= half_times21846[26:16];
+    base_later <= base_held;
+    mark_later <= mark_held;
+    mark_stale <= mark_age[63:16] != '0 || mark_age[15:0] >= 16'(65536 - AGE_LEAD);
+
+    // stage 4
+    stamp_real  <= mark_later + {{49{stamp_offset[14]}}, stamp_offset};
+    stale_later <= mark_stale;
+  end
+
+  // Stamp, flags and count. The port prepares them at the edge that raises
+  // VFV and settles them from TIME_COUNT and the epoch of the first cycle VFV
+  // is high, so a load that lands on that edge is seen. In that cycle the
+  // outputs are therefore combinational from time_count and time_epoch, and
+  // they are held from the next cycle on.
+  localparam int FLAG_VALID    = 0;
+  localparam int FLAG_BLANK    = 1;
+  localparam int FLAG_NO_LINE0 = 2;
+  localparam int FLAG_RELOADED = 3;
+  localparam int FLAG_NO_MARK  = 4;
+
+  logic [1:0]  blank_delayed;
+  logic        rising, stamp_blank, stamp_line0, stamp_stale, epoch_same, stamp_zero;
+  logic [63:0] stamp_held;
+  logic [15:0] flags_held, frame_counter;
+  logic [3:0]  word_cycle;
+
+  assign rising     = fv_delayed[1] && !vid_fv;
+  assign epoch_same = lookup_epoch == time_epoch;
+
+  // RELOADED comes ahead of NO_MARK, because the age means nothing across a
+  // load
+  assign stamp_zero  = frame_strobe && !stamp_blank && (!stamp_line0 || (epoch_same && stamp_stale));
+  assign frame_stamp = frame_strobe && stamp_blank ? time_count :
+                       stamp_zero                  ? '0 : stamp_held;
+
+  always_comb begin
+    frame_flags = flags_held;
+    if (frame_strobe && !stamp_blank && stamp_line0) begin
+      frame_flags[FLAG_VALID]    = epoch_same && !stamp_stale;
+      frame_flags[FLAG_RELOADED] = !epoch_same;
+      frame_flags[FLAG_NO_MARK]  = epoch_same && stamp_stale;
+    end
+  end
+
+  always_ff @(posedge sys_clk or posedge sys_rst)
+    if (sys_rst) begin
+      blank_delayed <= '0;
+      frame_strobe  <= 1'b0;
+      stamp_blank   <= 1'b0;
+      stamp_line0   <= 1'b0;
+      stamp_stale   <= 1'b0;
+      stamp_held    <= '0;
+      flags_held    <= '0;
+      frame_count   <= '0;
+      frame_counter <= '0;
+      word_cycle    <= '1;
+    end else begin
+      blank_delayed <= {blank_delayed[0], !mode_live};
+      frame_strobe  <= rising;
+
+      if (word_cycle != '1)
+        word_cycle <= word_cycle + 1'b1;
+
+      if (rising) begin
+        word_cycle    <= '0;
+        frame_count   <= frame_counter;
+        frame_counter <= frame_counter + 1'b1;
+        stamp_blank   <= blank_delayed[1];
+        stamp_line0   <= frame_line0;
+        stamp_stale   <= stale_later;
+        stamp_held    <= stamp_real;
+        flags_held    <= {frame_counter[7:0], 8'b0};
+        flags_held[FLAG_VALID]    <= blank_delayed[1];
+        flags_held[FLAG_BLANK]    <= blank_delayed[1];
+        flags_held[FLAG_NO_LINE0] <= !blank_delayed[1] && !frame_line0;
+      end else if (frame_strobe) begin
+        stamp_held <= frame_stamp;
+        flags_held <= frame_flags;
+      end
+    end
+
+  // In-band words, on VD in cycles 8 to 12 after VFV rises
+  always_comb
+    case (word_cycle)
+      4'd7:    stamp_word = stamp_held[15:0];
+      4'd8:    stamp_word = stamp_held[31:16];
+      4'd9:    stamp_word = stamp_held[47:32];
+      4'd10:   stamp_word = stamp_held[63:48];
+      4'd11:   stamp_word = flags_held;
+      default: stamp_word = '0;
+    endcase
 
   // Statistics counters, one cycle behind the strobes so that their carry
   // chains stay off the port's decision paths
