@@ -30,8 +30,9 @@ module eth_receive (
   output logic        in_reset
 );
 
-  localparam int          MIN_LENGTH = 64;
-  localparam int          MAX_LENGTH = 1518;
+  localparam int          MIN_LENGTH        = 64;
+  localparam int          MAX_LENGTH        = 1518;
+  localparam int          MAX_TAGGED_LENGTH = 1522;
   localparam logic [7:0]  PREAMBLE   = 8'h55;
   localparam logic [7:0]  SFD        = 8'hD5;
 
@@ -64,7 +65,7 @@ module eth_receive (
   logic        pending_valid;
   logic [31:0] crc;
   logic [10:0] length;
-  logic        length_within, receive_error;
+  logic        length_within, receive_error, frame_tagged;
 
   assign start     = rx_dv && !rx_dv_previous && rx_byte[3:0] == PREAMBLE[3:0];
   assign frame_end = state == FRAME && !rx_dv;
@@ -78,6 +79,7 @@ module eth_receive (
       length        <= '0;
       length_within <= 1'b1;
       receive_error <= 1'b0;
+      frame_tagged  <= 1'b0;
     end else begin
       case (state)
         IDLE:
@@ -87,6 +89,7 @@ module eth_receive (
             length        <= '0;
             length_within <= 1'b1;
             receive_error <= rx_er;
+            frame_tagged  <= 1'b0;
             if (rx_er)                    state <= IGNORE;
             else if (rx_byte == SFD)      state <= FRAME;
             else if (rx_byte == PREAMBLE) state <= HUNT;
@@ -105,8 +108,9 @@ module eth_receive (
             pending_valid <= 1'b1;
             crc           <= crc32_pkg::crc32_byte(crc, rx_byte);
             if (length != '1) length <= length + 1'b1;
-            length_within <= length < 11'(MAX_LENGTH);
+            length_within <= length < 11'(MAX_TAGGED_LENGTH);
             if (rx_er) receive_error <= 1'b1;
+            if (length == 11'd13) frame_tagged <= pending == 8'h81 && rx_byte == 8'h00;
           end else begin
             state <= IDLE;
           end
@@ -118,8 +122,8 @@ module eth_receive (
 
   // Receive FIFO write
   //
-  // Writing stops once a frame is too long, because it will be discarded and
-  // should not be counted as an overflow as well. The commit or discard comes
+  // Writing stops once a frame is longer than any tagged frame, because it
+  // will be discarded and should not be counted as an overflow as well. The commit or discard comes
   // one cycle after the last byte, when write_overflow already covers that
   // byte, so no full flag of the FIFO is on the path to the decision.
   //
@@ -131,11 +135,12 @@ module eth_receive (
   logic [8:0]  read_word;
   logic        fetch, read_available, read_ready;
 
-  // length_within is length <= MAX_LENGTH kept in a flop, so no compare
-  // sits in front of the FIFO's write accept
+  // length_within is length <= MAX_TAGGED_LENGTH kept in a flop, so no
+  // compare sits in front of the FIFO's write accept
   assign write_enable = state == FRAME && pending_valid && length_within;
   assign fcs_good     = crc == crc32_pkg::RESIDUE && !receive_error;
-  assign length_good  = length >= 11'(MIN_LENGTH) && length <= 11'(MAX_LENGTH);
+  assign length_good  = length >= 11'(MIN_LENGTH) &&
+                        length <= (frame_tagged ? 11'(MAX_TAGGED_LENGTH) : 11'(MAX_LENGTH));
   assign overflow     = write_overflow;
   assign frame_good   = fcs_good && length_good && !overflow;
 
