@@ -268,8 +268,22 @@ module bridge_top (
     .soft_reset_rgmii     (soft_reset_rgmii)
   );
 
+  // VLAN settings and drop events of the register block. Until the block
+  // holds the VLAN_TAG registers, every camera's VLAN is off and the drop
+  // events are not counted.
+  logic [3:0]       vlan_enable;
+  logic [3:0][2:0]  vlan_pcp;
+  logic [3:0][11:0] vlan_vid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]       vlan_tag_drop;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign vlan_enable = '0;
+  assign vlan_pcp    = '0;
+  assign vlan_vid    = '0;
+
   // Merge, address table and downstream steering, all on sys_clk
-  logic [3:0]      up_frame_ready, up_valid, up_last, up_in_reset, up_read;
+  logic [3:0]      up_frame_ready, up_valid, up_last, up_in_reset, up_tagged, up_read;
   logic [3:0][7:0] up_data;
   logic [3:0]      down_frame_ready, down_read, down_last, down_in_reset;
   logic [3:0][7:0] down_data;
@@ -288,8 +302,12 @@ module bridge_top (
     .up_valid       (up_valid),
     .up_last        (up_last),
     .up_in_reset    (up_in_reset),
+    .up_tagged      (up_tagged),
     .up_data        (up_data),
     .up_read        (up_read),
+    .vlan_enable    (vlan_enable),
+    .vlan_pcp       (vlan_pcp),
+    .vlan_vid       (vlan_vid),
     .tx_data        (tx_data),
     .tx_en          (tx_en),
     .tx_er          (tx_er),
@@ -297,7 +315,8 @@ module bridge_top (
     .learn_address  (learn_address),
     .learn_camera   (learn_camera),
     .tx_frames      (mac_tx_frames),
-    .tx_aborts      (mac_tx_aborts)
+    .tx_aborts      (mac_tx_aborts),
+    .vlan_tag_drop  (vlan_tag_drop)
   );
 
   eth_address_table u_address_table (
@@ -620,6 +639,7 @@ module bridge_top (
       .valid           (up_valid[k]),
       .data            (up_data[k]),
       .last            (up_last[k]),
+      .frame_tagged    (up_tagged[k]),
       .in_reset        (up_in_reset[k])
     );
 

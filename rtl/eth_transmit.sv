@@ -2,38 +2,49 @@
 //
 // The merge grants one camera's upstream FIFO at a time, round-robin from the
 // camera after the one served last, and reads its frame at one byte a cycle.
-// The first byte starts the preamble, and the bytes run through an 8-byte delay
-// line so that they follow the start delimiter without a gap. The FCS is
-// computed again over the bytes leaving the line and replaces the frame's own
-// last four bytes. A camera reset or a missing byte in mid-frame ends the frame
-// on the wire with one error byte, and the merge moves on after the gap.
+// The first byte starts the preamble, and the bytes run through a delay line
+// so that they follow the start delimiter without a gap. With the camera's
+// VLAN on, the tag goes out after the source address while the line fills by
+// four more bytes, and a frame that already carries a tag is read away with
+// nothing sent. The FCS is computed again over the bytes leaving and replaces
+// the frame's own last four. A camera reset or a missing byte in mid-frame
+// ends the frame on the wire with one error byte, and the merge moves on.
 module eth_transmit (
-  input  logic            clk,
-  input  logic            rst,
+  input  logic             clk,
+  input  logic             rst,
 
-  input  logic [3:0]      up_frame_ready,
-  input  logic [3:0]      up_valid,
-  input  logic [3:0]      up_last,
-  input  logic [3:0]      up_in_reset,
-  input  logic [3:0][7:0] up_data,
-  output logic [3:0]      up_read,
+  input  logic [3:0]       up_frame_ready,
+  input  logic [3:0]       up_valid,
+  input  logic [3:0]       up_last,
+  input  logic [3:0]       up_in_reset,
+  input  logic [3:0]       up_tagged,
+  input  logic [3:0][7:0]  up_data,
+  output logic [3:0]       up_read,
 
-  output logic [7:0]      tx_data,
-  output logic            tx_en,
-  output logic            tx_er,
+  input  logic [3:0]       vlan_enable,
+  input  logic [3:0][2:0]  vlan_pcp,
+  input  logic [3:0][11:0] vlan_vid,
 
-  output logic            learn_valid,
-  output logic [47:0]     learn_address,
-  output logic [1:0]      learn_camera,
+  output logic [7:0]       tx_data,
+  output logic             tx_en,
+  output logic             tx_er,
 
-  output logic [31:0]     tx_frames,
-  output logic [15:0]     tx_aborts
+  output logic             learn_valid,
+  output logic [47:0]      learn_address,
+  output logic [1:0]       learn_camera,
+
+  output logic [31:0]      tx_frames,
+  output logic [15:0]      tx_aborts,
+  output logic [3:0]       vlan_tag_drop
 );
 
   localparam int          LEAD_BYTES = 8;    // 7 x 0x55 and the delimiter
+  localparam int          TAG_BYTES  = 4;
+  localparam int          LINE_BYTES = LEAD_BYTES + TAG_BYTES;
   localparam int          GAP_BYTES  = 12;
   localparam logic [7:0]  PREAMBLE   = 8'h55;
   localparam logic [7:0]  DELIMITER  = 8'hD5;
+  localparam logic [15:0] TPID       = 16'h8100;
 
   // A grant is made two cycles before the gap is complete. The camera's first
   // byte cannot come earlier than the cycle after up_read rises, and the
@@ -44,10 +55,10 @@ module eth_transmit (
 
   // Camera being read
   logic [1:0] grant, previous;
-  logic       reading, started;
+  logic       reading, started, dropping;
   logic       in_valid, in_last, in_reset;
   logic [7:0] in_data;
-  logic       take, begin_frame, void_frame, abort;
+  logic       take, begin_frame, void_frame, abort, drop_frame;
 
   assign in_valid = up_valid[grant];
   assign in_last  = up_last[grant];
@@ -58,6 +69,28 @@ module eth_transmit (
   assign begin_frame = take && !started;
   assign void_frame  = reading && !started && in_reset;
   assign abort       = reading && started && (in_reset || !in_valid);
+
+  // VLAN_TAG sampled for every camera each cycle. The granted camera's sample
+  // of the cycle before its first byte decides both the drop and the tag, so
+  // a register write can never split them. up_tagged is settled by then,
+  // because it comes with the word that raised frame_ready.
+  logic [3:0]       tag_clash, tag_wanted;
+  logic [3:0][15:0] tag_control_sample;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      tag_clash  <= '0;
+      tag_wanted <= '0;
+    end else begin
+      tag_clash  <= up_tagged & vlan_enable;
+      tag_wanted <= vlan_enable;
+    end
+
+  always_ff @(posedge clk)
+    for (int camera = 0; camera < 4; camera++)
+      tag_control_sample[camera] <= {vlan_pcp[camera], 1'b0, vlan_vid[camera]};
+
+  assign drop_frame = begin_frame && tag_clash[grant];
 
   // Round-robin choice
   logic [3:0] eligible;
@@ -86,39 +119,70 @@ module eth_transmit (
 
   assign idle = !reading && phase == OFF;
 
-  // Delay line, oldest byte at the top
-  logic [LEAD_BYTES-1:0][7:0] line_data;
-  logic [LEAD_BYTES-1:0]      line_last;
+  // Delay line, oldest byte at the top. Bytes leave from LEAD_BYTES - 1 and,
+  // once a tag has gone out, from LINE_BYTES - 1.
+  logic [LINE_BYTES-1:0][7:0] line_data;
+  logic [LINE_BYTES-1:0]      line_last;
 
   always_ff @(posedge clk)
-    line_data <= {line_data[LEAD_BYTES-2:0], in_data};
+    line_data <= {line_data[LINE_BYTES-2:0], in_data};
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
       line_last <= '0;
     else
-      line_last <= {line_last[LEAD_BYTES-2:0], take && in_last};
+      line_last <= {line_last[LINE_BYTES-2:0], take && in_last && !dropping};
 
-  // Grant and read
+  // Grant and read. A dropped frame is read to its end like any other, so the
+  // FIFO moves on, but a reset or a missing byte ends it without a count.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       grant    <= '0;
       previous <= 2'd3;
       reading  <= 1'b0;
       started  <= 1'b0;
+      dropping <= 1'b0;
       up_read  <= '0;
     end else if (abort || void_frame || (take && in_last)) begin
-      reading <= 1'b0;
-      started <= 1'b0;
-      up_read <= '0;
+      reading  <= 1'b0;
+      started  <= 1'b0;
+      dropping <= 1'b0;
+      up_read  <= '0;
     end else if (take) begin
       started <= 1'b1;
+      if (drop_frame) dropping <= 1'b1;
     end else if (idle && gap_count >= GRANT_GAP && choice_found) begin
       grant    <= choice;
       previous <= choice;
       reading  <= 1'b1;
       up_read  <= 4'b0001 << choice;
     end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) vlan_tag_drop <= '0;
+    else     vlan_tag_drop <= drop_frame ? 4'b0001 << grant : 4'b0000;
+
+  // Bytes of the frame in the DATA phase, counted up to the last tag byte
+  logic [3:0]  data_count;
+  logic        tag_on, tag_sent, tag_byte, frame_end;
+  logic [15:0] tag_control;
+  logic [7:0]  data_byte;
+
+  assign tag_byte  = tag_on && !tag_sent && data_count[3:2] == 2'b11;
+  assign frame_end = tag_sent ? line_last[LINE_BYTES-4] : line_last[LEAD_BYTES-4];
+
+  always_comb
+    if (tag_byte)
+      case (data_count[1:0])
+        2'd0:    data_byte = TPID[15:8];
+        2'd1:    data_byte = TPID[7:0];
+        2'd2:    data_byte = tag_control[15:8];
+        default: data_byte = tag_control[7:0];
+      endcase
+    else if (tag_sent)
+      data_byte = line_data[LINE_BYTES-1];
+    else
+      data_byte = line_data[LEAD_BYTES-1];
 
   // Transmit byte
   always_ff @(posedge clk or posedge rst)
@@ -127,12 +191,16 @@ module eth_transmit (
       lead_count  <= '0;
       check_count <= '0;
       crc         <= '1;
+      data_count  <= '0;
+      tag_on      <= 1'b0;
+      tag_sent    <= 1'b0;
+      tag_control <= '0;
       tx_data     <= '0;
       tx_en       <= 1'b0;
       tx_er       <= 1'b0;
       tx_frames   <= '0;
       tx_aborts   <= '0;
-    end else if (abort) begin
+    end else if (abort && !dropping) begin
       phase     <= OFF;
       tx_data   <= '0;
       tx_en     <= 1'b1;
@@ -141,13 +209,17 @@ module eth_transmit (
     end else begin
       case (phase)
         OFF: begin
-          tx_er <= 1'b0;
-          crc   <= '1;
-          if (begin_frame) begin
-            phase      <= LEAD;
-            lead_count <= 3'd1;
-            tx_data    <= PREAMBLE;
-            tx_en      <= 1'b1;
+          tx_er      <= 1'b0;
+          crc        <= '1;
+          data_count <= '0;
+          tag_sent   <= 1'b0;
+          if (begin_frame && !drop_frame) begin
+            phase       <= LEAD;
+            lead_count  <= 3'd1;
+            tag_on      <= tag_wanted[grant];
+            tag_control <= tag_control_sample[grant];
+            tx_data     <= PREAMBLE;
+            tx_en       <= 1'b1;
           end else begin
             tx_data <= '0;
             tx_en   <= 1'b0;
@@ -163,14 +235,16 @@ module eth_transmit (
         // The byte leaving the line is the first of the old FCS when the
         // frame's last byte is three places behind it.
         DATA:
-          if (line_last[LEAD_BYTES-4]) begin
+          if (frame_end) begin
             phase       <= CHECK;
             check_count <= 2'd1;
             tx_data     <= ~crc[7:0];
             crc         <= crc >> 8;
           end else begin
-            tx_data <= line_data[LEAD_BYTES-1];
-            crc     <= crc32_pkg::crc32_byte(crc, line_data[LEAD_BYTES-1]);
+            tx_data <= data_byte;
+            crc     <= crc32_pkg::crc32_byte(crc, data_byte);
+            if (data_count != 4'd15) data_count <= data_count + 1'b1;
+            if (tag_byte && data_count == 4'd15) tag_sent <= 1'b1;
           end
 
         CHECK: begin
@@ -200,6 +274,7 @@ module eth_transmit (
   // Source address learning, bytes 6 to 11. It works a cycle behind the
   // read, on the delay line's first byte, because take comes from the
   // upstream readers across the device and would otherwise enable 48 flops.
+  // A dropped frame is never sent, so it teaches nothing.
   logic [3:0] byte_index;
   logic       take_held, started_held;
 
@@ -221,7 +296,7 @@ module eth_transmit (
         if (byte_index != 4'd12) byte_index <= byte_index + 1'b1;
         if (byte_index >= 4'd6 && byte_index <= 4'd11) learn_address <= {learn_address[39:0], line_data[0]};
         if (byte_index == 4'd11) begin
-          learn_valid  <= !learn_address[32];
+          learn_valid  <= !learn_address[32] && !dropping;
           learn_camera <= grant;
         end
       end

@@ -33,6 +33,7 @@ module eth_upstream (
   output logic        valid,
   output logic [7:0]  data,
   output logic        last,
+  output logic        frame_tagged,
   output logic        in_reset
 );
 
@@ -235,6 +236,107 @@ module eth_upstream (
       write_abort <= delay_abort;
     end
 
+  // Tag look-ahead
+  //
+  // The merge must know before its preamble whether a frame carries the VLAN
+  // TPID in bytes 12 and 13, so a frame's first word waits here until its
+  // fourth word arrives and then goes into the FIFO with bit 35 set for a
+  // tagged frame. The three stages close up towards the oldest, so the first
+  // three words of a frame fill them and the fourth always finds the first
+  // leaving. A frame that ends sooner flows out unflagged and is discarded
+  // for its length anyway. On an abort the open frame's words are dropped
+  // here, and the abort goes on only if one of them has already left.
+  logic [2:0]       hold_valid, hold_first, hold_last, hold_good, hold_open;
+  logic [2:0][31:0] hold_data;
+  logic [2:0][2:0]  hold_count;
+  logic [1:0]       write_index;
+  logic             open_stored;
+
+  logic             fourth, closed, leave, move_middle, move_young, tpid;
+  logic [2:0]       next_valid, next_open;
+
+  assign fourth      = write_valid && write_index == 2'd3;
+  assign closed      = hold_last[2] || (hold_valid[1] && hold_last[1]) || (hold_valid[0] && hold_last[0]);
+  assign leave       = hold_valid[2] && (!hold_first[2] || closed || fourth) && !(write_abort && hold_open[2]);
+  assign move_middle = hold_valid[1] && (!hold_valid[2] || leave);
+  assign move_young  = hold_valid[0] && (!hold_valid[1] || move_middle);
+  assign tpid        = write_data[15:0] == 16'h0081;
+
+  always_comb begin
+    next_valid = {move_middle || (hold_valid[2] && !leave),
+                  move_young || (hold_valid[1] && !move_middle),
+                  write_valid || (hold_valid[0] && !move_young)};
+    next_open  = {move_middle ? hold_open[1] : hold_open[2],
+                  move_young ? hold_open[0] : hold_open[1],
+                  write_valid ? !write_last : hold_open[0]};
+    if (write_last) next_open = '0;
+    if (write_abort) next_valid = next_valid & ~next_open;
+  end
+
+  always_ff @(posedge dec_clk) begin
+    if (move_middle) begin
+      hold_data[2]  <= hold_data[1];
+      hold_count[2] <= hold_count[1];
+      hold_first[2] <= hold_first[1];
+      hold_last[2]  <= hold_last[1];
+      hold_good[2]  <= hold_good[1];
+    end
+    if (move_young) begin
+      hold_data[1]  <= hold_data[0];
+      hold_count[1] <= hold_count[0];
+      hold_first[1] <= hold_first[0];
+      hold_last[1]  <= hold_last[0];
+      hold_good[1]  <= hold_good[0];
+    end
+    if (write_valid) begin
+      hold_data[0]  <= write_data;
+      hold_count[0] <= write_count;
+      hold_first[0] <= write_index == 2'd0;
+      hold_last[0]  <= write_last;
+      hold_good[0]  <= frame_good;
+    end
+  end
+
+  always_ff @(posedge dec_clk)
+    if (dec_rst) begin
+      hold_valid  <= '0;
+      hold_open   <= '0;
+      write_index <= '0;
+      open_stored <= 1'b0;
+    end else begin
+      hold_valid <= next_valid;
+      hold_open  <= next_open;
+
+      if (write_last || write_abort)              write_index <= '0;
+      else if (write_valid && write_index != 2'd3) write_index <= write_index + 1'b1;
+
+      if (write_last || write_abort)  open_stored <= 1'b0;
+      else if (leave && hold_open[2]) open_stored <= 1'b1;
+    end
+
+  // Words into the FIFO, registered after the look-ahead
+  logic        store_valid, store_last, store_abort, store_good, store_tagged;
+  logic [31:0] store_data;
+  logic [2:0]  store_count;
+
+  always_ff @(posedge dec_clk) begin
+    store_data   <= hold_data[2];
+    store_count  <= hold_count[2];
+    store_good   <= hold_good[2];
+    store_tagged <= hold_first[2] && fourth && tpid;
+  end
+
+  always_ff @(posedge dec_clk)
+    if (dec_rst) begin
+      store_valid <= 1'b0;
+      store_last  <= 1'b0;
+      store_abort <= 1'b0;
+    end else begin
+      store_valid <= leave;
+      store_last  <= leave && hold_last[2];
+      store_abort <= write_abort && open_stored;
+    end
+
   // FIFO write side
   logic        fifo_overflow, fifo_write_ready, fifo_commit, fifo_discard;
   logic [10:0] fifo_free;
@@ -247,8 +349,8 @@ module eth_upstream (
   logic nearly_full;
 
   assign lost         = broken || !fifo_write_ready || fifo_overflow || nearly_full;
-  assign fifo_commit  = write_last && frame_good && !lost;
-  assign fifo_discard = (write_last && !(frame_good && !lost)) || write_abort;
+  assign fifo_commit  = store_last && store_good && !lost;
+  assign fifo_discard = (store_last && !(store_good && !lost)) || store_abort;
 
   always_ff @(posedge dec_clk)
     nearly_full <= fifo_free <= 11'd1;
@@ -261,16 +363,16 @@ module eth_upstream (
       up_bad      <= '0;
       up_overflow <= '0;
     end else begin
-      if (write_last || write_abort) begin
+      if (store_last || store_abort) begin
         writing <= 1'b0;
         broken  <= 1'b0;
       end else begin
-        if (write_valid) writing <= 1'b1;
-        if ((writing || write_valid) && !fifo_write_ready) broken <= 1'b1;
+        if (store_valid) writing <= 1'b1;
+        if ((writing || store_valid) && !fifo_write_ready) broken <= 1'b1;
       end
 
-      if (write_last) begin
-        if (!frame_good) up_bad      <= up_bad + 1'b1;
+      if (store_last) begin
+        if (!store_good) up_bad      <= up_bad + 1'b1;
         else if (lost)   up_overflow <= up_overflow + 1'b1;
         else             up_frames   <= up_frames + 1'b1;
       end
@@ -282,8 +384,8 @@ module eth_upstream (
   async_packet_fifo #(.WIDTH(36), .ADDR_BITS(10)) u_fifo (
     .write_clk      (dec_clk),
     .write_rst      (dec_rst),
-    .write_enable   (write_valid),
-    .write_data     ({1'b0, write_last, 2'(write_count - 3'd1), write_data}),
+    .write_enable   (store_valid),
+    .write_data     ({store_tagged, store_last, 2'(store_count - 3'd1), store_data}),
     .write_commit   (fifo_commit),
     .write_discard  (fifo_discard),
     .write_overflow (fifo_overflow),
@@ -304,6 +406,8 @@ module eth_upstream (
   // which keeps a frame free of bubbles because a word lasts four cycles.
   // Block RAM data only ever lands in the spare register, because its
   // clock-to-output delay leaves no time for logic behind it at sys_clk.
+  // frame_tagged is bit 35 of the word in the shift register, so it belongs
+  // to the frame whose first word raised frame_ready.
   logic        idle;
   logic        pending;
   logic [31:0] shift;
@@ -317,7 +421,7 @@ module eth_upstream (
   logic [2:0]  bytes_left;
   logic [31:0] next_shift;
   logic [2:0]  next_bytes;
-  logic        next_last;
+  logic        next_last, next_frame_tag;
   logic [35:0] next_spare;
   logic        next_spare_valid;
 
@@ -333,6 +437,7 @@ module eth_upstream (
     next_shift       = consume ? shift >> 8 : shift;
     next_bytes       = bytes_left;
     next_last        = shift_last;
+    next_frame_tag   = frame_tagged;
     next_spare       = spare;
     next_spare_valid = spare_valid;
 
@@ -340,6 +445,7 @@ module eth_upstream (
       next_shift       = spare[31:0];
       next_bytes       = 3'(spare[33:32]) + 3'd1;
       next_last        = spare[34];
+      next_frame_tag   = spare[35];
       next_spare_valid = 1'b0;
     end
 
@@ -357,6 +463,7 @@ module eth_upstream (
       within_frame <= 1'b0;
       valid       <= 1'b0;
       last        <= 1'b0;
+      frame_tagged <= 1'b0;
       frame_ready <= 1'b0;
       in_reset    <= 1'b1;
     end else begin
@@ -364,6 +471,7 @@ module eth_upstream (
       shift       <= next_shift;
       shift_bytes <= next_bytes;
       shift_last  <= next_last;
+      frame_tagged <= next_frame_tag;
       spare       <= next_spare;
       spare_valid <= next_spare_valid;
       if (consume) within_frame <= !last;

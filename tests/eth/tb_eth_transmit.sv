@@ -23,6 +23,11 @@ module tb_eth_transmit;
   logic [31:0]     tx_frames;
   logic [15:0]     tx_aborts;
 
+  // VLAN off on every camera
+  logic [3:0]       up_tagged = '0, vlan_enable = '0, vlan_tag_drop;
+  logic [3:0][2:0]  vlan_pcp = '0;
+  logic [3:0][11:0] vlan_vid = '0;
+
   eth_transmit dut (.*);
 
   // -------------------------------------------------------------------------

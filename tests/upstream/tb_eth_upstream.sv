@@ -45,7 +45,7 @@ module tb_eth_upstream;
   logic [15:0] payload_length;
   logic [31:0] up_frames;
   logic [15:0] up_bad, up_overflow;
-  logic        frame_ready, read = 1'b0, valid, last, in_reset;
+  logic        frame_ready, read = 1'b0, valid, last, frame_tagged, in_reset;
   logic [7:0]  data;
 
   eth_upstream dut (.*);
