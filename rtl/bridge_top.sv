@@ -276,6 +276,7 @@ module bridge_top (
   logic [3:0][11:0] vlan_vid;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]       vlan_tag_drop;
+  logic             vlan_vid_drop;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign vlan_enable = '0;
@@ -358,6 +359,8 @@ module bridge_top (
     .result_valid     (result_valid),
     .result_cameras   (result_cameras),
     .result_flood     (result_flood),
+    .vlan_enable      (vlan_enable),
+    .vlan_vid         (vlan_vid),
     .down_frame_ready (down_frame_ready),
     .down_read        (down_read),
     .down_data        (down_data),
@@ -365,7 +368,8 @@ module bridge_top (
     .down_in_reset    (down_in_reset),
     .down_frames      (down_frames),
     .down_drops       (down_drops),
-    .floods           (mac_floods)
+    .floods           (mac_floods),
+    .vlan_vid_drop    (vlan_vid_drop)
   );
 
   // Cameras

@@ -1,11 +1,13 @@
 // Downstream Ethernet distribution
 //
-// Every received frame is copied into all four cameras' downstream FIFOs at
-// once while the address table looks up its destination address, which it
-// answers long before the last byte of even the shortest frame. At the last
-// byte the copy is committed in the FIFOs of the selected cameras and
-// discarded in the others. A selected FIFO that had to refuse a byte drops its
-// copy and counts it, and the other copies are still delivered.
+// Every received frame is written into all four cameras' downstream FIFOs at
+// once, and at its end the copy is committed in the FIFOs of the cameras that
+// its VID and destination address select and discarded in the others. On the
+// way the bytes pass a 16-byte queue, where a VLAN tag is taken out, a frame
+// left short by that is padded with zeros to 60 bytes, and the FCS is
+// replaced by one over the bytes the cameras get, so all copies are one byte
+// stream. A selected FIFO that had to refuse a byte drops its copy and counts
+// it, and the other copies are still delivered.
 // A camera's FIFO reset is a sys_clk flop output, so the framer may also
 // sample it to end a packet
 /* verilator lint_off SYNCASYNCNET */
@@ -27,6 +29,9 @@ module eth_downstream (
   input  logic [3:0]       result_cameras,
   input  logic             result_flood,
 
+  input  logic [3:0]       vlan_enable,
+  input  logic [3:0][11:0] vlan_vid,
+
   output logic [3:0]       down_frame_ready,
   input  logic [3:0]       down_read,
   output logic [3:0][7:0]  down_data,
@@ -35,8 +40,14 @@ module eth_downstream (
 
   output logic [3:0][31:0] down_frames,
   output logic [3:0][15:0] down_drops,
-  output logic [15:0]      floods
+  output logic [15:0]      floods,
+  output logic             vlan_vid_drop
 );
+
+  localparam int          MIN_DATA   = 60;
+  localparam int          TAG_AT     = 12;
+  localparam int          QUEUE_BITS = 4;
+  localparam logic [15:0] TPID       = 16'h8100;
 
   // Frame read
   //
@@ -62,44 +73,244 @@ module eth_downstream (
       stage_data  <= data;
     end
 
-  // Destination address and lookup
+  // Queue input
+  //
+  // The tag and the end of the frame are noted as the bytes arrive. The
+  // sending side finishes a frame in at most 10 cycles after its last byte,
+  // while the next frame's first byte comes 3 cycles after it at the
+  // earliest, so a frame's end and tag are never overwritten before they are
+  // used. An abort while the sending side still finishes the frame before
+  // only takes the aborted bytes back out of the queue.
+  logic [7:0]            queue [1 << QUEUE_BITS];
+  logic [QUEUE_BITS-1:0] write_pointer, read_pointer, frame_start;
+  logic [10:0]           input_count, data_end;
+  logic                  input_done, tpid_first, input_tagged;
+  logic [11:0]           input_vid;
+  logic                  closing;
+
+  always_ff @(posedge clk)
+    if (stage_valid) queue[write_pointer] <= stage_data;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      write_pointer <= '0;
+      frame_start   <= '0;
+      input_count   <= '0;
+      input_done    <= 1'b0;
+      data_end      <= '0;
+      tpid_first    <= 1'b0;
+      input_tagged  <= 1'b0;
+      input_vid     <= '0;
+    end else begin
+      if (closing) input_done <= 1'b0;
+
+      if (stage_valid) begin
+        write_pointer <= write_pointer + 1'b1;
+        input_count   <= stage_last ? '0 : input_count + 1'b1;
+        if (input_count == '0) frame_start <= write_pointer;
+
+        case (input_count)
+          11'(TAG_AT):     tpid_first      <= stage_data == TPID[15:8];
+          11'(TAG_AT + 1): input_tagged    <= tpid_first && stage_data == TPID[7:0];
+          11'(TAG_AT + 2): input_vid[11:8] <= stage_data[3:0];
+          11'(TAG_AT + 3): input_vid[7:0]  <= stage_data;
+          default: ;
+        endcase
+
+        // The old FCS starts four bytes before the end
+        if (stage_last) begin
+          input_done <= 1'b1;
+          data_end   <= input_count - 11'd3;
+        end
+      end
+
+      if (stage_abort) begin
+        input_count <= '0;
+        if (input_done && input_count != '0) write_pointer <= frame_start;
+      end
+    end
+
+  // Sending side
+  //
+  // A byte is sent once the four bytes after it are queued, or once the whole
+  // frame is, so it is known never to be part of the old FCS. At byte 12 of a
+  // tagged frame the four tag bytes are skipped in one step. At the old FCS
+  // the frame is padded to MIN_DATA bytes if needed, the new FCS follows,
+  // and the old one is skipped. The next frame waits for the commit.
+  typedef enum logic [1:0] {SEND, CHECK, SETTLE} phase_t;
+
+  phase_t                phase;
+  logic [10:0]           position;
+  logic [5:0]            written;
+  logic [1:0]            check_count;
+  logic [31:0]           crc;
+  logic [QUEUE_BITS-1:0] occupancy;
+  logic                  at_end, byte_ready, skip_tag, send_data, send_pad, start_check, abort_send;
+  logic [7:0]            send_byte;
+
+  logic [3:0]            vlan_on_sample;
+  logic [3:0][11:0]      vlan_vid_sample;
+  logic [3:0]            vid_match, selectable;
+  logic                  selectable_known;
+
+  assign occupancy   = write_pointer - read_pointer;
+  assign at_end      = input_done && position == data_end;
+  assign byte_ready  = phase == SEND && (input_done ? !at_end : occupancy > 4'd4);
+  assign skip_tag    = byte_ready && position == 11'(TAG_AT) && input_tagged;
+  assign send_data   = byte_ready && !skip_tag;
+  assign send_pad    = phase == SEND && at_end && written != 6'(MIN_DATA);
+  assign start_check = phase == SEND && at_end && written == 6'(MIN_DATA);
+  assign abort_send  = stage_abort && !input_done;
+  assign send_byte   = send_data ? queue[read_pointer] : 8'h00;
+
+  always_comb
+    for (int camera = 0; camera < 4; camera++)
+      vid_match[camera] = vlan_on_sample[camera] && vlan_vid_sample[camera] == input_vid;
+
+  // Write stage to the FIFOs
+  logic       out_valid, out_last, out_first, out_abort;
+  logic [7:0] out_data;
+
+  always_ff @(posedge clk)
+    if (send_data && position == '0) begin
+      vlan_on_sample  <= vlan_enable;
+      vlan_vid_sample <= vlan_vid;
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      phase            <= SEND;
+      position         <= '0;
+      written          <= '0;
+      check_count      <= '0;
+      crc              <= '1;
+      read_pointer     <= '0;
+      selectable       <= '0;
+      selectable_known <= 1'b0;
+      out_valid        <= 1'b0;
+      out_last         <= 1'b0;
+      out_first        <= 1'b0;
+      out_abort        <= 1'b0;
+      out_data         <= '0;
+    end else if (abort_send) begin
+      phase            <= SEND;
+      position         <= '0;
+      written          <= '0;
+      crc              <= '1;
+      read_pointer     <= write_pointer;
+      selectable_known <= 1'b0;
+      out_valid        <= 1'b0;
+      out_last         <= 1'b0;
+      out_first        <= 1'b0;
+      out_abort        <= 1'b1;
+    end else begin
+      out_valid <= 1'b0;
+      out_last  <= 1'b0;
+      out_first <= 1'b0;
+      out_abort <= 1'b0;
+
+      case (phase)
+        SEND: begin
+          if (send_data || send_pad) begin
+            out_valid <= 1'b1;
+            out_first <= position == '0 && send_data;
+            out_data  <= send_byte;
+            crc       <= crc32_pkg::crc32_byte(crc, send_byte);
+            if (written != 6'(MIN_DATA)) written <= written + 1'b1;
+          end
+
+          if (send_data) begin
+            read_pointer <= read_pointer + 1'b1;
+            position     <= position + 1'b1;
+          end
+
+          // A priority tag (VID 0) selects the same cameras as no tag
+          if (byte_ready && position == 11'(TAG_AT)) begin
+            selectable       <= input_tagged && input_vid != '0 ? vid_match : ~vlan_on_sample;
+            selectable_known <= 1'b1;
+          end
+
+          if (skip_tag) begin
+            read_pointer <= read_pointer + 3'd4;
+            position     <= position + 11'd4;
+          end
+
+          if (start_check) begin
+            phase        <= CHECK;
+            check_count  <= 2'd1;
+            read_pointer <= read_pointer + 3'd4;
+            out_valid    <= 1'b1;
+            out_data     <= ~crc[7:0];
+            crc          <= crc >> 8;
+          end
+        end
+
+        CHECK: begin
+          check_count <= check_count + 1'b1;
+          out_valid   <= 1'b1;
+          out_data    <= ~crc[7:0];
+          crc         <= crc >> 8;
+          if (check_count == 2'd3) begin
+            out_last <= 1'b1;
+            phase    <= SETTLE;
+          end
+        end
+
+        default:
+          if (closing) begin
+            phase            <= SEND;
+            position         <= '0;
+            written          <= '0;
+            crc              <= '1;
+            selectable_known <= 1'b0;
+          end
+      endcase
+    end
+
+  // Destination address, lookup and the cameras selected
   //
   // The copies are committed or discarded one cycle after the last byte, when
   // write_overflow already covers that byte, so the FIFOs' full flags are not
-  // on the path to the counters.
-  logic       frame_end, closing, frame_over, stage_first, awaiting;
+  // on the path to the counters. The VID chose the cameras that may take the
+  // frame, and the address rules apply among them: a group address or a
+  // unicast address outside them goes to all of them.
+  logic       frame_over, awaiting, result_known;
   logic [2:0] address_bytes;
-  logic [3:0] selected;
-  logic       flood;
+  logic [3:0] result_held, held_in_set, selected;
+  logic       flood_held, group_held, unicast_in_set, flooded, no_camera;
 
-  assign frame_end  = stage_valid && stage_last;
-  assign frame_over = closing || stage_abort;
+  assign frame_over     = closing || out_abort;
+  assign group_held     = !flood_held && result_held == 4'b1111;
+  assign held_in_set    = result_held & selectable;
+  assign unicast_in_set = !flood_held && !group_held && held_in_set != '0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       closing        <= 1'b0;
-      stage_first    <= 1'b1;
       address_bytes  <= '0;
       lookup_address <= '0;
       lookup_valid   <= 1'b0;
       awaiting       <= 1'b0;
+      result_known   <= 1'b0;
+      result_held    <= '0;
+      flood_held     <= 1'b0;
       selected       <= '0;
-      flood          <= 1'b0;
+      flooded        <= 1'b0;
+      no_camera      <= 1'b0;
     end else begin
-      closing      <= frame_end;
+      closing      <= out_valid && out_last;
       lookup_valid <= 1'b0;
 
       if (frame_over) begin
-        stage_first   <= 1'b1;
         address_bytes <= '0;
         awaiting      <= 1'b0;
+        result_known  <= 1'b0;
         selected      <= '0;
-        flood         <= 1'b0;
+        flooded       <= 1'b0;
+        no_camera     <= 1'b0;
       end else begin
-        if (stage_valid) stage_first <= 1'b0;
-
-        if (stage_valid && address_bytes != 3'd6) begin
-          lookup_address <= {lookup_address[39:0], stage_data};
+        if (out_valid && address_bytes != 3'd6) begin
+          lookup_address <= {lookup_address[39:0], out_data};
           address_bytes  <= address_bytes + 1'b1;
           if (address_bytes == 3'd5) begin
             lookup_valid <= 1'b1;
@@ -108,9 +319,16 @@ module eth_downstream (
         end
 
         if (awaiting && result_valid) begin
-          awaiting <= 1'b0;
-          selected <= result_flood ? 4'hF : result_cameras;
-          flood    <= result_flood;
+          awaiting     <= 1'b0;
+          result_known <= 1'b1;
+          result_held  <= result_cameras;
+          flood_held   <= result_flood;
+        end
+
+        if (result_known && selectable_known) begin
+          selected  <= unicast_in_set ? held_in_set : selectable;
+          flooded   <= !group_held && !unicast_in_set && selectable != '0;
+          no_camera <= selectable == '0;
         end
       end
     end
@@ -123,9 +341,9 @@ module eth_downstream (
   logic [3:0][8:0]  read_word;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)                             void_copy <= '0;
-    else if (stage_valid && stage_first) void_copy <= camera_rst;
-    else                                 void_copy <= void_copy | camera_rst;
+    if (rst)                        void_copy <= '0;
+    else if (out_valid && out_first) void_copy <= camera_rst;
+    else                            void_copy <= void_copy | camera_rst;
 
   for (genvar k = 0; k < 4; k++) begin : g_camera
     assign fifo_rst[k] = rst || camera_rst[k];
@@ -135,10 +353,10 @@ module eth_downstream (
     sync_packet_fifo #(.WIDTH (9), .ADDR_BITS (12)) u_fifo (
       .clk            (clk),
       .rst            (fifo_rst[k]),
-      .write_enable   (stage_valid),
-      .write_data     ({stage_last, stage_data}),
+      .write_enable   (out_valid),
+      .write_data     ({out_last, out_data}),
       .write_commit   (closing && keep[k]),
-      .write_discard  ((closing && !keep[k]) || stage_abort),
+      .write_discard  ((closing && !keep[k]) || out_abort),
       .write_overflow (write_overflow[k]),
       .write_free     (),
       .read_enable    (down_read[k]),
@@ -162,8 +380,13 @@ module eth_downstream (
   end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)                   floods <= '0;
-    else if (closing && flood) floods <= floods + 1'b1;
+    if (rst) begin
+      floods        <= '0;
+      vlan_vid_drop <= 1'b0;
+    end else begin
+      if (closing && flooded) floods <= floods + 1'b1;
+      vlan_vid_drop <= closing && no_camera;
+    end
 
 endmodule
 /* verilator lint_on SYNCASYNCNET */

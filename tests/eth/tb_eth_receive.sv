@@ -47,8 +47,8 @@ module tb_eth_receive;
   eth_downstream u_downstream (
     .clk (sys_clk), .rst (sys_rst), .camera_rst, .frame_ready, .valid, .last, .in_reset, .data,
     .read (downstream_read), .lookup_valid, .lookup_address, .result_valid, .result_cameras, .result_flood,
-    .down_frame_ready, .down_read, .down_data, .down_last, .down_in_reset, .down_frames,
-    .down_drops, .floods
+    .vlan_enable (4'b0000), .vlan_vid ('0), .down_frame_ready, .down_read, .down_data, .down_last,
+    .down_in_reset, .down_frames, .down_drops, .floods, .vlan_vid_drop ()
   );
 
   logic             learn_valid = 1'b0;
