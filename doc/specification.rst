@@ -604,10 +604,16 @@ this.
 
 The upstream Ethernet unit packs the bytes into words of the upstream FIFO
 (bits 31:0 the bytes, 33:32 the byte count less one, 34 the last word of a
-frame) while it checks the FCS (the register must end at 0xDEBB20E3), the
+frame, 35 set on the first word of a frame whose bytes 12 and 13 are 0x81
+and 0x00) while it checks the FCS (the register must end at 0xDEBB20E3), the
 length (64 to 1,518 bytes) and the flags. A frame that passes is committed
 with its last word, and any other is discarded. The merge only sees
-committed frames. The upstream control unit writes a header word
+committed frames, and it reads bit 35 while the first word waits at the head
+of the FIFO, before it starts the frame (interface, VLAN tags). To set it,
+the unit holds a frame's first three words back until the fourth arrives,
+so each frame is committed 4 dec_clk cycles later than without the flag. A
+frame shorter than four words leaves without the flag, and its length gets
+it discarded. The upstream control unit writes a header word
 (length in 31:16, kind in 7:0) and then the payload words, with bit 32 set
 on the last, and commits the message unless a byte was flagged or a word
 found no room. On sys_clk the message at the head of the FIFO is copied into
@@ -1087,9 +1093,10 @@ Buffers
      - One maximal frame (1,518 bytes, 380 words) held until its FCS is
        checked, plus
        the frames that arrive while the merge serves the other three
-       cameras (3 x 1,538 byte times at 1 Gb/s, 36.9 us) and then this one
-       (12.3 us). At 100 Mb/s with the matrix bunching the decoder output by
-       54.97/45.51, that is at most about 2,300 more bytes, 3,800 in all
+       cameras (3 x 1,542 byte times at 1 Gb/s with a VLAN tag, 37.0 us) and
+       then this one (12.3 us). At 100 Mb/s with the matrix bunching the
+       decoder output by 54.97/45.51, that is at most about 2,300 more bytes,
+       3,800 in all
    * - Upstream control FIFO, per camera
      - 512 x 33
      - 1
@@ -1104,8 +1111,9 @@ Buffers
    * - RGMII receive FIFO
      - 4,096 bytes
      - 2
-     - The frame being received (up to 1,518 bytes) and the one before it,
-       which is being copied to the downstream FIFOs at the same 1 Gb/s
+     - The frame being received (up to 1,522 bytes with a VLAN tag) and the
+       one before it, which is being copied to the downstream FIFOs at the
+       same 1 Gb/s
    * - Downstream Ethernet FIFO, per camera
      - 4,096 bytes
      - 2
