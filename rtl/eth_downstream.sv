@@ -75,21 +75,24 @@ module eth_downstream (
 
   // Queue input
   //
-  // The tag and the end of the frame are noted as the bytes arrive. The
-  // sending side finishes a frame in at most 10 cycles after its last byte,
-  // while the next frame's first byte comes 3 cycles after it at the
-  // earliest, so a frame's end and tag are never overwritten before they are
-  // used. An abort while the sending side still finishes the frame before
+  // Each byte is queued with its frame's last-byte mark, and the tag bytes
+  // are noted as they arrive. The sending side uses them at byte 12 of the
+  // same frame, at most 8 cycles later and long before the next frame's tag
+  // arrives. An abort while the sending side still finishes the frame before
   // only takes the aborted bytes back out of the queue.
-  logic [7:0]            queue [1 << QUEUE_BITS];
+  logic [7:0]            queue_data [1 << QUEUE_BITS];
+  logic                  queue_last [1 << QUEUE_BITS];
   logic [QUEUE_BITS-1:0] write_pointer, read_pointer, frame_start;
-  logic [10:0]           input_count, data_end;
+  logic [4:0]            input_count;
   logic                  input_done, tpid_first, input_tagged;
   logic [11:0]           input_vid;
   logic                  closing;
 
   always_ff @(posedge clk)
-    if (stage_valid) queue[write_pointer] <= stage_data;
+    if (stage_valid) begin
+      queue_data[write_pointer] <= stage_data;
+      queue_last[write_pointer] <= stage_last;
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -97,7 +100,6 @@ module eth_downstream (
       frame_start   <= '0;
       input_count   <= '0;
       input_done    <= 1'b0;
-      data_end      <= '0;
       tpid_first    <= 1'b0;
       input_tagged  <= 1'b0;
       input_vid     <= '0;
@@ -106,22 +108,20 @@ module eth_downstream (
 
       if (stage_valid) begin
         write_pointer <= write_pointer + 1'b1;
-        input_count   <= stage_last ? '0 : input_count + 1'b1;
         if (input_count == '0) frame_start <= write_pointer;
 
+        if (stage_last)               input_count <= '0;
+        else if (input_count != 5'd16) input_count <= input_count + 1'b1;
+
         case (input_count)
-          11'(TAG_AT):     tpid_first      <= stage_data == TPID[15:8];
-          11'(TAG_AT + 1): input_tagged    <= tpid_first && stage_data == TPID[7:0];
-          11'(TAG_AT + 2): input_vid[11:8] <= stage_data[3:0];
-          11'(TAG_AT + 3): input_vid[7:0]  <= stage_data;
+          5'(TAG_AT):     tpid_first      <= stage_data == TPID[15:8];
+          5'(TAG_AT + 1): input_tagged    <= tpid_first && stage_data == TPID[7:0];
+          5'(TAG_AT + 2): input_vid[11:8] <= stage_data[3:0];
+          5'(TAG_AT + 3): input_vid[7:0]  <= stage_data;
           default: ;
         endcase
 
-        // The old FCS starts four bytes before the end
-        if (stage_last) begin
-          input_done <= 1'b1;
-          data_end   <= input_count - 11'd3;
-        end
+        if (stage_last) input_done <= 1'b1;
       end
 
       if (stage_abort) begin
@@ -132,20 +132,21 @@ module eth_downstream (
 
   // Sending side
   //
-  // A byte is sent once the four bytes after it are queued, or once the whole
-  // frame is, so it is known never to be part of the old FCS. At byte 12 of a
-  // tagged frame the four tag bytes are skipped in one step. At the old FCS
-  // the frame is padded to MIN_DATA bytes if needed, the new FCS follows,
-  // and the old one is skipped. The next frame waits for the commit.
+  // A byte is sent once the three bytes after it are queued, and it is the
+  // first of the old FCS when the third of them is the frame's last. In place
+  // of byte 12 of a tagged frame byte 16 is sent, so the tag costs no cycle
+  // and a copy never takes longer than the read. At the old FCS the frame is
+  // padded to MIN_DATA bytes if needed, the new FCS follows, and the old one
+  // is skipped. The next frame waits for the commit.
   typedef enum logic [1:0] {SEND, CHECK, SETTLE} phase_t;
 
   phase_t                phase;
-  logic [10:0]           position;
+  logic [3:0]            position;
   logic [5:0]            written;
   logic [1:0]            check_count;
   logic [31:0]           crc;
-  logic [QUEUE_BITS-1:0] occupancy;
-  logic                  at_end, byte_ready, skip_tag, send_data, send_pad, start_check, abort_send;
+  logic [QUEUE_BITS-1:0] occupancy, fcs_pointer, send_pointer;
+  logic                  at_tag, ready, at_end, send_data, send_pad, start_check, abort_send;
   logic [7:0]            send_byte;
 
   logic [3:0]            vlan_on_sample;
@@ -154,14 +155,16 @@ module eth_downstream (
   logic                  selectable_known;
 
   assign occupancy   = write_pointer - read_pointer;
-  assign at_end      = input_done && position == data_end;
-  assign byte_ready  = phase == SEND && (input_done ? !at_end : occupancy > 4'd4);
-  assign skip_tag    = byte_ready && position == 11'(TAG_AT) && input_tagged;
-  assign send_data   = byte_ready && !skip_tag;
-  assign send_pad    = phase == SEND && at_end && written != 6'(MIN_DATA);
-  assign start_check = phase == SEND && at_end && written == 6'(MIN_DATA);
-  assign abort_send  = stage_abort && !input_done;
-  assign send_byte   = send_data ? queue[read_pointer] : 8'h00;
+  assign fcs_pointer  = read_pointer + QUEUE_BITS'(3);
+  assign send_pointer = at_tag ? read_pointer + QUEUE_BITS'(4) : read_pointer;
+  assign at_tag       = position == 4'(TAG_AT) && input_tagged;
+  assign ready        = phase == SEND && (at_tag ? occupancy > 4'd7 : occupancy > 4'd3);
+  assign at_end       = ready && !at_tag && queue_last[fcs_pointer];
+  assign send_data    = ready && !at_end;
+  assign send_pad     = at_end && written != 6'(MIN_DATA);
+  assign start_check  = at_end && written == 6'(MIN_DATA);
+  assign abort_send   = stage_abort && !input_done;
+  assign send_byte    = send_data ? queue_data[send_pointer] : 8'h00;
 
   always_comb
     for (int camera = 0; camera < 4; camera++)
@@ -220,25 +223,20 @@ module eth_downstream (
           end
 
           if (send_data) begin
-            read_pointer <= read_pointer + 1'b1;
-            position     <= position + 1'b1;
+            read_pointer <= send_pointer + 1'b1;
+            if (position != 4'(TAG_AT + 1)) position <= position + 1'b1;
           end
 
           // A priority tag (VID 0) selects the same cameras as no tag
-          if (byte_ready && position == 11'(TAG_AT)) begin
+          if (send_data && position == 4'(TAG_AT)) begin
             selectable       <= input_tagged && input_vid != '0 ? vid_match : ~vlan_on_sample;
             selectable_known <= 1'b1;
-          end
-
-          if (skip_tag) begin
-            read_pointer <= read_pointer + 3'd4;
-            position     <= position + 11'd4;
           end
 
           if (start_check) begin
             phase        <= CHECK;
             check_count  <= 2'd1;
-            read_pointer <= read_pointer + 3'd4;
+            read_pointer <= read_pointer + QUEUE_BITS'(4);
             out_valid    <= 1'b1;
             out_data     <= ~crc[7:0];
             crc          <= crc >> 8;
