@@ -1,13 +1,12 @@
 // Downstream Ethernet distribution
 //
 // Every received frame is written into all four cameras' downstream FIFOs at
-// once, and at its end the copy is committed in the FIFOs of the cameras that
-// its VID and destination address select and discarded in the others. On the
-// way the bytes pass a 16-byte queue, where a VLAN tag is taken out, a frame
-// left short by that is padded with zeros to 60 bytes, and the FCS is
-// replaced by one over the bytes the cameras get, so all copies are one byte
-// stream. A selected FIFO that had to refuse a byte drops its copy and counts
-// it, and the other copies are still delivered.
+// once and, at its end, committed in those of the cameras that its VID and
+// destination address select. On the way it passes a 16-byte queue, where a
+// VLAN tag is taken out, a frame left short is padded with zeros to 60 bytes
+// and the FCS is replaced by one over the bytes the cameras get, so all
+// copies are one byte stream. A selected FIFO that had to refuse a byte drops
+// its copy and counts it.
 // A camera's FIFO reset is a sys_clk flop output, so the framer may also
 // sample it to end a packet
 /* verilator lint_off SYNCASYNCNET */
@@ -154,7 +153,7 @@ module eth_downstream (
   logic [3:0]            vid_match, selectable;
   logic                  selectable_known;
 
-  assign occupancy   = write_pointer - read_pointer;
+  assign occupancy    = write_pointer - read_pointer;
   assign fcs_pointer  = read_pointer + QUEUE_BITS'(3);
   assign send_pointer = at_tag ? read_pointer + QUEUE_BITS'(4) : read_pointer;
   assign at_tag       = position == 4'(TAG_AT) && input_tagged;
@@ -166,6 +165,13 @@ module eth_downstream (
   assign abort_send   = stage_abort && !input_done;
   assign send_byte    = send_data ? queue_data[send_pointer] : 8'h00;
 
+  // VLAN_TAG of every camera, taken at the frame's first byte
+  always_ff @(posedge clk)
+    if (send_data && position == '0) begin
+      vlan_on_sample  <= vlan_enable;
+      vlan_vid_sample <= vlan_vid;
+    end
+
   always_comb
     for (int camera = 0; camera < 4; camera++)
       vid_match[camera] = vlan_on_sample[camera] && vlan_vid_sample[camera] == input_vid;
@@ -173,12 +179,6 @@ module eth_downstream (
   // Write stage to the FIFOs
   logic       out_valid, out_last, out_first, out_abort;
   logic [7:0] out_data;
-
-  always_ff @(posedge clk)
-    if (send_data && position == '0) begin
-      vlan_on_sample  <= vlan_enable;
-      vlan_vid_sample <= vlan_vid;
-    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

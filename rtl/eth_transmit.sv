@@ -1,14 +1,12 @@
 // Ethernet merge and gigabit MAC transmitter
 //
 // The merge grants one camera's upstream FIFO at a time, round-robin from the
-// camera after the one served last, and reads its frame at one byte a cycle.
-// The first byte starts the preamble, and the bytes run through a delay line
-// so that they follow the start delimiter without a gap. With the camera's
-// VLAN on, the tag goes out after the source address while the line fills by
-// four more bytes, and a frame that already carries a tag is read away with
-// nothing sent. The FCS is computed again over the bytes leaving and replaces
-// the frame's own last four. A camera reset or a missing byte in mid-frame
-// ends the frame on the wire with one error byte, and the merge moves on.
+// camera after the one served last, and reads its frame at one byte a cycle
+// through a delay line that covers the preamble. A camera with its VLAN on
+// gets its tag after the source address while the line grows by four bytes,
+// and a frame that already carries a tag is read away with nothing sent. The
+// FCS is computed again over the bytes leaving, and a camera reset or a
+// missing byte in mid-frame ends the frame with one error byte.
 module eth_transmit (
   input  logic             clk,
   input  logic             rst,

@@ -17,18 +17,23 @@ yosys -q -l "$build/eth_transmit.yosys.log" \
 yosys -q -l "$build/eth_address_table.yosys.log" \
   -p "read_slang $rtl/eth_address_table.sv --top eth_address_table; synth_ecp5 -nowidelut -top eth_address_table -json $build/eth_address_table.json; tee -o $build/eth_address_table.stat stat"
 yosys -q -l "$build/eth_downstream.yosys.log" \
-  -p "read_slang $rtl/sync_packet_fifo.sv $rtl/eth_downstream.sv --top eth_downstream; synth_ecp5 -nowidelut -top eth_downstream -json $build/eth_downstream.json; tee -o $build/eth_downstream.stat stat"
+  -p "read_slang $rtl/crc32_pkg.sv $rtl/sync_packet_fifo.sv $rtl/eth_downstream.sv --top eth_downstream; synth_ecp5 -nowidelut -top eth_downstream -json $build/eth_downstream.json; tee -o $build/eth_downstream.stat stat"
 yosys -q -l "$build/eth_receive.yosys.log" \
   -p "read_slang $rtl/crc32_pkg.sv $cdc $rtl/eth_receive.sv --top eth_receive; synth_ecp5 -nowidelut -top eth_receive -json $build/eth_receive.json; tee -o $build/eth_receive.stat stat"
 
 # Place and route at 167 MHz, a third above sys_clk and rgmii_rx_clk. A missed
 # clock ends nextpnr with an error, so the figures are checked below instead.
+# The static placer can circle without legalizing the block RAMs, so a run is
+# stopped after LIMIT seconds and then fails for want of a routed figure.
+limit=${LIMIT:-1800}
 for unit in eth_transmit eth_address_table eth_downstream eth_receive; do
   clocks=$here/ethernet_clocks.py
   if [ "$unit" = eth_receive ]; then clocks=$here/receive_clocks.py; fi
-  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed "$seed" --out-of-context \
+  status=0
+  timeout "$limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed "$seed" --out-of-context --placer static \
     --json "$build/$unit.json" --pre-pack "$clocks" \
-    --log "$build/$unit.nextpnr.log" -q || true
+    --log "$build/$unit.nextpnr.log" -q || status=$?
+  echo "$status" > "$build/$unit.status"
 done
 
 failed=0
@@ -37,7 +42,11 @@ check_clock() {
   fmax=$(sed -n "s/.*Max frequency for clock *'$clock': \([0-9.]*\) MHz.*/\1/p" "$build/$unit.nextpnr.log" | tail -1)
   rams=$(sed -n 's/.*DP16KD:[[:space:]]*\([0-9]*\)\/.*/\1/p' "$build/$unit.nextpnr.log" | tail -1)
   luts=$(awk '$2 == "LUT4" {print $1}' "$build/$unit.stat" | tail -1)
-  if [ -z "$fmax" ] || [ -z "$rams" ] || [ -z "$luts" ]; then
+  # A stopped run may have left the placer's estimate as its last figure
+  if [ "$(cat "$build/$unit.status")" = 124 ]; then
+    echo "FAIL $unit $clock: stopped after $limit s"
+    failed=1
+  elif [ -z "$fmax" ] || [ -z "$rams" ] || [ -z "$luts" ]; then
     echo "FAIL $unit $clock: no routed figure or cell count"
     failed=1
   elif awk -v f="$fmax" 'BEGIN { exit !(f >= 167) }'; then
