@@ -292,12 +292,9 @@ module bridge_top (
     .vlan_vid_drop        (vlan_vid_drop)
   );
 
-  // The merge and the downstream side do not count VLAN drops yet
-  assign vlan_tag_drop = '0;
-  assign vlan_vid_drop = 1'b0;
 
   // Merge, address table and downstream steering, all on sys_clk
-  logic [3:0]      up_frame_ready, up_valid, up_last, up_in_reset, up_read;
+  logic [3:0]      up_frame_ready, up_valid, up_last, up_in_reset, up_tagged, up_read;
   logic [3:0][7:0] up_data;
   logic [3:0]      down_frame_ready, down_read, down_last, down_in_reset;
   logic [3:0][7:0] down_data;
@@ -316,8 +313,12 @@ module bridge_top (
     .up_valid       (up_valid),
     .up_last        (up_last),
     .up_in_reset    (up_in_reset),
+    .up_tagged      (up_tagged),
     .up_data        (up_data),
     .up_read        (up_read),
+    .vlan_enable    (vlan_enable),
+    .vlan_pcp       (vlan_pcp),
+    .vlan_vid       (vlan_vid),
     .tx_data        (tx_data),
     .tx_en          (tx_en),
     .tx_er          (tx_er),
@@ -325,7 +326,8 @@ module bridge_top (
     .learn_address  (learn_address),
     .learn_camera   (learn_camera),
     .tx_frames      (mac_tx_frames),
-    .tx_aborts      (mac_tx_aborts)
+    .tx_aborts      (mac_tx_aborts),
+    .vlan_tag_drop  (vlan_tag_drop)
   );
 
   eth_address_table u_address_table (
@@ -367,6 +369,8 @@ module bridge_top (
     .result_valid     (result_valid),
     .result_cameras   (result_cameras),
     .result_flood     (result_flood),
+    .vlan_enable      (vlan_enable),
+    .vlan_vid         (vlan_vid),
     .down_frame_ready (down_frame_ready),
     .down_read        (down_read),
     .down_data        (down_data),
@@ -374,7 +378,8 @@ module bridge_top (
     .down_in_reset    (down_in_reset),
     .down_frames      (down_frames),
     .down_drops       (down_drops),
-    .floods           (mac_floods)
+    .floods           (mac_floods),
+    .vlan_vid_drop    (vlan_vid_drop)
   );
 
   // Cameras
@@ -707,6 +712,7 @@ module bridge_top (
       .valid           (up_valid[k]),
       .data            (up_data[k]),
       .last            (up_last[k]),
+      .frame_tagged    (up_tagged[k]),
       .in_reset        (up_in_reset[k])
     );
 
