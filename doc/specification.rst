@@ -777,6 +777,15 @@ synchronized toggle shows the change, and it then holds for a matrix
 (54.97 us), so it is sampled settled. The mark table has 16 entries of 64
 bits of time and 2 bits of epoch, and no reset.
 
+A change of the toggle that reaches the synchronizer while the sys side is
+in reset makes no mark, and a change after the reset ends is taken like any
+other, including one in the first cycle. A sys reset also restarts
+TIME_COUNT from zero, so an entry written before it would be measured
+against a count on another base and could even look recent. Every entry that
+has not been written since the last sys reset therefore reads as a mark
+older than 2^16 cycles with the current epoch, and a frame whose line 0 lies
+in that matrix gets NO_MARK.
+
 Marks come one matrix apart, so entry n is written again 16 matrices
 (879.5 us) after it was last written. A frame's line 0 leaves the port at
 most 205 us after its matrix's mark (55 us to the end of the matrix and the
@@ -806,10 +815,11 @@ codeword i arrives at the pins in link word
 
     w = 97 (j div 3) + 1 + ((j mod 3) 64 + i) div 2
 
-after the matrix's header word (word 0). A matrix has 8,245 words and w is at
-most 8,244, so it takes 13 bits. Counting symbols instead, at 3.33 ns a
-symbol, would leave out the header words and be up to 0.53 us short at the
-end of the matrix (LR-01). For example, line 0's header at block 63, offset
+after the matrix's header word (word 0). A container header begins at block
+offset 3 to 237, so j is 4 to 238 and w runs from 130 (block 0, offset 3) to
+7,727 (block 63, offset 237), which fits in 13 bits. Counting symbols
+instead, at 3.33 ns a symbol, would leave out the header words and be up to
+0.53 us short at the end of the matrix (LR-01). For example, line 0's header at block 63, offset
 237 is symbol 238 of codeword 63, word 97 x 79 + 1 + (64 + 63) div 2 = 7,727,
 51.513 us after the mark.
 
@@ -824,12 +834,13 @@ entry lb_matrix of the mark table and forms
 
     stamp = mark time + round(w x 5 / 6) - D_CAPTURE
 
-where w x 5 / 6 converts link words of 6.667 ns into 8 ns counts, and
-D_CAPTURE is the fixed delay from the matrix header's last bit at the pins to
-the mark's capture on sys_clk, counted in TIME_COUNT units and set in
-``video_port`` (its derivation and value are given with the capture path in
-the RTL, and the top-level timestamp tests measure the error against the
-camera model's pin record).
+where w x 5 / 6 converts link words of 6.667 ns into 8 ns counts, rounded to
+the nearest count with a half count rounded up, so the term is
+(5w + 3) div 6 (word 6,507 gives 5,423). D_CAPTURE is the fixed delay from
+the matrix header's last bit at the pins to the mark's capture on sys_clk,
+counted in TIME_COUNT units and set in ``video_port`` (its derivation and
+value are given with the capture path in the RTL, and the top-level timestamp
+tests measure the error against the camera model's pin record).
 
 .. list-table:: Timestamp error budget
    :header-rows: 1
@@ -883,19 +894,25 @@ FRAME_INFO register (register map).
        rise of VFV. The stamp is on the old time base and VALID is clear
    * - 4
      - NO_MARK
-     - Line 0's mark table entry is older than 2^16 cycles. The stamp is
-       zero and VALID is clear
+     - Line 0's mark table entry is older than 2^16 cycles, counting
+       TIME_COUNT at the rise of VFV less the entry's time as an unsigned
+       64-bit difference, so a time ahead of the count is old too. The stamp
+       is zero and VALID is clear
    * - 15:8
      - FRAME_COUNT
-     - Bits 7:0 of the port's frame count, which counts every rise of VFV
+     - Bits 7:0 of the port's frame count, which counts every rise of VFV and
+       is 0 for the first frame after a sys reset
 
 Every load of TIME_COUNT increments a 2-bit epoch, and each mark records the
 epoch with its time. A stamp whose mark epoch differs from the epoch when VFV
 rises is RELOADED. Frames in flight across a load, whose mark was taken
 before the load and whose VFV rises after it, therefore carry their stamp on
 the old time base with VALID clear, and the first frame whose matrix starts
-after the load has a valid stamp on the new base. Four loads within 205 us
-would wrap the epoch, and the host must space its loads by more than that.
+after the load has a valid stamp on the new base. The age of a mark cannot
+be measured across a load, so a RELOADED frame is not judged for NO_MARK and
+its stamp stays on the old base, whichever way the load moved the count.
+Four loads within 205 us would wrap the epoch, and the host must space its
+loads by more than that.
 A blank frame stamped in the cycle of a load takes the loaded value.
 
 Resets
