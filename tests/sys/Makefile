@@ -16,7 +16,7 @@ VERILATOR_FLAGS := --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style 
                    --timescale 1ps/1fs --no-sched-zero-delay --output-split-cfuncs 0 \
                    --x-assign unique --x-initial unique
 
-TESTS := clock_monitor video_port spi_regs reset_x
+TESTS := clock_monitor video_port spi_regs reset_x stamp_marks video_stamp regs_stamp
 
 .PHONY: all lint test $(TESTS) mutants ooc clean
 
@@ -54,6 +54,34 @@ $(BUILD)/tb_spi_regs/Vtb_spi_regs: tb_spi_regs.sv $(SPI_RTL) $(CDC) $(PACKAGE)
 	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --Mdir $(@D) --top-module tb_spi_regs -o $(@F) \
 	  $(PACKAGE) $(CDC) $(SPI_RTL) tb_spi_regs.sv
+
+# Frame timestamps and the 1.1 registers. +fault=NAME plants a wrong
+# expectation (tests/cases/planted.tsv)
+STAMP_MARKS_RTL := $(RTL)/cdc/sync_bit.sv $(RTL)/cdc/handshake_capture.sv $(RTL)/stamp_marks.sv
+
+stamp_marks: $(BUILD)/tb_stamp_marks/Vtb_stamp_marks
+	$< $(PLUSARGS)
+
+video_stamp: $(BUILD)/tb_video_stamp/Vtb_video_stamp
+	$< $(PLUSARGS)
+
+regs_stamp: $(BUILD)/tb_regs_stamp/Vtb_regs_stamp
+	$< $(PLUSARGS)
+
+$(BUILD)/tb_stamp_marks/Vtb_stamp_marks: tb_stamp_marks.sv checks.svh $(STAMP_MARKS_RTL)
+	mkdir -p $(@D)
+	verilator $(VERILATOR_FLAGS) --Mdir $(@D) --top-module tb_stamp_marks -o $(@F) \
+	  $(STAMP_MARKS_RTL) tb_stamp_marks.sv
+
+$(BUILD)/tb_video_stamp/Vtb_video_stamp: tb_video_stamp.sv checks.svh $(VIDEO_RTL) $(CDC) $(PACKAGE)
+	mkdir -p $(@D)
+	verilator $(VERILATOR_FLAGS) --Mdir $(@D) --top-module tb_video_stamp -o $(@F) \
+	  $(PACKAGE) $(CDC) $(VIDEO_RTL) tb_video_stamp.sv
+
+$(BUILD)/tb_regs_stamp/Vtb_regs_stamp: tb_regs_stamp.sv checks.svh $(SPI_RTL) $(CDC) $(PACKAGE)
+	mkdir -p $(@D)
+	verilator $(VERILATOR_FLAGS) --Mdir $(@D) --top-module tb_regs_stamp -o $(@F) \
+	  $(PACKAGE) $(CDC) $(SPI_RTL) tb_regs_stamp.sv
 
 # Icarus, four-state
 reset_x: tb_reset_x.sv $(VIDEO_RTL) $(MONITOR_RTL) $(SPI_RTL) $(PACKAGE)
