@@ -20,7 +20,7 @@ VERILATOR_FLAGS := --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style 
                    --x-assign unique --x-initial unique -I$(CURDIR)
 
 TESTS := sync_packet_fifo async_packet_fifo eth_transmit eth_address_table eth_receive \
-         return_framer mdio_master
+         return_framer mdio_master eth_vlan_transmit eth_vlan_receive
 
 .PHONY: all test $(TESTS) return_framer_long clean
 
@@ -29,7 +29,7 @@ all: test
 test: $(TESTS)
 
 $(TESTS): %: $(BUILD)/%/Vtb
-	$<
+	$< $(PLUSARGS)
 
 $(BUILD)/sync_packet_fifo/Vtb: tb_packet_fifo.sv checks.svh $(FIFOS)
 	mkdir -p $(@D)
@@ -60,6 +60,17 @@ $(BUILD)/return_framer/Vtb: tb_return_framer.sv checks.svh ethernet.svh $(CRC) $
 	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --Mdir $(@D) --top-module tb_return_framer -o Vtb \
 	  $(CRC) $(CDC) $(FIFOS) $(FRAMER_RTL) tb_return_framer.sv
+
+# VLAN tags. +fault=NAME plants a wrong expectation (tests/cases/planted.tsv)
+$(BUILD)/eth_vlan_transmit/Vtb: tb_eth_vlan_transmit.sv checks.svh ethernet.svh vlan.svh $(CRC) $(TRANSMIT_RTL)
+	mkdir -p $(@D)
+	verilator $(VERILATOR_FLAGS) --Mdir $(@D) --top-module tb_eth_vlan_transmit -o Vtb \
+	  $(CRC) $(CDC) $(FIFOS) $(TRANSMIT_RTL) tb_eth_vlan_transmit.sv
+
+$(BUILD)/eth_vlan_receive/Vtb: tb_eth_vlan_receive.sv checks.svh ethernet.svh vlan.svh $(CRC) $(RECEIVE_RTL) $(TABLE_RTL)
+	mkdir -p $(@D)
+	verilator $(VERILATOR_FLAGS) --Mdir $(@D) --top-module tb_eth_vlan_receive -o Vtb \
+	  $(CRC) $(CDC) $(FIFOS) $(RECEIVE_RTL) $(TABLE_RTL) tb_eth_vlan_receive.sv
 
 # Seconds of 100 Mb/s with control messages, outside the unit set
 return_framer_long: $(BUILD)/return_framer_long/Vtb

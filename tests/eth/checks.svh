@@ -1,6 +1,16 @@
 // Check counting for the Ethernet unit testbenches
-int checks   = 0;
-int failures = 0;
+//
+// A run with +fault=NAME moves the expected value of the checks that carry
+// that name, so each check can be seen to fail on a wrong expectation.
+int    checks   = 0;
+int    failures = 0;
+string planted  = "";
+
+initial void'($value$plusargs("fault=%s", planted));
+
+function automatic bit fault(input string name);
+  return planted == name;
+endfunction
 
 function automatic void check(input bit condition, input string what);
   checks++;
@@ -11,7 +21,9 @@ function automatic void check(input bit condition, input string what);
 endfunction
 
 task automatic report(input string name);
-  $display("%s: %0d checks, %0d failed", name, checks, failures);
+  $display("%s %s: %0d checks, %0d failed", failures == 0 && checks != 0 ? "PASS" : "FAIL", name, checks,
+           failures);
+  if (planted != "") $display("%s: planted fault %s", name, planted);
   if (failures != 0 || checks == 0) $fatal(1, "%s failed", name);
   $finish;
 endtask
