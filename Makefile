@@ -59,8 +59,8 @@ model-run:
 
 # Unit and chain testbenches, side by side
 
-UNIT_SUITES := unit-sys unit-dec unit-lane unit-rs unit-cdc unit-chain unit-eth unit-upstream
-.PHONY: unit $(UNIT_SUITES)
+UNIT_SUITES := unit-sys unit-dec unit-dec-stamp unit-lane unit-rs unit-cdc unit-chain unit-eth unit-upstream
+.PHONY: unit planted $(UNIT_SUITES)
 
 unit:
 	@$(call STAMP,unit,$(RTL) $(CELLS) tests model,verilator iverilog)
@@ -68,10 +68,17 @@ unit:
 unit-run:
 	$(MAKE) --no-print-directory -j7 $(UNIT_SUITES)
 
+# Every wrong expectation of tests/cases/planted.tsv must make its unit test
+# fail. Outside CI
+planted:
+	python3 tests/run_planted.py --build $(abspath $(BUILD))/planted
+
 unit-sys:
 	$(MAKE) -C tests/sys BUILD=$(abspath $(BUILD))/unit/sys
 unit-dec:
 	python3 tests/dec/run.py --build $(abspath $(BUILD))/unit/dec
+unit-dec-stamp:
+	python3 tests/dec/stamp.py --build $(abspath $(BUILD))/unit/dec-stamp
 unit-lane:
 	LANE_BUILD=$(abspath $(BUILD))/unit/lane tests/lane/run_tests.sh
 unit-rs:
