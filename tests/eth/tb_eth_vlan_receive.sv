@@ -409,7 +409,7 @@ module tb_eth_vlan_receive;
     check(floods == 16'(floods_expected) && vid_drop_pulses == vid_drops_expected + int'(fault("vid")),
           $sformatf("%s: floods %0d and %0d vlan_vid_drop pulses, expected %0d and %0d", NAME, floods,
                     vid_drop_pulses, floods_expected, vid_drops_expected));
-    check(wrong_copies == 0, $sformatf("%s: %0d wrong copies", NAME, wrong_copies));
+    check(wrong_copies == int'(fault("wrong")), $sformatf("%s: %0d wrong copies", NAME, wrong_copies));
     for (int camera = 0; camera < 4; camera++)
       check(down_frames[camera] == delivered[camera] + int'(fault("frames")),
             $sformatf("%s: camera %0d down_frames %0d, %0d copies delivered", NAME, camera, down_frames[camera],

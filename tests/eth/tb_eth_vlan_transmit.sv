@@ -212,7 +212,7 @@ module tb_eth_vlan_transmit;
           pending[0].size() + pending[1].size() + pending[2].size() + pending[3].size() == 0) quiet++;
       else quiet = 0;
     end
-    check(quiet >= 40, $sformatf("%s: frames still waiting after %0d cycles", NAME, limit));
+    check((quiet >= 40) != fault("testbench"), $sformatf("%s: frames still waiting after %0d cycles", NAME, limit));
   endtask
 
   // Marks a loaded frame as one the merge must drop
@@ -333,7 +333,7 @@ module tb_eth_vlan_transmit;
             $sformatf("%s: camera %0d: %0d vlan_tag_drop pulses, expected %0d", NAME, camera,
                       drop_pulses[camera], drops_expected[camera]));
     foreach (sent_by_id[id])
-      if (!drop_expected.exists(id))
+      if (!drop_expected.exists(id) || fault("drop"))
         check(1'b0, $sformatf("%s: frame %0d of camera %0d never sent", NAME, id, sent_by_id[id].camera));
     check(sent_by_id.num() == (fault("drop") ? 0 : drop_expected.num()),
           $sformatf("%s: %0d frames not sent, expected %0d drops", NAME, sent_by_id.num(), drop_expected.num()));
@@ -341,7 +341,7 @@ module tb_eth_vlan_transmit;
           $sformatf("%s: tx_frames %0d, frames seen %0d, aborts %0d and %0d", NAME, tx_frames, frames_seen,
                     aborts_seen, tx_aborts));
     check(short_gaps == int'(fault("gap")), $sformatf("%s: %0d gaps under 12 bytes", NAME, short_gaps));
-    check(wrong_frames == 0 && unknown_frames == 0,
+    check(wrong_frames == int'(fault("wrong")) && unknown_frames == 0,
           $sformatf("%s: %0d wrong and %0d unknown frames on the wire", NAME, wrong_frames, unknown_frames));
     $display("%s: %0d frames on the wire, drops %0d %0d %0d %0d", NAME, frames_seen, drop_pulses[0],
              drop_pulses[1], drop_pulses[2], drop_pulses[3]);

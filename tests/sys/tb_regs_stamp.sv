@@ -201,11 +201,13 @@ module tb_regs_stamp;
 
     if (fault("load")) want = want + 64'd1;
     write_register(TIME_COUNT_HIGH, value[63:32]);
-    check(loads.size() == 0, $sformatf("%s: %s: the write of TIME_COUNT_HIGH loaded the count", NAME, what));
+    check(loads.size() == int'(fault("steps")),
+          $sformatf("%s: %s: the write of TIME_COUNT_HIGH loaded the count", NAME, what));
     loads.delete();
     write_register(TIME_COUNT_LOW, value[31:0]);
     written = last_bit_rise;
-    check(loads.size() == 1, $sformatf("%s: %s: %0d loads seen, expected 1", NAME, what, loads.size()));
+    check(loads.size() == 1 + int'(fault("steps")),
+          $sformatf("%s: %s: %0d loads seen, expected 1", NAME, what, loads.size()));
     if (loads.size() == 0) return;
     seen = loads.pop_front();
     check(seen.value == want && seen.epoch_after == seen.epoch_before + 2'd1,
@@ -292,7 +294,7 @@ module tb_regs_stamp;
                       value, 32'(16'(want))));
     end
     read_register(MAC_VLAN_DROPS, value);
-    check(value[15:0] == 16'(vids),
+    check(value[15:0] == 16'(vids + int'(fault("counter"))),
           $sformatf("%s: %s: MAC_VLAN_DROPS %08h, expected %04h in 15:0", NAME, what, value, 16'(vids)));
   endtask
 
@@ -409,11 +411,11 @@ module tb_regs_stamp;
     strobe(2, 40);
     read_register(camera_register(2, FRAME_TIMESTAMP_HIGH), high);
     read_register(camera_register(2, FRAME_INFO), info);
-    check(frame_matches(2, 12, low, high, info),
+    check(frame_matches(2, fault("frame") ? 40 : 12, low, high, info),
           $sformatf("%s: frame 40 between the reads: %08h %08h %08h, expected frame 12 in all three", NAME,
                     low, high, info));
     read_frame(2, low, high, info);
-    check(frame_matches(2, 40, low, high, info),
+    check(frame_matches(2, fault("frame") ? 12 : 40, low, high, info),
           $sformatf("%s: next read %08h %08h %08h, expected frame 40", NAME, low, high, info));
 
     // a strobe in every cycle around the capture of the low half: all three
@@ -452,7 +454,7 @@ module tb_regs_stamp;
     #1;
     check((time_count <= 64'd1) != fault("start"),
           $sformatf("%s: TIME_COUNT %0d in the first cycle after a reset", NAME, time_count));
-    check(vlan_enable == '0, $sformatf("%s: VLAN enables %04b after a reset", NAME, vlan_enable));
+    check((vlan_enable == '0) != fault("vlan"), $sformatf("%s: VLAN enables %04b after a reset", NAME, vlan_enable));
     for (int camera = 0; camera < 4; camera++) check_vlan(camera, 32'h0, "after a reset");
     check_drop_counts('{0, 0, 0, 0}, 0, "after a reset");
     load_time(64'h0123_4567_89AB_CDEF, "load after a reset");

@@ -246,7 +246,7 @@ module tb_stamp_marks;
       settle_mark(mark++, "first pass");
       lane_wait(MATRIX_CYCLES - 40);
     end
-    check(model_known.sum() with (int'(item)) == 16,
+    check(model_known.sum() with (int'(item)) == 16 + int'(fault("fill")),
           $sformatf("%s: %0d entries filled of 16", NAME, model_known.sum() with (int'(item))));
 
     // at the matrix period with lookups running, the number changing up to
@@ -304,7 +304,7 @@ module tb_stamp_marks;
       first_free = edge_index;
       while (mark_request) @(posedge lane_clk);
       #1;
-      check(edge_after(toggle_time[mark]) == first_free,
+      check((edge_after(toggle_time[mark]) == first_free) != fault("testbench"),
             $sformatf("%s: testbench: the toggle missed the first edge after the reset", NAME));
       settle_mark(mark++, $sformatf("first cycle after reset, toggle to %0b", mark_toggle));
       sweeping = 1'b1;
@@ -320,7 +320,7 @@ module tb_stamp_marks;
     sweeping = 1'b0;
     sys_cycles(4);
 
-    check(sweep_checks > 100000 && sweep_misses == 0,
+    check(sweep_checks > 100000 && sweep_misses == int'(fault("sweep")),
           $sformatf("%s: %0d of %0d lookups differ from the table", NAME, sweep_misses, sweep_checks));
     $display("%s: %0d marks, each taken %0d edges after the first edge that saw its toggle, %0d lookups",
              NAME, mark, delay, sweep_checks);

@@ -295,7 +295,7 @@ module tb_video_stamp;
   task automatic check_blank(input frame_record_t record, input string what);
     logic [63:0] want = record.time_at_rise;
     if (fault("blank")) want = want + 64'd1;
-    check(record.blank && record.lines > 0, $sformatf("%s: %s: not a blank frame", NAME, what));
+    check((record.blank && record.lines > 0) != fault("blank"), $sformatf("%s: %s: not a blank frame", NAME, what));
     check(record.stamp == want && record.flags[7:0] == 8'(VALID | BLANKED),
           $sformatf("%s: %s: stamp %016h flags %02h, expected %016h (TIME_COUNT at the rise) and %02h",
                     NAME, what, record.stamp, record.flags[7:0], want, VALID | BLANKED));
@@ -319,6 +319,7 @@ module tb_video_stamp;
     logic [15:0] want_flags = flags;
     if (fault("flags") && flags == VALID) want_flags = flags | NO_MARK;
     if (fault("stamp") && stamp != 0) stamp = stamp + 64'd1;
+    if (fault("first")) first_line++;
     check(!record.blank && record.first_line == first_line &&
           (first_line < 0 || record.first_frame == (frame & 31)),
           $sformatf("%s: %s: first line %0d.%0d, expected %0d.%0d", NAME, what, record.first_frame,
@@ -378,12 +379,12 @@ module tb_video_stamp;
       frame_record_t first, second;
       longint        frame_period, next_rise;
       next_frame(first);
-      check(first.count == 0, $sformatf("%s: first frame after reset has count %0d", NAME, first.count));
+      check(first.count == 16'(fault("count")), $sformatf("%s: first frame after reset has count %0d", NAME, first.count));
       check_blank(first, "first blank frame");
       next_frame(second);
       check_blank(second, "second blank frame");
       frame_period = second.rise - first.rise;
-      check(frame_period == (ACTIVE + BLANK) * PERIOD,
+      check(frame_period == (ACTIVE + BLANK) * PERIOD + int'(fault("period")),
             $sformatf("%s: blank frame period %0d cycles", NAME, frame_period));
       for (int lead = 0; lead < 2; lead++) begin
         next_rise = second.rise + (lead + 1) * frame_period;
@@ -394,7 +395,7 @@ module tb_video_stamp;
         load_value   = 64'h0000_0001_FFFF_0000 * 64'(lead + 1);
         load_request = 1'b1;
         next_frame(record);
-        check(record.rise == next_rise && record.time_at_rise == load_value + 64'(lead),
+        check((record.rise == next_rise && record.time_at_rise == load_value + 64'(lead)) != fault("testbench"),
               $sformatf("%s: testbench: load not %0d cycles before the rise of VFV", NAME, lead));
         check_blank(record, $sformatf("blank frame whose VFV rose %0d cycles after a load", lead));
       end
@@ -434,7 +435,7 @@ module tb_video_stamp;
       begin
         camera_frame_seen(record, "frame 6, carry into bit 32");
         check_camera(record, "frame 6, carry into bit 32", 6, 0, arrival_stamp(mark_time[7], 7727), VALID);
-        check(mark_time[7][32] == 1'b0 && record.stamp[32],
+        check((mark_time[7][32] == 1'b0 && record.stamp[32]) != fault("testbench"),
               $sformatf("%s: testbench: frame 6 mark %016h and stamp %016h do not straddle 2^32", NAME,
                         mark_time[7], record.stamp));
       end
@@ -501,8 +502,8 @@ module tb_video_stamp;
     sys_cycles(3 * (ACTIVE + BLANK) * PERIOD);
     while (frames.size() != 0) begin
       next_frame(record);
-      if (!record.blank) check(1'b0, $sformatf("%s: a camera frame after the link went down", NAME));
-      else check_blank(record, "blank frame after the link went down");
+      check(record.blank != fault("blank"), $sformatf("%s: a camera frame after the link went down", NAME));
+      if (record.blank) check_blank(record, "blank frame after the link went down");
     end
     fork
       begin
