@@ -777,6 +777,13 @@ synchronized toggle shows the change, and it then holds for a matrix
 (54.97 us), so it is sampled settled. The mark table has 16 entries of 64
 bits of time and 2 bits of epoch, and no reset.
 
+Marks come one matrix apart, so entry n is written again 16 matrices
+(879.5 us) after it was last written. A frame's line 0 leaves the port at
+most 205 us after its matrix's mark (55 us to the end of the matrix and the
+150 us latency limit). An entry older than 2^16 cycles (524.3 us) therefore
+belongs to an earlier use of the number: its mark was missed, for example
+while the sys side was in reset, and the frame gets no valid stamp.
+
 A change of the toggle that reaches the synchronizer while the sys side is
 in reset makes no mark, and a change after the reset ends is taken like any
 other, including one in the first cycle. A sys reset also restarts
@@ -785,13 +792,6 @@ against a count on another base and could even look recent. Every entry that
 has not been written since the last sys reset therefore reads as a mark
 older than 2^16 cycles with the current epoch, and a frame whose line 0 lies
 in that matrix gets NO_MARK.
-
-Marks come one matrix apart, so entry n is written again 16 matrices
-(879.5 us) after it was last written. A frame's line 0 leaves the port at
-most 205 us after its matrix's mark (55 us to the end of the matrix and the
-150 us latency limit). An entry older than 2^16 cycles (524.3 us) therefore
-belongs to an earlier use of the number: its mark was missed, for example
-while the sys side was in reset, and the frame gets no valid stamp.
 
 Number through the decode path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
