@@ -834,13 +834,15 @@ entry lb_matrix of the mark table and forms
 
     stamp = mark time + round(w x 5 / 6) - D_CAPTURE
 
-where w x 5 / 6 converts link words of 6.667 ns into 8 ns counts, rounded to
-the nearest count with a half count rounded up, so the term is
-(5w + 3) div 6 (word 6,507 gives 5,423). D_CAPTURE is the fixed delay from
-the matrix header's last bit at the pins to the mark's capture on sys_clk,
-counted in TIME_COUNT units and set in ``video_port`` (its derivation and
-value are given with the capture path in the RTL, and the top-level timestamp
-tests measure the error against the camera model's pin record).
+where w x 5 / 6 converts link words of 6.667 ns into 8 ns counts, and
+D_CAPTURE is the fixed delay from the matrix header's last bit at the pins to
+the mark's capture on sys_clk, counted in TIME_COUNT units and set in
+``video_port`` (its derivation and value are given with the capture path in
+the RTL, and the top-level timestamp tests measure the error against the
+camera model's pin record).
+
+The rounding takes the nearest count and a half count up, so the term is
+(5w + 3) div 6. Word 6,507, for example, gives 5,422.5 and then 5,423.
 
 .. list-table:: Timestamp error budget
    :header-rows: 1
