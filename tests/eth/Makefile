@@ -61,15 +61,18 @@ $(BUILD)/return_framer/Vtb: tb_return_framer.sv checks.svh ethernet.svh $(CRC) $
 	verilator $(VERILATOR_FLAGS) --Mdir $(@D) --top-module tb_return_framer -o Vtb \
 	  $(CRC) $(CDC) $(FIFOS) $(FRAMER_RTL) tb_return_framer.sv
 
-# VLAN tags. +fault=NAME plants a wrong expectation (tests/cases/planted.tsv)
+# VLAN tags. +fault=NAME plants a wrong expectation (tests/cases/planted.tsv).
+# These benches simulate for a second at most, so they are compiled without
+# optimization to save build time.
+QUICK_FLAGS := -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
 $(BUILD)/eth_vlan_transmit/Vtb: tb_eth_vlan_transmit.sv checks.svh ethernet.svh vlan.svh $(CRC) $(TRANSMIT_RTL)
 	mkdir -p $(@D)
-	verilator $(VERILATOR_FLAGS) --Mdir $(@D) --top-module tb_eth_vlan_transmit -o Vtb \
+	verilator $(VERILATOR_FLAGS) $(QUICK_FLAGS) --Mdir $(@D) --top-module tb_eth_vlan_transmit -o Vtb \
 	  $(CRC) $(CDC) $(FIFOS) $(TRANSMIT_RTL) tb_eth_vlan_transmit.sv
 
 $(BUILD)/eth_vlan_receive/Vtb: tb_eth_vlan_receive.sv checks.svh ethernet.svh vlan.svh $(CRC) $(RECEIVE_RTL) $(TABLE_RTL)
 	mkdir -p $(@D)
-	verilator $(VERILATOR_FLAGS) --Mdir $(@D) --top-module tb_eth_vlan_receive -o Vtb \
+	verilator $(VERILATOR_FLAGS) $(QUICK_FLAGS) --Mdir $(@D) --top-module tb_eth_vlan_receive -o Vtb \
 	  $(CRC) $(CDC) $(FIFOS) $(RECEIVE_RTL) $(TABLE_RTL) tb_eth_vlan_receive.sv
 
 # Seconds of 100 Mb/s with control messages, outside the unit set

@@ -56,7 +56,9 @@ $(BUILD)/tb_spi_regs/Vtb_spi_regs: tb_spi_regs.sv $(SPI_RTL) $(CDC) $(PACKAGE)
 	  $(PACKAGE) $(CDC) $(SPI_RTL) tb_spi_regs.sv
 
 # Frame timestamps and the 1.1 registers. +fault=NAME plants a wrong
-# expectation (tests/cases/planted.tsv)
+# expectation (tests/cases/planted.tsv). These benches simulate for seconds at
+# most, so they are compiled without optimization to save build time.
+QUICK_FLAGS := -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
 STAMP_MARKS_RTL := $(RTL)/cdc/sync_bit.sv $(RTL)/cdc/handshake_capture.sv $(RTL)/stamp_marks.sv
 
 stamp_marks: $(BUILD)/tb_stamp_marks/Vtb_stamp_marks
@@ -70,17 +72,17 @@ regs_stamp: $(BUILD)/tb_regs_stamp/Vtb_regs_stamp
 
 $(BUILD)/tb_stamp_marks/Vtb_stamp_marks: tb_stamp_marks.sv checks.svh $(STAMP_MARKS_RTL)
 	mkdir -p $(@D)
-	verilator $(VERILATOR_FLAGS) --Mdir $(@D) --top-module tb_stamp_marks -o $(@F) \
+	verilator $(VERILATOR_FLAGS) $(QUICK_FLAGS) --Mdir $(@D) --top-module tb_stamp_marks -o $(@F) \
 	  $(STAMP_MARKS_RTL) tb_stamp_marks.sv
 
 $(BUILD)/tb_video_stamp/Vtb_video_stamp: tb_video_stamp.sv checks.svh $(VIDEO_RTL) $(CDC) $(PACKAGE)
 	mkdir -p $(@D)
-	verilator $(VERILATOR_FLAGS) --Mdir $(@D) --top-module tb_video_stamp -o $(@F) \
+	verilator $(VERILATOR_FLAGS) $(QUICK_FLAGS) --Mdir $(@D) --top-module tb_video_stamp -o $(@F) \
 	  $(PACKAGE) $(CDC) $(VIDEO_RTL) tb_video_stamp.sv
 
 $(BUILD)/tb_regs_stamp/Vtb_regs_stamp: tb_regs_stamp.sv checks.svh $(SPI_RTL) $(CDC) $(PACKAGE)
 	mkdir -p $(@D)
-	verilator $(VERILATOR_FLAGS) --Mdir $(@D) --top-module tb_regs_stamp -o $(@F) \
+	verilator $(VERILATOR_FLAGS) $(QUICK_FLAGS) --Mdir $(@D) --top-module tb_regs_stamp -o $(@F) \
 	  $(PACKAGE) $(CDC) $(SPI_RTL) tb_regs_stamp.sv
 
 # Icarus, four-state

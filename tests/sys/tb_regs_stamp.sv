@@ -319,7 +319,7 @@ module tb_regs_stamp;
 
   // -------------------------------------------------------------------------
 
-  logic [31:0] value, low, high, info;
+  logic [31:0] value, want, low, high, info;
   logic [63:0] whole, earliest, latest;
   logic [31:0] written [4];
 
@@ -332,7 +332,8 @@ module tb_regs_stamp;
           $sformatf("%s: TIME_COUNT %0d in the first cycle after reset", NAME, time_count));
 
     read_register(16'h0004, value);
-    check(value == (fault("version") ? 32'h0001_0001 : 32'h0001_0002), $sformatf("%s: VERSION %08h, expected 00010002", NAME, value));
+    want = fault("version") ? 32'h0001_0001 : 32'h0001_0002;
+    check(value == want, $sformatf("%s: VERSION %08h, expected %08h", NAME, value, want));
 
     // TIME_COUNT read whole: the high half is latched by the read of the low
     // half, also across a carry into bit 32
