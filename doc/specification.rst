@@ -815,11 +815,12 @@ codeword i arrives at the pins in link word
 
     w = 97 (j div 3) + 1 + ((j mod 3) 64 + i) div 2
 
-after the matrix's header word (word 0). A container header begins at block
-offset 3 to 237, so j is 4 to 238 and w runs from 130 (block 0, offset 3) to
-7,727 (block 63, offset 237), which fits in 13 bits. Counting symbols
-instead, at 3.33 ns a symbol, would leave out the header words and be up to
-0.53 us short at the end of the matrix (LR-01). For example, line 0's header at block 63, offset
+after the matrix's header word (word 0). A container byte is symbol 1 to
+238, so w is at most 7,727 (symbol 238 of codeword 63) and takes 13 bits. The
+parity symbols reach word 8,244, which would need 14, but never hold a
+header. Counting symbols instead, at 3.33 ns a
+symbol, would leave out the header words and be up to 0.53 us short at the
+end of the matrix (LR-01). For example, line 0's header at block 63, offset
 237 is symbol 238 of codeword 63, word 97 x 79 + 1 + (64 + 63) div 2 = 7,727,
 51.513 us after the mark.
 
@@ -840,9 +841,6 @@ the mark's capture on sys_clk, counted in TIME_COUNT units and set in
 ``video_port`` (its derivation and value are given with the capture path in
 the RTL, and the top-level timestamp tests measure the error against the
 camera model's pin record).
-
-The rounding takes the nearest count and a half count up, so the term is
-(5w + 3) div 6. Word 6,507, for example, gives 5,422.5 and then 5,423.
 
 .. list-table:: Timestamp error budget
    :header-rows: 1
@@ -896,25 +894,20 @@ FRAME_INFO register (register map).
        rise of VFV. The stamp is on the old time base and VALID is clear
    * - 4
      - NO_MARK
-     - Line 0's mark table entry is older than 2^16 cycles, counting
-       TIME_COUNT at the rise of VFV less the entry's time as an unsigned
-       64-bit difference, so a time ahead of the count is old too. The stamp
-       is zero and VALID is clear
+     - Line 0's mark table entry is 2^16 cycles or more older than the rise
+       of VFV, or unwritten, and the epochs agree. The stamp is zero and
+       VALID is clear
    * - 15:8
      - FRAME_COUNT
-     - Bits 7:0 of the port's frame count, which counts every rise of VFV and
-       is 0 for the first frame after a sys reset
+     - Bits 7:0 of the port's frame count, which counts every rise of VFV
 
 Every load of TIME_COUNT increments a 2-bit epoch, and each mark records the
 epoch with its time. A stamp whose mark epoch differs from the epoch when VFV
 rises is RELOADED. Frames in flight across a load, whose mark was taken
 before the load and whose VFV rises after it, therefore carry their stamp on
 the old time base with VALID clear, and the first frame whose matrix starts
-after the load has a valid stamp on the new base. The age of a mark cannot
-be measured across a load, so a RELOADED frame is not judged for NO_MARK and
-its stamp stays on the old base, whichever way the load moved the count.
-Four loads within 205 us would wrap the epoch, and the host must space its
-loads by more than that.
+after the load has a valid stamp on the new base. Four loads within 205 us
+would wrap the epoch, and the host must space its loads by more than that.
 A blank frame stamped in the cycle of a load takes the loaded value.
 
 Resets

@@ -12,7 +12,7 @@ module tb_eth_vlan_transmit;
   logic clk = 1'b0, rst = 1'b1;
   always #4000 clk = ~clk;
 
-  logic [3:0]       up_frame_ready = '0, up_valid = '0, up_last = '0, up_in_reset = '0;
+  logic [3:0]       up_frame_ready = '0, up_valid = '0, up_last = '0, up_in_reset = '0, up_tagged = '0;
   logic [3:0][7:0]  up_data = '0;
   logic [3:0]       up_read;
   logic [7:0]       tx_data;
@@ -31,7 +31,9 @@ module tb_eth_vlan_transmit;
 
   // -------------------------------------------------------------------------
   // Upstream FIFOs as in the merge testbench: after frame_ready the merge
-  // holds read high and gets one byte a cycle until last
+  // holds read high and gets one byte a cycle until last. up_tagged is bit 35
+  // of the frame's first word at the head of the FIFO, set when bytes 12 and
+  // 13 hold the TPID.
 
   Frame    pending[4][$];
   bit      sending[4], armed[4] = '{1, 1, 1, 1};
@@ -46,6 +48,7 @@ module tb_eth_vlan_transmit;
         up_valid[camera]       <= 1'b0;
         up_last[camera]        <= 1'b0;
         up_frame_ready[camera] <= 1'b0;
+        up_tagged[camera]      <= 1'b0;
         continue;
       end
       if (!up_read[camera]) armed[camera] = 1'b1;
@@ -69,6 +72,7 @@ module tb_eth_vlan_transmit;
         end
       end
       up_frame_ready[camera] <= pending[camera].size() != 0;
+      up_tagged[camera]      <= pending[camera].size() != 0 && has_tag(pending[camera][0].data);
     end
   end
 

@@ -332,9 +332,9 @@ module tb_video_stamp;
 
   // A whole camera frame with its line 0 headed in a given matrix and word.
   // The mark of that matrix is set age_cycles before line 0 is written. A
-  // load of TIME_COUNT can come just before the mark (LOAD_BEFORE, to a value
-  // just below 2^32) or after it (LOAD_AHEAD by 5,000 counts, LOAD_BACK to
-  // 1,000), and line 0 can be lost.
+  // load of TIME_COUNT can come just before the mark (LOAD_BEFORE, so that the
+  // mark falls just below 2^32) or after it (LOAD_AHEAD by 5,000 counts,
+  // LOAD_BACK to 1,000), and line 0 can be lost.
   typedef enum {NO_LOAD, LOAD_BEFORE, LOAD_AHEAD, LOAD_BACK} load_t;
 
   task automatic send_frame(input int frame, input int matrix, input int offset,
@@ -464,21 +464,21 @@ module tb_video_stamp;
       end
     join
 
-    // Mark ages: 60,000 cycles is valid, beyond 2^16 there is no mark, and a
-    // mark time ahead of the count (a sys reset since) is no mark either
+    // Mark ages: 60,000 cycles is valid, 70,000 is beyond 2^16 and no mark,
+    // and so is 2^32 + 5, which a difference cut to 32 bits would take as 5
     fork
       begin
         send_frame(11, 12, 5000, 60000);
         send_frame(12, 13, 5001, 70000);
-        send_frame(13, 14, 5002, -1000000);
+        send_frame(13, 14, 5002, 64'h1_0000_0005, 0, 1'b0, LOAD_BEFORE);
       end
       begin
         camera_frame_seen(record, "frame 11, mark 60,000 cycles old");
         check_camera(record, "frame 11, mark 60,000 cycles old", 11, 0, arrival_stamp(mark_time[12], 5000), VALID);
         camera_frame_seen(record, "frame 12, mark 70,000 cycles old");
         check_camera(record, "frame 12, mark 70,000 cycles old", 12, 0, 64'd0, NO_MARK);
-        camera_frame_seen(record, "frame 13, mark ahead of the count");
-        check_camera(record, "frame 13, mark ahead of the count", 13, 0, 64'd0, NO_MARK);
+        camera_frame_seen(record, "frame 13, mark 2^32 + 5 cycles old");
+        check_camera(record, "frame 13, mark 2^32 + 5 cycles old", 13, 0, 64'd0, NO_MARK);
       end
     join
 
