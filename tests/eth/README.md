@@ -27,9 +27,16 @@ rest.
 | `return_framer` | `tb_return_framer.sv` | A block-lock, descrambler and packet decoder written from the interface document. Idle blocks, a 64-byte frame in 9 blocks ending in 0x99, every terminate length, control messages of 4 to 64 bytes, control ahead of a waiting frame at a packet boundary, `queue_free` with 30 messages of 17 words, queue reset, an abort block on a downstream FIFO reset, counters, and 20 periods of 100 Mb/s of 1,511-byte frames with 60 control messages |
 | `return_framer_long` | `tb_return_framer.sv` with `FRAMER_LONG` | DR-06 at its length, 3 s of simulated time (`SECONDS`): frames paced as a 100 Mb/s wire delivers them, 1,511 bytes in the first half and uniform 64 to 1,518 bytes in the second, and a 64-byte control message every 56.8 us. Every frame and message arrives whole and in order, no abort, no downstream FIFO overflow, no refused send, RETURN_PACKETS equal to the packets received, the Ethernet blocks equal to the sum of ceil((n + 2)/8) over the frames, the 1,511-byte half between 81.8 and 82.0 % of the blocks, and no control message waiting longer than 13,926 cycles. Not in the unit set; `make full` runs it as `framer-long` |
 | `mdio_master` | `tb_mdio_master.sv` | Clause 22 write and read against a PHY model that drives read data 300 ns after the rising MDC edge, MDC period at least 400 ns and high and low at least 160 ns, MDIO stable 10 ns around the rising edge, bus contention, reset in mid-frame and the access after it. Turnaround: in a read the station's output enable low at both turnaround bits and the line 0 at the second, in a write the output enable high at both and the values 1 then 0 |
+| `eth_vlan_transmit` | `tb_eth_vlan_transmit.sv`, `vlan.svh` | The merge with VLAN_TAG per camera. Tags inserted after the source address on all four cameras with VIDs 100, 200, 4,094 and 1 and PCPs 0, 3, 7 and 5, at 64, 100 to 103 and 1,518 bytes (68 to 1,522 on the wire), and the FCS of every frame recomputed by the testbench over the bytes it expects on the wire. Cameras on and off side by side. A frame the camera tagged itself dropped whole with its VLAN on (nothing on the wire, one `vlan_tag_drop` pulse, not in `tx_frames`) and passed unchanged with it off. VLAN_TAG written between frames and 20, 40 and 500 bytes into a frame (the frame keeps the value it started with, the next frame of that camera takes the new one) and 40 cycles after a self-tagged frame's read began. 200 random frames with one in ten self-tagged. `up_tagged` is driven as bit 35 of the head word |
+| `eth_vlan_receive` | `tb_eth_vlan_receive.sv`, `vlan.svh` | `eth_receive`, `eth_downstream` and the table with VLAN_TAG per camera. Tagged frames of 64 to 1,522 bytes accepted, 63 and 1,523 rejected, untagged 1,518 accepted and 1,519 and 1,520 rejected, with the length counter. Tags removed, VID 0 included, and frames of 64 to 69 tagged bytes padded to 64 with a fresh FCS, every copy compared byte for byte with what the interface document gives. The camera set per VID (the interface example, cameras sharing a VID, all off), group, static, learned, unknown and foreign unicast inside a VID with `floods`, VIDs 4,095 and unused ones dropped with `vlan_vid_drop`, every receiver of a frame getting the same bytes, VLAN_TAG written 100 and 200 bytes into a copy, and 150 random frames |
 
 `mdio_master` is tested on its own with the ports of the register block's
 MDIO master, because the internal interfaces do not fix them.
+
+The VLAN testbenches take `PLUSARGS=+fault=NAME`, which moves one expected
+value so that its checks can be seen to fail. `tests/cases/planted.tsv` lists
+the names, and `make planted` at the top runs every one and requires a
+failure.
 
 ## Corrections to the testbenches
 
@@ -213,3 +220,8 @@ fails with learns on consecutive cycles (107 of 4,000 lookups wrong).
 - Learns on consecutive cycles while lookups run. The case of four learns on
   consecutive cycles has no lookups beside it, so no learn waits.
 - The return framer after a sys reset, beyond the first message and lock.
+- VLAN: learning from tagged frames, and no learning from a frame dropped for
+  its tag, are not checked, nor a camera reset or an `rgmii_rx` reset during
+  a tagged frame, nor back-to-back 1,522-byte frames against the receive
+  FIFO's depth. The upstream FIFO's flag for self-tagged frames is driven by
+  the testbench, not taken from `eth_upstream`.
