@@ -32,6 +32,7 @@ Ethernet targets, `--rtl` for `stamp.py`).
 | `eth_vlan_transmit` | Ethernet at b8b447a | 246 | 0 |
 | `eth_vlan_receive` | Ethernet at b8b447a | 261 | 0 |
 | all six | dec side at e66bd6b, sys side at c8f14cc and Ethernet at b8b447a together | 2,065 | 0 |
+| `eth_vlan_transmit`, `eth_vlan_receive` | Ethernet at 6da0958 | 246, 261 | 0 |
 
 Against the RTL of release 1.0 every one of them fails, as it must:
 `stamp_marks` has no source, `video_stamp` finds no D_CAPTURE and
