@@ -995,6 +995,15 @@ has not been written since the last sys reset therefore reads as a mark
 older than 2^16 cycles with the current epoch, and a frame whose line 0 lies
 in that matrix gets NO_MARK.
 
+A change of the toggle that reaches the synchronizer while the sys side is
+in reset makes no mark, and a change after the reset ends is taken like any
+other, including one in the first cycle. A sys reset also restarts
+TIME_COUNT from zero, so an entry written before it would be measured
+against a count on another base and could even look recent. Every entry that
+has not been written since the last sys reset therefore reads as a mark
+older than 2^16 cycles with the current epoch, and a frame whose line 0 lies
+in that matrix gets NO_MARK.
+
 Number through the decode path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
