@@ -689,3 +689,103 @@ We found these sound:
 
 We did not run place and route, the top-level testbench, the camera model or
 the lane capture bench, and we did not exercise the pointer check.
+
+Later release: VLAN tags and frame timestamps
+---------------------------------------------
+
+The plan for per-camera VLAN tags and frame timestamps was reviewed against
+the requirements and the documents of release 1.0, for ordinary cases,
+limits, mode changes and budgets (rows LR-01 to LR-04). Rows LR-05 to LR-08
+were found while the specification, the bridge reference and the RTL were
+written. The statuses come from the release run of 1.1 named in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 14 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - LR-01
+     - serious
+     - Line 0's header at block 10, offset 200 is link word 6,505 (43.367 us
+       after the matrix start). Counting 3.33 ns a symbol gives 42.913 us,
+       0.453 us early, and at block 63, offset 237 the error reaches
+       0.53 us against the 0.1 us bound.
+     - The demultiplexer gives the arrival word of the header's first byte
+       with the header words counted, w = 97 (j div 3) + 1 + ((j mod 3) 64
+       + i) div 2, and the port converts it at 6.667 ns a word
+       (specification, Frame timestamps)
+     - ``tests/dec`` stamp (words 6,505 and 7,727), ``tests/sys``
+       video_stamp, model tests of the arrival word, top-level
+       ``timestamps`` (a line 0 at block 63, offset 237 on every camera)
+     - fixed
+   * - LR-02
+     - serious
+     - A priority-tagged 1,522-byte frame to a camera with its VLAN off
+       passed unchanged, over the return channel's 1,518-byte limit.
+     - A VID 0 tag is removed too, with padding to 64 bytes and a fresh
+       FCS, so every frame to a camera is untagged and 64 to 1,518 bytes
+     - ``tests/eth`` VLAN receive, top-level ``vlan`` (priority-tagged
+       frames of 64 and 1,522 bytes)
+     - fixed
+   * - LR-03
+     - serious
+     - Stamps paired with matrices by order shift by one matrix (54.97 us)
+       for good after a dropout that leaves the mark toggle at 1 or a dec
+       reset whose held beats include a matrix start.
+     - Matrices are numbered on the lane side, the number travels with the
+       matrix to the port, and the stamp is read from a mark table by that
+       number. The toggle and number have no reset
+     - ``tests/sys`` stamp_marks, ``tests/dec`` stamp (a lane-side cut and a
+       dec reset), top-level ``timestamp_breaks`` (dropouts with the toggle
+       at 0 and at 1, a dec reset before a matrix start, 8 bad headers)
+     - fixed
+   * - LR-04
+     - risk
+     - The merge and MAC had about 295 LUT4 sites of room for the tag
+       insertion, tag check, VID compares and a second CRC-32.
+     - The unit was synthesized first and its growth is reported with its
+       reason (README, Release 1.1)
+     - ``make synth``
+     - over, see README
+   * - LR-05
+     - serious
+     - The mark table has no reset but a sys reset restarts TIME_COUNT, so an
+       entry left from the old run can look fresh. An entry at count 11,500
+       of the old run against a VFV at count 15,000 of the new one passes the
+       age test, and the frame leaves VALID about 90 us off.
+     - An entry not written since the last sys reset reads as older than
+       2^16 cycles, so the frame gets NO_MARK
+     - ``tests/sys`` stamp_marks, model tests of the flags
+     - fixed
+   * - LR-06
+     - moderate
+     - A load that moves TIME_COUNT far could set both RELOADED and NO_MARK,
+       against RELOADED's rule that the stamp is on the old base.
+     - The age is tested only when the epochs agree, so the flags exclude
+       each other
+     - ``tests/sys`` video_stamp (loads forward and back), model tests
+     - fixed
+   * - LR-07
+     - note
+     - D_CAPTURE was counted from the header's last bit, which puts the
+       stamp on the end of word w, and the error budget had no term for a
+       first symbol in the high byte of its word.
+     - D_CAPTURE runs from the start of the header word on the earliest
+       pair to the mark's count (11 counts), and the budget counts 3.3 ns
+       for the high byte (62.5 ns in all)
+     - Top-level ``timestamps`` at +200 and -200 ppm with 12.4 UIs of pair
+       skew
+     - fixed
+   * - LR-08
+     - note
+     - The specification gave w 13 bits for values up to 8,244, which needs
+       14.
+     - A container byte's arrival word lies between 130 and 7,727, so 13
+       bits hold every value the port receives
+     - ``tests/dec`` stamp
+     - fixed

@@ -230,7 +230,7 @@ module lane_capture_tb;
       delay_cycles   = (mark_edge - header_end) / LANE_PS;
       slip           = int'((slips >> (2 * p)) & 8'h3);
       deskew         = int'((deskews >> (DESKEW_BITS * p)) & ((1 << DESKEW_BITS) - 1));
-      delay_expected = 10.625 - slip / 4.0 + deskew + tap_now[p] * TAP_PS / LANE_PS;
+      delay_expected = 10.625 - slip / 4.0 + deskew + tap_now[p] * tap_ps / LANE_PS;
       if (delay_cycles - delay_expected > 0.02 || delay_expected - delay_cycles > 0.02)
         fail($sformatf("pair %0d: header end to mark %0.3f lane cycles, expected %0.3f",
                        p, delay_cycles, delay_expected));
@@ -685,7 +685,8 @@ module lane_capture_tb;
 
     if (test != SWEEP && beats_checked < 1000)
       fail($sformatf("only %0d beats checked", beats_checked));
-    if (marks < 2)
+    // A sweep run ends soon after lock, so it sees a single mark
+    if (marks < (test == SWEEP ? 1 : 2))
       fail($sformatf("only %0d marks", marks));
     $display("%s: %0d marks, header end to mark %0.2f to %0.2f lane cycles",
              test_name, marks, delay_least, delay_most);
