@@ -177,8 +177,16 @@ module eth_downstream (
       vid_match[camera] = vlan_on_sample[camera] && vlan_vid_sample[camera] == input_vid;
 
   // Write stage to the FIFOs
-  logic       out_valid, out_last, out_first, out_abort;
-  logic [7:0] out_data;
+  //
+  // The new FCS takes each byte from the write stage, a cycle after it left
+  // the queue, so neither the queue's LUT RAM read nor the end-of-frame
+  // decision reaches the CRC logic. The first FCS byte therefore folds in the
+  // byte still in the write stage, and the register shifts only in CHECK.
+  logic        out_valid, out_last, out_first, out_abort, out_fcs;
+  logic [7:0]  out_data;
+  logic [31:0] crc_now;
+
+  assign crc_now = out_valid && !out_fcs ? crc32_pkg::crc32_byte(crc, out_data) : crc;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -194,6 +202,7 @@ module eth_downstream (
       out_last         <= 1'b0;
       out_first        <= 1'b0;
       out_abort        <= 1'b0;
+      out_fcs          <= 1'b0;
       out_data         <= '0;
     end else if (abort_send) begin
       phase            <= SEND;
@@ -211,14 +220,16 @@ module eth_downstream (
       out_last  <= 1'b0;
       out_first <= 1'b0;
       out_abort <= 1'b0;
+      out_fcs   <= 1'b0;
 
       case (phase)
         SEND: begin
+          crc <= crc_now;
+
           if (send_data || send_pad) begin
             out_valid <= 1'b1;
             out_first <= position == '0 && send_data;
             out_data  <= send_byte;
-            crc       <= crc32_pkg::crc32_byte(crc, send_byte);
             if (written != 6'(MIN_DATA)) written <= written + 1'b1;
           end
 
@@ -238,15 +249,16 @@ module eth_downstream (
             check_count  <= 2'd1;
             read_pointer <= read_pointer + QUEUE_BITS'(4);
             out_valid    <= 1'b1;
-            out_data     <= ~crc[7:0];
-            crc          <= crc >> 8;
+            out_fcs      <= 1'b1;
+            out_data     <= ~crc_now[7:0];
           end
         end
 
         CHECK: begin
           check_count <= check_count + 1'b1;
           out_valid   <= 1'b1;
-          out_data    <= ~crc[7:0];
+          out_fcs     <= 1'b1;
+          out_data    <= ~crc[15:8];
           crc         <= crc >> 8;
           if (check_count == 2'd3) begin
             out_last <= 1'b1;
