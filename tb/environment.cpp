@@ -83,6 +83,8 @@ Environment::Environment(int argc, char** argv, const Setup& setup_in, const std
     timing.line_period = setup.port_line_period;
     timing.blank_lines = setup.blank_lines;
     checks[size_t(k)] = std::make_unique<PortCheck>(k, *links[size_t(k)], setup.active_lines, timing);
+    stamps[size_t(k)] = std::make_unique<camera_model::FrameStamps>(*links[size_t(k)], time_count);
+    checks[size_t(k)]->set_stamps(stamps[size_t(k)].get());
     bench.add_source(camera_pins[size_t(k)].get());
     bench.add_observer(monitors[size_t(k)].get());
   }
@@ -101,6 +103,9 @@ Environment::Environment(int argc, char** argv, const Setup& setup_in, const std
     report_merge_errors();
   };
 
+  // The internal view comes first, so that a load or reset is known before
+  // any port event of the same instant is judged
+  bench.add_observer(&internal_watch_);
   bench.add_source(&ref_clock);
   bench.add_source(&rgmii_clock);
   bench.add_source(&phy);
@@ -114,6 +119,77 @@ Environment::Environment(int argc, char** argv, const Setup& setup_in, const std
   top.hold_sys_pll_unlocked = 0;
   top.hold_dec_pll_unlocked = 0;
   top.pulse_rgmii_rx_reset = 0;
+}
+
+void Environment::InternalWatch::sample(uint64_t now) {
+  Vtb_top& top = env_.bench.top();
+  if (!top.internals_seen) return;
+
+  bool sys_reset = top.sys_rst_seen & 1;
+  if (sys_reset && !sys_reset_ && env_.time_count.running(double(now))) env_.time_count.stop(double(now));
+  if (!sys_reset && sys_reset_) {
+    env_.time_count.start(double(now));
+    epoch_ = 0;
+  }
+  sys_reset_ = sys_reset;
+
+  uint8_t epoch = top.time_epoch_seen & 3;
+  if (!sys_reset && epoch != epoch_) {
+    if (!env_.load_pending_) {
+      failures.report("bench", format("the time base epoch stepped at %s with no load of TIME_COUNT written",
+                                      time_text(now).c_str()));
+    } else {
+      env_.time_count.load(double(now), *env_.load_pending_);
+      env_.load_pending_.reset();
+    }
+  }
+  epoch_ = epoch;
+
+  uint8_t port_resets = top.port_rst_seen & 0xF;
+  for (int k = 0; k < cameras; k++) {
+    bool held = port_resets >> k & 1;
+    bool was = port_resets_ >> k & 1;
+    if (held) env_.port_frames_[size_t(k)] = 0;
+    if (held && !was) port_reset_start_[size_t(k)] = now;
+    if (!held && was && !sys_reset) env_.checks[size_t(k)]->port_reset(port_reset_start_[size_t(k)], now);
+  }
+  port_resets_ = port_resets;
+
+  uint64_t vlan = top.vlan_seen;
+  if (vlan != vlan_) {
+    for (int k = 0; k < cameras; k++) {
+      uint32_t field = uint32_t(vlan >> (16 * k) & 0xFFFF);
+      if (field == (vlan_ >> (16 * k) & 0xFFFF)) continue;
+      uint32_t value = (field >> 15) << 31 | (field >> 12 & 7) << 13 | (field & 0xFFF);
+      env_.vlan_history.write(k, double(now), value);
+      env_.merge.vlan_write(k, double(now), value);
+    }
+    vlan_ = vlan;
+  }
+}
+
+uint64_t Environment::load_time_count(uint64_t value) {
+  load_pending_ = value;
+  registers.write(address::time_count_high, uint32_t(value >> 32));
+  uint64_t written = 0;
+  registers.write_later(address::time_count_low, uint32_t(value), 0, [&written](uint64_t end) { written = end; });
+  bench.run_while([&] { return written == 0; }, 20 * ps_per_us, "the TIME_COUNT_LOW write");
+  bench.run_until(bench.now() + 1 * ps_per_us);
+  if (load_pending_) throw TestAbort("the TIME_COUNT load written at " + time_text(written) + " never stepped the epoch");
+  return uint64_t(time_count.base_start(double(bench.now())));
+}
+
+uint64_t Environment::write_vlan_tag(int camera, uint32_t value) {
+  registers.write(address::camera(camera, address::vlan_tag), value);
+  bench.run_until(bench.now() + 1 * ps_per_us);
+  camera_model::VlanTag expected = camera_model::VlanTag::stored(value);
+  uint32_t read = registers.read(address::camera(camera, address::vlan_tag));
+  require(read == expected.register_value(), "register",
+          format("camera %d VLAN_TAG reads 0x%08x after a write of 0x%08x, expected 0x%08x", camera, read, value,
+                 expected.register_value()));
+  require(vlan_history.at(camera, double(bench.now())) == expected, "bench",
+          format("camera %d: the design does not hold the VLAN_TAG value written", camera));
+  return bench.now();
 }
 
 void Environment::write_geometry() {
@@ -160,7 +236,67 @@ void Environment::frame_start(int port, uint64_t time) {
     tamper = Tamper::none;
     checks[size_t(port)]->frame_end(time);
   }
+  frame_count_[size_t(port)] = port_frames_[size_t(port)]++;
   checks[size_t(port)]->frame_start(time);
+}
+
+void Environment::frame_lead(int port, uint64_t time, const std::vector<uint16_t>& data) {
+  std::vector<uint16_t> lead = data;
+  if (tamper == Tamper::lead && port == 0 && frame_ends[0] >= 2 && lead.size() > 20) {
+    tamper = Tamper::none;
+    lead[20] = 0x0100;
+    printf("self-test: VD of port 0 set to 0x0100 in cycle 20 of the lead at %s\n", time_text(time).c_str());
+  }
+  if (tamper == Tamper::stamp && port == 0) {
+    tamper = Tamper::none;
+    checks[size_t(port)]->tamper_stamp();
+  }
+  uint16_t count = frame_count_[size_t(port)];
+  checks[size_t(port)]->frame_lead(time, lead, count);
+  if (read_frame_registers >> port & 1) read_frame_registers_of(port, time, count);
+}
+
+// The three FRAME registers, LOW first, read while the frame is the
+// port's latest, against the words the port sent in band
+void Environment::read_frame_registers_of(int port, uint64_t vfv_time, uint16_t frame_count) {
+  uint64_t frame = monitors[size_t(port)]->frames();
+  auto values = std::make_shared<std::array<uint32_t, 3>>();
+  auto judge = [this, port, vfv_time, frame_count, frame, values](uint64_t end) {
+    if (monitors[size_t(port)]->frames() != frame) {
+      failures.report("bench", format("port %d: the FRAME register reads for the frame at %s ended at %s, after the "
+                                      "next VFV rise", port, time_text(vfv_time).c_str(), time_text(end).c_str()));
+      return;
+    }
+    uint32_t low = (*values)[0], high = (*values)[1], info = (*values)[2];
+    if (tamper == Tamper::frame_registers && port == 0) {
+      tamper = Tamper::none;
+      info ^= 0x0001;
+      printf("self-test: FRAME_INFO of port 0 read with bit 0 inverted\n");
+    }
+    const auto& seen = checks[size_t(port)]->frame_words();
+    const PortCheck::FrameWords* words = nullptr;
+    for (const auto& entry : seen)
+      if (entry.vfv_time == vfv_time) words = &entry;
+    frame_register_reads[size_t(port)]++;
+    if (words == nullptr) {
+      failures.report("bench", format("port %d: no in-band words kept for the frame at %s", port,
+                                      time_text(vfv_time).c_str()));
+      return;
+    }
+    uint64_t stamp = uint64_t(high) << 32 | low;
+    if (stamp != words->words.stamp || (info & 0xFFFF) != words->words.flags || info >> 16 != frame_count)
+      failures.report("frame registers",
+                      format("port %d frame at %s: FRAME_TIMESTAMP 0x%016llx and FRAME_INFO 0x%08x, in band "
+                             "0x%016llx and flags 0x%04x with frame count %u", port, time_text(vfv_time).c_str(),
+                             (unsigned long long)stamp, info, (unsigned long long)words->words.stamp,
+                             unsigned(words->words.flags), unsigned(frame_count)));
+  };
+  const uint16_t offsets[3] = {address::frame_timestamp_low, address::frame_timestamp_high, address::frame_info};
+  for (int i = 0; i < 3; i++)
+    registers.read_later(address::camera(port, offsets[i]), [values, i, judge](uint32_t value, uint64_t end) {
+      (*values)[size_t(i)] = value;
+      if (i == 2) judge(end);
+    });
 }
 
 void Environment::line(int port, const ObservedLine& observed) {
@@ -253,6 +389,16 @@ void Environment::require(bool condition, const std::string& kind, const std::st
 }
 
 void Environment::print_summary() const {
+  printf("%-5s %7s %7s %7s %7s %7s %7s %9s %18s\n", "port", "line0", "reload", "blank", "zero", "loose", "excused",
+         "registers", "worst stamp error");
+  for (int k = 0; k < cameras; k++) {
+    const auto& s = checks[size_t(k)]->stats();
+    printf("%-5d %7llu %7llu %7llu %7llu %7llu %7llu %9llu %+15.1f ns\n", k, (unsigned long long)s.stamps_line0,
+           (unsigned long long)s.stamps_reloaded, (unsigned long long)s.stamps_blank,
+           (unsigned long long)s.stamps_zero, (unsigned long long)s.stamps_loose,
+           (unsigned long long)s.stamps_excused, (unsigned long long)frame_register_reads[size_t(k)],
+           s.worst_stamp_error_ps / 1e3);
+  }
   printf("%-5s %7s %7s %7s %7s %7s %7s %7s %7s %7s\n", "port", "frames", "exact", "lines", "flagged", "subst",
          "loose", "blank", "excused", "status");
   for (int k = 0; k < cameras; k++) {

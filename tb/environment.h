@@ -3,9 +3,11 @@
 
 #include <array>
 #include <memory>
+#include <optional>
 
 #include "bench.h"
 #include "camera_model/merge_checker.hpp"
+#include "camera_model/timestamps.hpp"
 #include "camera_pins.h"
 #include "mailbox.h"
 #include "port_check.h"
@@ -66,6 +68,24 @@ class Environment : public PortListener {
   // Judges the frames still waiting and reports frames lost by now
   void finish_merge();
 
+  // TIME_COUNT as the design runs it: it starts from 0 at the sys_clk edge
+  // that ends the sys reset and takes a load at the edge where the epoch
+  // steps, both seen through the wrapper. stamps[k] gives what each frame of
+  // port k must carry.
+  camera_model::TimeCount time_count;
+  std::array<std::unique_ptr<camera_model::FrameStamps>, cameras> stamps;
+  // Writes TIME_COUNT_HIGH and TIME_COUNT_LOW; the load itself is taken from
+  // the epoch. Returns the time of the load.
+  uint64_t load_time_count(uint64_t value);
+  // FRAME_TIMESTAMP_LOW, FRAME_TIMESTAMP_HIGH and FRAME_INFO are read after
+  // every VFV rise of these ports and must equal the frame's in-band words
+  unsigned read_frame_registers = 0;
+  std::array<uint64_t, cameras> frame_register_reads{};
+  // VLAN_TAG of every camera as the design holds it, with the time of each change
+  camera_model::VlanHistory vlan_history;
+  // Writes camera k's VLAN_TAG and waits until the register holds it
+  uint64_t write_vlan_tag(int camera, uint32_t value);
+
   // Board reset, PLL lock and the geometry registers
   void start();
   void write_geometry();
@@ -79,13 +99,15 @@ class Environment : public PortListener {
   // A line of progress per camera every so often, 0 for none
   uint64_t trace_period = 0;
 
-  // Self-test of the checks: one observed line, or one status read, is
-  // altered on its way to the check, which must then fail
-  enum class Tamper { none, pixel, flag, status, frame } tamper = Tamper::none;
+  // Self-test of the checks: one observed line, one status read, one
+  // timestamp, one lead cycle or one FRAME register read is altered on its
+  // way to the check, which must then fail
+  enum class Tamper { none, pixel, flag, status, frame, stamp, lead, frame_registers } tamper = Tamper::none;
   uint64_t tamper_line = 12;
 
   // PortListener
   void frame_start(int port, uint64_t time) override;
+  void frame_lead(int port, uint64_t time, const std::vector<uint16_t>& data) override;
   void line(int port, const ObservedLine& line) override;
   void frame_end(int port, uint64_t time) override;
 
@@ -104,6 +126,28 @@ class Environment : public PortListener {
  private:
   void report_merge_errors();
   size_t merge_errors_reported_ = 0;
+  void read_frame_registers_of(int port, uint64_t vfv_time, uint16_t frame_count);
+
+  // Port frame counts since each port's own sys reset
+  std::array<uint16_t, cameras> port_frames_{};
+  std::array<uint16_t, cameras> frame_count_{};
+  std::optional<uint64_t> load_pending_;
+
+  // Resets, loads of TIME_COUNT and VLAN_TAG changes, from the wrapper
+  class InternalWatch : public Observer {
+   public:
+    explicit InternalWatch(Environment& env) : env_(env) {}
+    void sample(uint64_t now) override;
+
+   private:
+    Environment& env_;
+    bool sys_reset_ = true;
+    uint8_t epoch_ = 0;
+    uint8_t port_resets_ = 0xF;
+    std::array<uint64_t, cameras> port_reset_start_{};
+    uint64_t vlan_ = 0;
+  };
+  InternalWatch internal_watch_{*this};
 
   class Tracer : public Source {
    public:

@@ -1,10 +1,13 @@
 #include "port_check.h"
 
+#include <cmath>
 #include <cstring>
 
 using camera_model::CommittedLine;
 using camera_model::kLinePixels;
 using camera_model::PortEvent;
+using camera_model::StampExpectation;
+using camera_model::StampOutcome;
 
 static uint64_t digest(const void* data, size_t bytes, uint64_t seed) {
   const uint8_t* byte = static_cast<const uint8_t*>(data);
@@ -98,6 +101,10 @@ void PortCheck::check_frame_start(uint64_t time) {
   frame_blank_lines_ = 0;
   frame_exact_ = exact_;
   overflow_in_frame_ = false;
+  frame_opening_known_ = false;
+  lead_seen_ = false;
+  stamp_pending_ = false;
+  frame_blank_flag_ = false;
   if (!exact_) return;
 
   PortEvent event;
@@ -108,7 +115,103 @@ void PortCheck::check_frame_start(uint64_t time) {
   if (event.kind != PortEvent::kFrameStart)
     deviation(time, "frame start", event.kind == PortEvent::kLine ? "VFV rose where the reference continues a frame"
                                                                    : "VFV rose where the reference ends a frame");
+  else {
+    frame_opening_ = event.opening;
+    frame_opening_known_ = true;
+  }
   own_status_ = false;
+}
+
+// The stamp words are judged against the model's opening of the frame when
+// the check was exact at VFV, and otherwise once the frame's first line or
+// its end shows what it was
+void PortCheck::check_frame_lead(const Observation& observation) {
+  frame_vfv_ = observation.time;
+  frame_count_ = observation.frame_count;
+  lead_seen_ = true;
+  camera_model::StampWords words;
+  std::string error = camera_model::read_lead(observation.lead_data.data(), observation.lead_data.size(), words);
+  if (tamper_stamp_ && frame_opening_known_ && frame_opening_.kind == camera_model::FrameOpening::kLineZero) {
+    tamper_stamp_ = false;
+    words.stamp += 13;
+    printf("self-test: the stamp of port %d's frame at %s raised by 13 counts\n", port_, time_text(frame_vfv_).c_str());
+  }
+  frame_stamp_ = words;
+  frame_blank_flag_ = words.flags & camera_model::kStampBlank;
+  frame_words_.push_back({frame_vfv_, frame_count_, words, false});
+  if (frame_words_.size() > 64) frame_words_.pop_front();
+  if (!error.empty()) failures.report("stamp words", where(frame_vfv_) + ": " + error);
+  if (stamps_ == nullptr) return;
+  if (print_stamps && !frame_opening_known_)
+    printf("%s: frame count %u, lead of %zu cycles, stamp %llu, flags 0x%04x, waits for its first line\n",
+           where(frame_vfv_).c_str(), unsigned(frame_count_), observation.lead_data.size(),
+           (unsigned long long)words.stamp, unsigned(words.flags));
+
+  if (frame_opening_known_)
+    judge_stamp(stamps_->camera_frame(frame_opening_, double(frame_vfv_), frame_count_), "frame opened");
+  else
+    stamp_pending_ = true;
+}
+
+void PortCheck::judge_stamp(StampExpectation expected, const char* how) {
+  stamp_pending_ = false;
+  if (expected.line_zero) {
+    const double mark = double(expected.line_zero->matrix_pin_ps);
+    for (const auto& reset : port_resets_)
+      if (mark <= double(reset.second) + 1e6 && double(frame_vfv_) > double(reset.first))
+        expected.outcomes.push_back({StampOutcome::kZero, camera_model::kStampNoMark});
+  }
+  camera_model::StampCheck result = stamps_->check(expected, frame_stamp_);
+  if (!frame_words_.empty()) frame_words_.back().judged = result.ok;
+  if (!result.ok) {
+    if (break_pending(frame_vfv_)) {
+      stats_.stamps_excused++;
+      judge_loose_stamp(how);
+      return;
+    }
+    failures.report("stamp", where(frame_vfv_) + format(" (%s, frame count %u): ", how, unsigned(frame_count_)) +
+                                 result.error);
+    return;
+  }
+  const StampOutcome& outcome = expected.outcomes[size_t(result.outcome)];
+  if (print_stamps)
+    printf("%s: frame count %u, stamp %llu, flags 0x%04x, %s%s\n", where(frame_vfv_).c_str(), unsigned(frame_count_),
+           (unsigned long long)frame_stamp_.stamp, unsigned(frame_stamp_.flags), how,
+           outcome.value == StampOutcome::kPinTime ? format(", %+.1f ns from line 0 at the pins",
+                                                            result.error_ps / 1e3).c_str() : "");
+  if (outcome.flags & camera_model::kStampReloaded) {
+    stats_.stamps_reloaded++;
+  } else if (outcome.value == StampOutcome::kPinTime) {
+    stats_.stamps_line0++;
+    if (std::fabs(result.error_ps) >= std::fabs(stats_.worst_stamp_error_ps)) {
+      stats_.worst_stamp_error_ps = result.error_ps;
+      stats_.worst_stamp_frame = frame_vfv_;
+    }
+  } else if (outcome.flags & camera_model::kStampBlank) {
+    stats_.stamps_blank++;
+  } else {
+    stats_.stamps_zero++;
+  }
+}
+
+// A frame the model did not follow from VFV: a blank frame, a frame joined
+// past its first line, or one that a known break interrupted
+void PortCheck::judge_loose_stamp(const char* how) {
+  stamp_pending_ = false;
+  camera_model::StampCheck result = stamps_->check_loose(frame_stamp_, double(frame_vfv_), frame_count_);
+  if (!frame_words_.empty()) frame_words_.back().judged = result.ok;
+  if (!result.ok) {
+    failures.report("stamp", where(frame_vfv_) + format(" (%s, frame count %u): ", how, unsigned(frame_count_)) +
+                                 result.error);
+    return;
+  }
+  if (print_stamps)
+    printf("%s: frame count %u, stamp %llu, flags 0x%04x, %s, judged loose\n", where(frame_vfv_).c_str(),
+           unsigned(frame_count_), (unsigned long long)frame_stamp_.stamp, unsigned(frame_stamp_.flags), how);
+  if (frame_stamp_.flags & camera_model::kStampBlank)
+    stats_.stamps_blank++;
+  else
+    stats_.stamps_loose++;
 }
 
 void PortCheck::check_line(const ObservedLine& line) {
@@ -125,6 +228,8 @@ void PortCheck::check_line(const ObservedLine& line) {
 
   bool blank = line.first_flag() == 0 && line.all_zero();
   if (blank) frame_blank_lines_++;
+  if (frame_blank_flag_ && !(blank && !line.flag_falls()))
+    failures.report("stamp", where(time) + ": a frame whose flags say BLANK carries a line that is not blank");
 
   if (!exact_) {
     loose_line(line);
@@ -242,6 +347,17 @@ void PortCheck::loose_line(const ObservedLine& line) {
   frame_exact_ = !status_;
   remember(found.frame_tag, found.line, false);
   if (on_exact_line) on_exact_line(line, found.line, found.frame_tag);
+
+  // Joined at the frame's first line: that line's number decides the stamp
+  if (stamp_pending_ && frame_lines_ == 1) {
+    camera_model::FrameOpening opening;
+    opening.kind = found.line == 0 ? camera_model::FrameOpening::kLineZero : camera_model::FrameOpening::kJoined;
+    opening.frame_tag = found.frame_tag;
+    opening.line = found.line;
+    opening.sequence = found.sequence;
+    opening.header = found.header;
+    judge_stamp(stamps_->camera_frame(opening, double(frame_vfv_), frame_count_), "joined");
+  }
 }
 
 void PortCheck::remember(uint8_t frame_tag, int number, bool flag) {
@@ -252,6 +368,8 @@ void PortCheck::remember(uint8_t frame_tag, int number, bool flag) {
 int PortCheck::check_frame_end(uint64_t time) {
   sync(time);
   record_.push_back({time, 3});
+  if (stamp_pending_) judge_loose_stamp("frame not followed");
+  frame_blank_flag_ = false;
 
   // Blank frames run the register geometry; only the last one before a switch may be cut short
   bool all_blank = frame_lines_ > 0 && frame_blank_lines_ == frame_lines_;
@@ -301,6 +419,14 @@ void PortCheck::frame_start(uint64_t time) {
   drain(time);
 }
 
+void PortCheck::frame_lead(uint64_t time, const std::vector<uint16_t>& data, uint16_t frame_count) {
+  Observation observation{Observation::lead, time, {}, nullptr};
+  observation.lead_data = data;
+  observation.frame_count = frame_count;
+  waiting_.push_back(std::move(observation));
+  drain(time);
+}
+
 void PortCheck::line(const ObservedLine& line) {
   waiting_.push_back({Observation::line, line.end_time, line, nullptr});
   drain(line.end_time);
@@ -325,7 +451,7 @@ void PortCheck::drain(uint64_t now) {
   sync(now);
   while (!waiting_.empty()) {
     Observation& front = waiting_.front();
-    if (must_wait(now) && now < front.time + wait_limit) break;
+    if (front.kind != Observation::lead && must_wait(now) && now < front.time + wait_limit) break;
     Observation observation = std::move(front);
     waiting_.pop_front();
     process(observation);
@@ -336,6 +462,9 @@ void PortCheck::process(Observation& observation) {
   switch (observation.kind) {
     case Observation::start:
       check_frame_start(observation.time);
+      break;
+    case Observation::lead:
+      check_frame_lead(observation);
       break;
     case Observation::line:
       check_line(observation.observed);

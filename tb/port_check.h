@@ -6,6 +6,7 @@
 
 #include "bench.h"
 #include "camera_model/camera_link.hpp"
+#include "camera_model/timestamps.hpp"
 #include "video_monitor.h"
 
 struct PortCheckStats {
@@ -24,6 +25,16 @@ struct PortCheckStats {
   uint64_t reference_breaks = 0;
   std::vector<uint64_t> exact_since; // times at which the check became exact
   std::vector<uint64_t> loose_since; // times at which it fell back to loose
+
+  // Timestamp words of each frame, by how they were judged
+  uint64_t stamps_line0 = 0;        // VALID, within the bound of line 0's pin time
+  uint64_t stamps_reloaded = 0;     // RELOADED, on the old time base
+  uint64_t stamps_blank = 0;        // BLANK, TIME_COUNT at the rise of VFV
+  uint64_t stamps_zero = 0;         // NO_LINE0 or NO_MARK
+  uint64_t stamps_loose = 0;        // a frame the model did not follow, judged by check_loose
+  uint64_t stamps_excused = 0;      // not judged, a known break
+  double worst_stamp_error_ps = 0;  // largest distance of a stamp from its pin time
+  uint64_t worst_stamp_frame = 0;   // VFV rise of that frame
 };
 
 // One port event reduced to its time and a digest of its content
@@ -37,6 +48,8 @@ class PortCheck {
   PortCheck(int port, camera_model::CameraLink& link, int active_lines, const camera_model::PortTiming& timing);
 
   void frame_start(uint64_t time);
+  // VD from the rise of VFV to the first line, with the port's frame count
+  void frame_lead(uint64_t time, const std::vector<uint16_t>& data, uint16_t frame_count);
   void line(const ObservedLine& line);
   // Called with the frame status the reference gives for the frame that
   // just ended, or -1 when it is not known, once the reference has it
@@ -54,6 +67,25 @@ class PortCheck {
   void allow_overflow(bool allow) { allow_overflow_ = allow; }
 
   bool exact() const { return exact_; }
+
+  // Timestamps are checked once these are given
+  void set_stamps(const camera_model::FrameStamps* stamps) { stamps_ = stamps; }
+  // The port's own sys side was in reset from start to end: marks taken
+  // before the end are lost, so a frame whose line 0 matrix was marked then
+  // may carry NO_MARK
+  void port_reset(uint64_t start, uint64_t end) { port_resets_.push_back({start, end}); }
+  // Every frame's timestamp words as seen, with the outcome of its check
+  struct FrameWords {
+    uint64_t vfv_time;
+    uint16_t frame_count;
+    camera_model::StampWords words;
+    bool judged;
+  };
+  const std::deque<FrameWords>& frame_words() const { return frame_words_; }
+  // Prints every frame's stamp words and how they were judged
+  bool print_stamps = false;
+  // The bench alters the stamp of the next real frame
+  void tamper_stamp() { tamper_stamp_ = true; }
 
   // The last real lines that matched exactly: frame tag, line number, VFLAG
   struct ExactLine {
@@ -74,10 +106,12 @@ class PortCheck {
   // An observation waits until the model, run to its time, has decided the
   // event that it shows
   struct Observation {
-    enum Kind { start, line, end } kind;
+    enum Kind { start, lead, line, end } kind;
     uint64_t time;
     ObservedLine observed;
     std::function<void(int)> status;
+    std::vector<uint16_t> lead_data;
+    uint16_t frame_count = 0;
   };
   std::deque<Observation> waiting_;
   static constexpr uint64_t wait_limit = 400 * ps_per_us;
@@ -85,6 +119,9 @@ class PortCheck {
   void drain(uint64_t now);
   void process(Observation& observation);
   void check_frame_start(uint64_t time);
+  void check_frame_lead(const Observation& observation);
+  void judge_stamp(camera_model::StampExpectation expected, const char* how);
+  void judge_loose_stamp(const char* how);
   void check_line(const ObservedLine& line);
   int check_frame_end(uint64_t time);
   bool next_event(uint64_t time, camera_model::PortEvent& event);
@@ -121,6 +158,21 @@ class PortCheck {
   bool status_ = false;
   int frame_next_line_ = 0;
   bool overflow_in_frame_ = false;
+
+  // Timestamp of the frame in progress: the model's opening when it was
+  // exact at VFV, else the words wait for the frame's first line or its end
+  const camera_model::FrameStamps* stamps_ = nullptr;
+  bool frame_opening_known_ = false;
+  camera_model::FrameOpening frame_opening_;
+  bool lead_seen_ = false;
+  bool stamp_pending_ = false;
+  bool frame_blank_flag_ = false;
+  camera_model::StampWords frame_stamp_;
+  uint64_t frame_vfv_ = 0;
+  uint16_t frame_count_ = 0;
+  std::vector<std::pair<uint64_t, uint64_t>> port_resets_;
+  std::deque<FrameWords> frame_words_;
+  bool tamper_stamp_ = false;
 
   PortCheckStats stats_;
   std::vector<PortRecord> record_;

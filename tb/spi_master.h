@@ -86,6 +86,7 @@ constexpr uint16_t blank_active_lines = 0x0020;
 constexpr uint16_t blank_line_period = 0x0024;
 constexpr uint16_t blank_lines = 0x0028;
 constexpr uint16_t scratch = 0x002C;
+constexpr uint16_t time_count_low = 0x0030;
 constexpr uint16_t rgmii_rx_frames = 0x0038;
 constexpr uint16_t mdio_access = 0x003C;
 constexpr uint16_t mac_tx_frames = 0x0040;
@@ -93,6 +94,8 @@ constexpr uint16_t mac_tx_aborts = 0x0044;
 constexpr uint16_t mac_rx_frames = 0x0048;
 constexpr uint16_t mac_rx_errors = 0x004C;   // FCS or RX_ER, length
 constexpr uint16_t mac_rx_drops = 0x0050;    // unknown unicast floods, receive FIFO overflows
+constexpr uint16_t time_count_high = 0x0054;
+constexpr uint16_t mac_vlan_drops = 0x0058;  // frames whose VID selected no camera
 constexpr uint16_t table_index = 0x0060;
 constexpr uint16_t table_entry_low = 0x0064;
 constexpr uint16_t table_entry_high = 0x0068;
@@ -119,6 +122,9 @@ enum CameraRegister : uint16_t {
   port_lines = 0x3C,            // partial frames, substitute lines
   blank_frames = 0x40,
   health_end = 0x44,
+  frame_timestamp_low = 0x44,   // a read latches FRAME_TIMESTAMP_HIGH and FRAME_INFO
+  vlan_tag = 0x48,              // enable 31, PCP 15:13, VID 11:0
+  frame_timestamp_high = 0x4C,
   up_frames = 0x50,
   up_drops = 0x54,              // bad, overflow
   down_frames = 0x58,
@@ -127,6 +133,8 @@ enum CameraRegister : uint16_t {
   static_address_high = 0x64,   // address 47:32, bit 31 valid
   control_events = 0x68,        // upstream messages dropped, received
   return_packets = 0x6C,
+  frame_info = 0x70,            // frame count, timestamp flags
+  vlan_events = 0x74,           // tagged camera frames dropped
 };
 inline uint16_t camera(int index, uint16_t offset) { return uint16_t(0x1000 + 0x100 * index + offset); }
 

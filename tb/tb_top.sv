@@ -65,7 +65,12 @@ module tb_top (
   output logic        dec_rst_seen,
   output logic        rgmii_rx_rst_seen,
   output logic [3:0]  lane_rst_seen,
-  output logic [51:0] down_fifo_used
+  output logic [51:0] down_fifo_used,
+  output logic        internals_seen,
+  output logic [3:0]  port_rst_seen,
+  output logic [1:0]  time_epoch_seen,
+  output logic [3:0]  mark_toggle_seen,
+  output logic [63:0] vlan_seen
 );
 
   wire  mdio;
@@ -107,6 +112,16 @@ module tb_top (
   assign lane_rst_seen        = {dut.camera[3].lane_rst, dut.camera[2].lane_rst,
                                  dut.camera[1].lane_rst, dut.camera[0].lane_rst};
 
+  // Each port's own sys reset, the time base epoch, the lane mark toggles and
+  // the VLAN_TAG values, for the timestamp and VLAN tests
+  assign internals_seen   = 1'b1;
+  assign time_epoch_seen  = dut.time_epoch;
+  assign mark_toggle_seen = dut.lane_mark_toggle;
+  for (genvar k = 0; k < 4; k++) begin : g_camera_seen
+    assign port_rst_seen[k]      = dut.camera[k].cam_sys_rst;
+    assign vlan_seen[16*k +: 16] = {dut.vlan_enable[k], dut.vlan_pcp[k], dut.vlan_vid[k]};
+  end
+
   // Bytes written and not yet read in each downstream FIFO, for the return capacity test
   for (genvar k = 0; k < 4; k++) begin : g_down_fifo
     assign down_fifo_used[13*k +: 13] = dut.u_downstream.g_camera[k].u_fifo.write_bin
@@ -131,6 +146,11 @@ module tb_top (
   assign rgmii_rx_rst_seen    = 1'b0;
   assign lane_rst_seen        = '0;
   assign down_fifo_used       = '0;
+  assign internals_seen       = 1'b0;
+  assign port_rst_seen        = '0;
+  assign time_epoch_seen      = '0;
+  assign mark_toggle_seen     = '0;
+  assign vlan_seen            = '0;
 `endif
 
 endmodule

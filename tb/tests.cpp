@@ -31,11 +31,14 @@ struct Context {
   std::unique_ptr<Environment> environment(const Setup& setup) {
     auto env = std::make_unique<Environment>(argc, argv, setup, coverage_file);
     env->trace_period = uint64_t(settings.integer("trace_us", 0)) * us;
+    if (settings.integer("print_stamps", 0))
+      for (auto& check : env->checks) check->print_stamps = true;
     std::string tamper = settings.text("tamper", "none");
     const std::map<std::string, Environment::Tamper> kinds = {
         {"none", Environment::Tamper::none},     {"pixel", Environment::Tamper::pixel},
         {"flag", Environment::Tamper::flag},     {"status", Environment::Tamper::status},
-        {"frame", Environment::Tamper::frame}};
+        {"frame", Environment::Tamper::frame},   {"stamp", Environment::Tamper::stamp},
+        {"lead", Environment::Tamper::lead},     {"frame_registers", Environment::Tamper::frame_registers}};
     const std::set<std::string> ethernet_kinds = {"rgmii_byte", "rgmii_error", "rgmii_inject", "rgmii_late",
                                                   "up_overflow", "mailbox_byte"};
     if (ethernet_kinds.count(tamper)) {

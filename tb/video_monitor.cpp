@@ -49,7 +49,22 @@ void VideoMonitor::edge(uint64_t now) {
   if (frame_valid && !frame_valid_) {
     frames_++;
     listener_->frame_start(port_, now);
+    collecting_lead_ = true;
+    lead_time_ = now;
+    lead_.clear();
   }
+
+  // The lead carries the timestamp words, and VD is zero in every other
+  // cycle without VLV
+  if (collecting_lead_ && frame_valid && !line_valid) lead_.push_back(data);
+  bool in_lead = collecting_lead_;
+  if (collecting_lead_ && (!frame_valid || line_valid || lead_.size() == lead_cycles)) {
+    collecting_lead_ = false;
+    listener_->frame_lead(port_, lead_time_, lead_);
+  }
+  if (!line_valid && !in_lead && data != 0)
+    protocol(now, "VD outside VLV", format("port %d at %s: VD is 0x%04x with VLV low, outside the frame's lead",
+                                           port_, time_text(now).c_str(), data));
   if (line_valid && !frame_valid)
     protocol(now, "VLV outside VFV", format("port %d at %s", port_, time_text(now).c_str()));
 

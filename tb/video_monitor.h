@@ -22,6 +22,8 @@ class PortListener {
  public:
   virtual ~PortListener() = default;
   virtual void frame_start(int port, uint64_t time) = 0;
+  // VD from the rise of VFV (cycle 0) to the first line, at most 32 cycles
+  virtual void frame_lead(int port, uint64_t time, const std::vector<uint16_t>& data) = 0;
   virtual void line(int port, const ObservedLine& line) = 0;
   virtual void frame_end(int port, uint64_t time) = 0;
 };
@@ -62,4 +64,10 @@ class VideoMonitor : public Observer {
   uint64_t edges_ = 0, lines_ = 0, frames_ = 0, last_edge_ = 0;
   uint64_t excused_until_ = 0, excused_ = 0;
   void protocol(uint64_t now, const std::string& kind, const std::string& text);
+
+  // Lead of the frame in progress, and VD outside VLV elsewhere
+  static constexpr size_t lead_cycles = 32;
+  bool collecting_lead_ = false;
+  uint64_t lead_time_ = 0;
+  std::vector<uint16_t> lead_;
 };
