@@ -162,7 +162,13 @@ void PortCheck::judge_stamp(StampExpectation expected, const char* how) {
         expected.outcomes.push_back({StampOutcome::kZero, camera_model::kStampNoMark});
   }
   camera_model::StampCheck result = stamps_->check(expected, frame_stamp_);
-  if (!frame_words_.empty()) frame_words_.back().judged = result.ok;
+  if (!frame_words_.empty()) {
+    frame_words_.back().judged = result.ok;
+    if (result.ok && expected.outcomes[size_t(result.outcome)].value == StampOutcome::kPinTime) {
+      frame_words_.back().header = expected.line_zero->header;
+      frame_words_.back().error_ps = result.error_ps;
+    }
+  }
   if (!result.ok) {
     if (break_pending(frame_vfv_)) {
       stats_.stamps_excused++;
@@ -199,7 +205,10 @@ void PortCheck::judge_stamp(StampExpectation expected, const char* how) {
 void PortCheck::judge_loose_stamp(const char* how) {
   stamp_pending_ = false;
   camera_model::StampCheck result = stamps_->check_loose(frame_stamp_, double(frame_vfv_), frame_count_);
-  if (!frame_words_.empty()) frame_words_.back().judged = result.ok;
+  if (!frame_words_.empty()) {
+    frame_words_.back().judged = result.ok;
+    frame_words_.back().error_ps = result.error_ps;
+  }
   if (!result.ok) {
     failures.report("stamp", where(frame_vfv_) + format(" (%s, frame count %u): ", how, unsigned(frame_count_)) +
                                  result.error);
@@ -208,10 +217,16 @@ void PortCheck::judge_loose_stamp(const char* how) {
   if (print_stamps)
     printf("%s: frame count %u, stamp %llu, flags 0x%04x, %s, judged loose\n", where(frame_vfv_).c_str(),
            unsigned(frame_count_), (unsigned long long)frame_stamp_.stamp, unsigned(frame_stamp_.flags), how);
-  if (frame_stamp_.flags & camera_model::kStampBlank)
+  if (frame_stamp_.flags & camera_model::kStampBlank) {
     stats_.stamps_blank++;
-  else
-    stats_.stamps_loose++;
+    return;
+  }
+  stats_.stamps_loose++;
+  if ((frame_stamp_.flags & camera_model::kStampValid) &&
+      std::fabs(result.error_ps) >= std::fabs(stats_.worst_stamp_error_ps)) {
+    stats_.worst_stamp_error_ps = result.error_ps;
+    stats_.worst_stamp_frame = frame_vfv_;
+  }
 }
 
 void PortCheck::check_line(const ObservedLine& line) {

@@ -80,6 +80,8 @@ class PortCheck {
     uint16_t frame_count;
     camera_model::StampWords words;
     bool judged;
+    uint64_t header = UINT64_MAX;  // stream byte of line 0's header, for a stamp judged against its pin time
+    double error_ps = 0.0;
   };
   const std::deque<FrameWords>& frame_words() const { return frame_words_; }
   // Prints every frame's stamp words and how they were judged

@@ -37,6 +37,8 @@ class RgmiiPhy : public Source, public Observer {
   // Receive side of the bridge
   void send(const std::vector<uint8_t>& frame, const RgmiiSendOptions& options = {});
   bool sending() const { return !slots_.empty(); }
+  // Byte times queued for the receive pins, preamble and gaps included
+  size_t queued_bytes() const { return slots_.size(); }
   uint64_t frames_sent() const { return frames_sent_; }
   // While paused the PHY leaves RXD and RX_CTL to the test
   void pause(bool paused) { paused_ = paused; }

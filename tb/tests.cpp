@@ -1051,8 +1051,8 @@ enum class UpCheck { reference, sent, total };
 
 void check_upstream_counters(Environment& env, const RgmiiLog& log, const std::array<UpCheck, cameras>& mode) {
   const auto& stats = env.merge.stats();
-  printf("%-6s %6s %6s %9s %7s %7s %9s %6s %8s %6s %6s\n", "camera", "sent", "badfcs", "delivered", "flagged",
-         "aborted", "UP_FRAMES", "bad", "overflow", "merged", "voided");
+  printf("%-6s %6s %6s %9s %7s %7s %9s %6s %8s %6s %6s %6s %6s %6s\n", "camera", "sent", "badfcs", "delivered",
+         "flagged", "aborted", "UP_FRAMES", "bad", "overflow", "merged", "voided", "tagged", "vdrop", "VLANEV");
   uint64_t merged = 0;
   for (int k = 0; k < cameras; k++) {
     const auto& link = *env.links[size_t(k)];
@@ -1066,12 +1066,19 @@ void check_upstream_counters(Environment& env, const RgmiiLog& log, const std::a
       overflow++;
       printf("self-test: camera 0's overflow count read one higher\n");
     }
+    uint32_t vlan_events = address::low(read_camera(env, k, address::vlan_events));
     merged += stats.frames[size_t(k)];
-    printf("%-6d %6zu %6llu %9llu %7llu %7llu %9u %6u %8u %6llu %6llu\n", k,
+    printf("%-6d %6zu %6llu %9llu %7llu %7llu %9u %6u %8u %6llu %6llu %6llu %6llu %6u\n", k,
            env.links[size_t(k)]->camera.ethernet_sent().size(), (unsigned long long)camera_bad,
            (unsigned long long)reference.ethernet_delivered, (unsigned long long)reference.ethernet_flagged,
            (unsigned long long)reference.ethernet_aborted, up_frames, bad, overflow,
-           (unsigned long long)stats.frames[size_t(k)], (unsigned long long)stats.voided[size_t(k)]);
+           (unsigned long long)stats.frames[size_t(k)], (unsigned long long)stats.voided[size_t(k)],
+           (unsigned long long)stats.tagged[size_t(k)], (unsigned long long)stats.vlan_drops[size_t(k)], vlan_events);
+    // A camera frame that carries a tag of its own is dropped by the merge
+    // while the camera's VLAN is on, and counted in VLAN_EVENTS
+    env.require(vlan_events == (stats.vlan_drops[size_t(k)] & 0xFFFF), "VLAN_EVENTS",
+                format("camera %d: VLAN_EVENTS %u, tagged frames the merge dropped %llu", k, vlan_events,
+                       (unsigned long long)stats.vlan_drops[size_t(k)]));
 
     if (mode[size_t(k)] == UpCheck::reference) {
       env.require(up_frames == uint32_t(reference.ethernet_delivered), "UP_FRAMES",
@@ -1080,9 +1087,11 @@ void check_upstream_counters(Environment& env, const RgmiiLog& log, const std::a
       env.require(bad == uint32_t(reference.ethernet_flagged + reference.ethernet_bad_fcs), "UP_DROPS",
                   format("camera %d: UP_DROPS bad %u, reference %llu flagged and %llu with a bad FCS", k, bad,
                          (unsigned long long)reference.ethernet_flagged, (unsigned long long)reference.ethernet_bad_fcs));
-      env.require(stats.frames[size_t(k)] == reference.ethernet_delivered, "merge",
-                  format("camera %d: %llu frames left on RGMII of %llu delivered", k,
-                         (unsigned long long)stats.frames[size_t(k)], (unsigned long long)reference.ethernet_delivered));
+      env.require(stats.frames[size_t(k)] + stats.vlan_drops[size_t(k)] == reference.ethernet_delivered, "merge",
+                  format("camera %d: %llu frames left on RGMII and %llu were dropped for their tag, of %llu delivered",
+                         k, (unsigned long long)stats.frames[size_t(k)],
+                         (unsigned long long)stats.vlan_drops[size_t(k)],
+                         (unsigned long long)reference.ethernet_delivered));
       env.require(reference.ethernet_bad_fcs == camera_bad, "bench",
                   format("camera %d sent %llu frames with a bad FCS and the reference counted %llu", k,
                          (unsigned long long)camera_bad, (unsigned long long)reference.ethernet_bad_fcs));
@@ -1798,6 +1807,8 @@ class Delivery : public Observer {
   struct Expected {
     std::vector<uint8_t> bytes;
     uint64_t sent;
+    bool optional = false;  // reached only under one of the VLAN settings a write left open
+    int group = -1;
   };
   struct Arrival {
     PacketKind kind;
@@ -1822,34 +1833,38 @@ class Delivery : public Observer {
   std::array<uint64_t, cameras> copies{};  // committed to the downstream FIFO, so counted in DOWN_FRAMES
   std::array<uint64_t, cameras> lost{};    // committed, then lost with the FIFO
   std::array<uint64_t, cameras> aborts{};  // packets that must end with an abort block
-  uint64_t started = 0, accepted = 0, floods = 0, fcs_errors = 0, length_errors = 0;
+  uint64_t started = 0, accepted = 0, floods = 0, fcs_errors = 0, length_errors = 0, vlan_drops = 0;
   std::vector<RgmiiFrame> transmitted_frames;
   unsigned learned = 0;
   bool quiet = false;
 
   struct Counts {
-    uint64_t started, accepted, floods, fcs_errors, length_errors;
+    uint64_t started, accepted, floods, fcs_errors, length_errors, vlan_drops;
     std::array<uint64_t, cameras> copies, aborts, packets;
   };
-  Counts counts() const {
-    Counts c{started, accepted, floods, fcs_errors, length_errors, copies, aborts, {}};
+  Counts counts() {
+    settle(env_.bench.now());
+    resolve_groups();
+    Counts c{started, accepted, floods, fcs_errors, length_errors, vlan_drops, copies, aborts, {}};
     for (int k = 0; k < cameras; k++) c.packets[size_t(k)] = arrivals[size_t(k)].size();
     return c;
   }
 
-  // One frame from the PHY; bytes as on the wire after the SFD
-  DownstreamDecision send(const std::vector<uint8_t>& bytes, RgmiiSendOptions options = {}, unsigned excluded = 0) {
+  // One frame from the PHY; bytes as on the wire after the SFD. What reaches
+  // each camera depends on the VLAN_TAG values that the downstream side reads
+  // at the frame's first byte, after the whole frame is in the receive FIFO,
+  // so the expectation is settled once that window has passed.
+  void send(const std::vector<uint8_t>& bytes, RgmiiSendOptions options = {}, unsigned excluded = 0) {
     bool receive_error = options.error_byte >= 0 && options.error_byte < int(bytes.size());
-    DownstreamDecision decision = decide_downstream(steering, bytes, receive_error);
+    DownstreamDecision decision =
+        decide_downstream(steering, bytes, receive_error, env_.vlan_history.at(double(env_.bench.now())));
     started++;
     if (decision.accepted) {
       accepted++;
-      if (decision.steering.flood) floods++;
-      for (int k = 0; k < cameras; k++)
-        if ((decision.steering.cameras >> k & 1) && !(excluded >> k & 1)) {
-          ethernet[size_t(k)].push_back({bytes, env_.bench.now()});
-          copies[size_t(k)]++;
-        }
+      uint64_t wire_end = env_.bench.now() + (env_.phy.queued_bytes() + uint64_t(options.preamble_bytes) + 1 +
+                                              bytes.size()) * 8 * ps_per_ns;
+      pending_.push_back({bytes, excluded, env_.bench.now(), wire_end - copy_lead, wire_end + copy_window, steering});
+      env_.bench.at(wire_end + copy_window, [this] { settle(env_.bench.now()); });
     } else if (receive_error || !fcs_ok(bytes.data(), bytes.size())) {
       fcs_errors++;
     } else {
@@ -1857,14 +1872,50 @@ class Delivery : public Observer {
     }
     env_.phy.send(bytes, options);
     if (!quiet)
-      printf("%s: PHY sends %zu bytes to %s%s, cameras 0x%x%s\n", time_text(env_.bench.now()).c_str(), bytes.size(),
-             address_text(destination_of(bytes)).c_str(), receive_error ? " with RX_ER" : "",
+      printf("%s: PHY sends %zu bytes to %s%s%s, cameras 0x%x%s\n", time_text(env_.bench.now()).c_str(), bytes.size(),
+             address_text(destination_of(bytes)).c_str(),
+             decision.tagged ? format(" tagged VID %d", decision.vid).c_str() : "", receive_error ? " with RX_ER" : "",
              decision.accepted ? decision.steering.cameras & ~excluded : 0,
-             !decision.accepted ? " (dropped by the MAC)" : decision.steering.flood ? " (flooded)" : "");
-    return decision;
+             !decision.accepted    ? " (dropped by the MAC)"
+             : decision.vlan_drop  ? " (no camera has its VID)"
+             : decision.steering.flood ? " (flooded)" : "");
   }
 
-  void set_static(int camera, MacAddress address, bool valid = true) {
+  // Frames whose VLAN window has closed by `now` become expectations. A
+  // write of VLAN_TAG inside the window allows each of the settings it
+  // separates, and the cameras that the frame then reaches must be exactly
+  // those of one of them.
+  void settle(uint64_t now) {
+    while (!pending_.empty() && pending_.front().from <= now) {
+      Pending frame = std::move(pending_.front());
+      pending_.pop_front();
+      DownstreamChoices choices = decide_downstream(frame.steering, frame.bytes, false, env_.vlan_history,
+                                                    double(frame.from), double(std::min(frame.to, now)));
+      unsigned certain = choices.certain() & ~frame.excluded;
+      unsigned possible = choices.possible() & ~frame.excluded;
+      int group = -1;
+      if (choices.decisions.size() > 1) {
+        group = int(groups_.size());
+        groups_.push_back({choices, frame.excluded, 0, 0, frame.sent});
+        printf("%s: the frame sent at %s met a VLAN_TAG write, %zu outcomes allowed (cameras 0x%x certain, 0x%x "
+               "possible)\n", time_text(now).c_str(), time_text(frame.sent).c_str(), choices.decisions.size(),
+               certain, possible);
+      } else {
+        const DownstreamDecision& decision = choices.decisions.front();
+        if (decision.steering.flood) floods++;
+        if (decision.vlan_drop) vlan_drops++;
+      }
+      const std::vector<uint8_t>* delivered = nullptr;
+      for (const auto& decision : choices.decisions)
+        if (!decision.delivered.empty()) delivered = &decision.delivered;
+      for (int k = 0; k < cameras; k++) {
+        if (!(possible >> k & 1) || delivered == nullptr) continue;
+        bool optional = !(certain >> k & 1);
+        ethernet[size_t(k)].push_back({*delivered, frame.sent, optional, group});
+        if (!optional) copies[size_t(k)]++;
+      }
+    }
+  }  void set_static(int camera, MacAddress address, bool valid = true) {
     env_.mailbox.set_static_address(camera, address, valid);
     steering.set_static(camera, address, valid);
   }
@@ -1899,6 +1950,7 @@ class Delivery : public Observer {
 
   // Camera k's FIFO was reset: what it held is gone, and counted in DOWN_FRAMES already
   size_t forget_ethernet(int camera) {
+    settle(env_.bench.now());
     size_t count = ethernet[size_t(camera)].size();
     lost[size_t(camera)] += count;
     ethernet[size_t(camera)].clear();
@@ -1906,8 +1958,12 @@ class Delivery : public Observer {
   }
 
   bool complete() const {
-    for (int k = 0; k < cameras; k++)
-      if (!ethernet[size_t(k)].empty() || !control[size_t(k)].empty()) return false;
+    if (!pending_.empty()) return false;
+    for (int k = 0; k < cameras; k++) {
+      for (const auto& expected : ethernet[size_t(k)])
+        if (!expected.optional) return false;
+      if (!control[size_t(k)].empty()) return false;
+    }
     return true;
   }
 
@@ -1982,8 +2038,22 @@ class Delivery : public Observer {
     const char* kind = is_ethernet ? "Ethernet" : "control";
     uint64_t lag = 0;
 
+    if (is_ethernet) settle(now);
     size_t match = 0;
     while (match < queue.size() && queue[match].bytes != packet.bytes) match++;
+    if (match < queue.size()) {
+      // Frames that only one VLAN setting would have sent here did not come
+      size_t skipped = 0;
+      while (skipped < match && queue[skipped].optional) skipped++;
+      if (skipped == match) {
+        queue.erase(queue.begin(), queue.begin() + long(match));
+        match = 0;
+      }
+      if (queue[match].optional) {
+        groups_[size_t(queue[match].group)].received |= 1u << k;
+        copies[size_t(k)]++;
+      }
+    }
     if (match == queue.size()) {
       std::string detail = "none was expected";
       if (!queue.empty()) {
@@ -2005,6 +2075,36 @@ class Delivery : public Observer {
     arrivals[size_t(k)].push_back({packet.kind, packet.bytes.size(), packet.end_bit, now, lag});
   }
 
+  // Each frame that a VLAN_TAG write left open must have reached exactly the
+  // cameras of one allowed setting. Run once nothing more can arrive.
+  void resolve_groups() {
+    for (int k = 0; k < cameras; k++) {
+      auto& queue = ethernet[size_t(k)];
+      bool waiting_real = std::any_of(queue.begin(), queue.end(), [](const Expected& e) { return !e.optional; });
+      if (!waiting_real)
+        queue.clear();
+    }
+    for (auto& group : groups_) {
+      if (group.resolved) continue;
+      group.resolved = true;
+      unsigned certain = group.choices.certain() & ~group.excluded;
+      unsigned reached = group.received | certain;
+      int found = -1;
+      for (size_t i = 0; i < group.choices.decisions.size() && found < 0; i++)
+        if ((group.choices.decisions[i].steering.cameras & ~group.excluded) == reached) found = int(i);
+      if (found < 0) {
+        failures.report("delivery", format("the frame sent at %s reached cameras 0x%x, which no VLAN_TAG setting "
+                                           "around its copy allows", time_text(group.sent).c_str(), reached));
+        continue;
+      }
+      const DownstreamDecision& decision = group.choices.decisions[size_t(found)];
+      if (decision.steering.flood) floods++;
+      if (decision.vlan_drop) vlan_drops++;
+      printf("the frame sent at %s reached cameras 0x%x under one of its allowed VLAN settings\n",
+             time_text(group.sent).c_str(), reached);
+    }
+  }
+
   void transmitted(const RgmiiFrame& frame) {
     transmitted_frames.push_back(frame);
     if (frame.error || frame.bytes.size() < 12) return;
@@ -2019,11 +2119,31 @@ class Delivery : public Observer {
   Environment& env_;
   CheckTamper& tamper_;
   std::array<ReturnCounters, cameras> receiver_base_{};
+
+  // The copy reads VLAN_TAG once the frame is in the receive FIFO, within a
+  // frame's copy after the end on the wire when another frame is ahead
+  static constexpr uint64_t copy_lead = 1 * us;
+  static constexpr uint64_t copy_window = 15 * us;
+  struct Pending {
+    std::vector<uint8_t> bytes;
+    unsigned excluded;
+    uint64_t sent, from, to;
+    Steering steering;
+  };
+  std::deque<Pending> pending_;
+  struct Group {
+    DownstreamChoices choices;
+    unsigned excluded;
+    unsigned received;
+    bool resolved;
+    uint64_t sent;
+  };
+  std::vector<Group> groups_;
 };
 
 // MAC, downstream and return counters, read together
 struct DownstreamCounters {
-  uint32_t rgmii_started, rx_frames, fcs_errors, length_errors, floods, overflows;
+  uint32_t rgmii_started, rx_frames, fcs_errors, length_errors, floods, overflows, vlan_drops;
   std::array<uint32_t, cameras> down_frames, fifo_full, return_aborts, return_packets;
 };
 
@@ -2037,6 +2157,7 @@ DownstreamCounters read_downstream_counters(Environment& env) {
   uint32_t drops = env.registers.read(address::mac_rx_drops);
   c.floods = address::high(drops);
   c.overflows = address::low(drops);
+  c.vlan_drops = address::low(env.registers.read(address::mac_vlan_drops));
   for (int k = 0; k < cameras; k++) {
     c.down_frames[size_t(k)] = read_camera(env, k, address::down_frames);
     uint32_t down_drops = read_camera(env, k, address::down_drops);
@@ -2067,7 +2188,9 @@ void check_downstream_counters(Environment& env, CheckTamper& tamper, const Down
        delivery.length_errors - base.length_errors},
       {"floods", diff16(now.floods, before.floods), delivery.floods - base.floods},
       {"rx_overflows", diff16(now.overflows, before.overflows), 0},
+      {"mac_vlan_drops", diff16(now.vlan_drops, before.vlan_drops), delivery.vlan_drops - base.vlan_drops},
   };
+  const size_t global_rows = rows.size();
   for (int k = 0; k < cameras; k++) {
     uint64_t packets = delivery.packets[size_t(k)] - base.packets[size_t(k)];
     rows.push_back({"down_frames", now.down_frames[size_t(k)] - before.down_frames[size_t(k)],
@@ -2080,7 +2203,7 @@ void check_downstream_counters(Environment& env, CheckTamper& tamper, const Down
   printf("%-22s %6s %9s %9s\n", "counter", "camera", "counted", "expected");
   for (size_t i = 0; i < rows.size(); i++) {
     Row& row = rows[i];
-    int camera = i < 6 ? -1 : int(i - 6) / 4;
+    int camera = i < global_rows ? -1 : int(i - global_rows) / 4;
     row.seen = tamper.value(row.name, row.seen);
     printf("%-22s %6s %9u %9llu\n", row.name, camera < 0 ? "" : std::to_string(camera).c_str(), row.seen,
            (unsigned long long)row.expected);
@@ -3869,6 +3992,260 @@ void test_recovery_worst(Context& context) {
   context.account(*env);
 }
 
+// Frame timestamps: timestamps, timestamp_breaks
+
+// TIME_COUNT read over SPI must lie between the bench's counts at the start
+// and the end of the read of TIME_COUNT_LOW
+void check_time_read(Environment& env, const std::string& when) {
+  uint64_t before = env.bench.now();
+  uint32_t low = env.registers.read(address::time_count_low);
+  uint64_t after = env.bench.now();
+  uint32_t high = env.registers.read(address::time_count_high);
+  uint64_t value = uint64_t(high) << 32 | low;
+  uint64_t lowest = env.time_count.count_at(double(before));
+  uint64_t highest = env.time_count.count_at(double(after));
+  printf("TIME_COUNT %s: read 0x%016llx, the bench's count runs from 0x%016llx to 0x%016llx over the read\n",
+         when.c_str(), (unsigned long long)value, (unsigned long long)lowest, (unsigned long long)highest);
+  env.require(value >= lowest && value <= highest, "TIME_COUNT",
+              format("%s: TIME_COUNT reads 0x%016llx, outside 0x%016llx to 0x%016llx", when.c_str(),
+                     (unsigned long long)value, (unsigned long long)lowest, (unsigned long long)highest));
+}
+
+// Frames of a port judged against a line 0 pin time, and the one whose
+// header is at a given stream byte
+const PortCheck::FrameWords* frame_with_header(Environment& env, int k, uint64_t header) {
+  for (const auto& frame : env.checks[size_t(k)]->frame_words())
+    if (frame.header == header) return &frame;
+  return nullptr;
+}
+
+uint64_t total_stamps(Environment& env, uint64_t PortCheckStats::*field) {
+  uint64_t sum = 0;
+  for (int k = 0; k < cameras; k++) sum += env.checks[size_t(k)]->stats().*field;
+  return sum;
+}
+
+void print_stamp_errors(Environment& env) {
+  for (int k = 0; k < cameras; k++) {
+    const auto& stats = env.checks[size_t(k)]->stats();
+    printf("camera %d: worst timestamp error %+.1f ns over %llu stamps of line 0 (frame at %s)\n", k,
+           stats.worst_stamp_error_ps / 1e3, (unsigned long long)(stats.stamps_line0 + stats.stamps_loose),
+           time_text(stats.worst_stamp_frame).c_str());
+  }
+}
+
+// Every frame of all four cameras, each at its own crystal offset and
+// matrix phase. One line 0 of each camera is placed at block 63, offset 237
+// (LR-01, the latest arrival word, 7,727). TIME_COUNT is loaded under video,
+// and the FRAME registers are read after VFV rises on some ports.
+void test_timestamps(Context& context) {
+  const Settings& s = context.settings;
+  Setup setup = default_setup(s);
+  auto matrices = s.list("lr01_matrix", {8.0, 9.0, 10.0, 11.0});
+  uint64_t per_frame = uint64_t(setup.active_lines + setup.blank_lines);
+  std::array<HeaderPlacement, cameras> placements;
+  for (int k = 0; k < cameras; k++) {
+    auto& config = setup.links[size_t(k)].camera;
+    uint64_t target = stream_byte(uint64_t(matrices[size_t(k)]), 63, 237);
+    placements[size_t(k)] = place_video_header(config, target, [per_frame](uint64_t line) {
+      return line % per_frame == 0;
+    });
+    config.sensor_phase_words = placements[size_t(k)].phase;
+  }
+  auto env = context.environment(setup);
+  for (int k = 0; k < cameras; k++) {
+    queue_placement_frame(env->links[size_t(k)]->camera, placements[size_t(k)]);
+    const auto& place = placements[size_t(k)];
+    SymbolPlace symbol = symbol_place(place.header);
+    printf("camera %d: line 0 of frame %llu has its header at %s, arrival word %d, with sensor phase %lld and a "
+           "%d-byte frame ahead\n", k, (unsigned long long)(place.line / per_frame), place_text(place.header).c_str(),
+           symbol.arrival_word, (long long)place.phase, kEthernetMin + place.grid);
+  }
+  env->read_frame_registers = unsigned(s.integer("register_ports", 0x9));
+  uint64_t limit = uint64_t(s.integer("limit_us", 3000)) * us;
+
+  env->start();
+  check_time_read(*env, "after the sys reset");
+  env->run_exact_frames(all_ports, 2, limit);
+
+  // A load under video: frames whose mark came before it are RELOADED on
+  // the old time base, later ones valid on the new base
+  uint64_t value = uint64_t(s.integer("load_value", 0x0000123456780000ll));
+  uint64_t loaded = env->load_time_count(value);
+  printf("TIME_COUNT loaded with 0x%016llx at %s\n", (unsigned long long)value, time_text(loaded).c_str());
+  check_time_read(*env, "after the load");
+  uint64_t frames = 0;
+  for (int k = 0; k < cameras; k++) frames = std::max(frames, env->checks[size_t(k)]->stats().exact_frames);
+  env->run_exact_frames(all_ports, frames + uint64_t(s.integer("frames", 4)), limit);
+
+  for (int k = 0; k < cameras; k++) {
+    const auto* frame = frame_with_header(*env, k, placements[size_t(k)].header);
+    if (frame == nullptr) {
+      failures.report("stamp", format("camera %d: the frame whose line 0 is at block 63, offset 237 was never judged "
+                                      "against its pin time", k));
+      continue;
+    }
+    printf("camera %d: line 0 at block 63, offset 237 stamped %llu (flags 0x%04x), %+.1f ns from the pins\n", k,
+           (unsigned long long)frame->words.stamp, unsigned(frame->words.flags), frame->error_ps / 1e3);
+  }
+  uint64_t reloaded = total_stamps(*env, &PortCheckStats::stamps_reloaded);
+  printf("%llu frames RELOADED across the load\n", (unsigned long long)reloaded);
+  env->require(reloaded > 0, "bench", "no frame was in flight across the load of TIME_COUNT");
+  for (int k = 0; k < cameras; k++) {
+    const auto& stats = env->checks[size_t(k)]->stats();
+    env->require(stats.stamps_line0 >= 4 && stats.stamps_blank >= 1, "bench",
+                 format("port %d judged %llu line 0 stamps and %llu blank frames, too few for the test", k,
+                        (unsigned long long)stats.stamps_line0, (unsigned long long)stats.stamps_blank));
+    if (env->read_frame_registers >> k & 1)
+      env->require(env->frame_register_reads[size_t(k)] >= 4, "bench",
+                   format("port %d: FRAME registers read for only %llu frames", k,
+                          (unsigned long long)env->frame_register_reads[size_t(k)]));
+  }
+  print_stamp_errors(*env);
+  require_no_flags(*env, all_ports);
+  final_checks(*env, all_ports);
+  context.account(*env);
+}
+
+int mark_toggle(Environment& env, int k) { return env.bench.top().mark_toggle_seen >> k & 1; }
+
+// Waits until camera k's lane mark toggle has held `level` for 5 us, well
+// inside a matrix, so that a dropout starting now leaves it there
+void wait_toggle(Environment& env, int k, int level, uint64_t limit) {
+  int last = mark_toggle(env, k);
+  uint64_t changed = env.bench.now();
+  env.bench.run_while([&] {
+    int now_level = mark_toggle(env, k);
+    if (now_level != last) {
+      last = now_level;
+      changed = env.bench.now();
+    }
+    return !(now_level == level && env.bench.now() >= changed + 5 * us);
+  }, limit, format("camera %d's mark toggle at %d", k, level));
+}
+
+// Flags of the frames a port showed from a given time on
+std::vector<uint16_t> flags_since(Environment& env, int k, uint64_t from) {
+  std::vector<uint16_t> flags;
+  for (const auto& frame : env.checks[size_t(k)]->frame_words())
+    if (frame.vfv_time >= from) flags.push_back(frame.words.flags & kStampFlagMask);
+  return flags;
+}
+
+bool any_flags(const std::vector<uint16_t>& flags, uint16_t wanted) {
+  return std::any_of(flags.begin(), flags.end(), [wanted](uint16_t f) { return f == wanted; });
+}
+
+// Breaks that LR-03 names, each on its own camera, with every frame's stamp
+// checked before, during and after: camera 0 loses a line 0 and later sees
+// 8 bad headers in a row, which start a new alignment search; cameras 1 and 2
+// drop out with the lane's mark toggle at 0 and at 1, in mid-frame, so the
+// port joins the frame after the relock; camera 3's dec path is reset just
+// before a matrix start, so the lane FIFO holds that start while the dec side
+// is held.
+void test_timestamp_breaks(Context& context) {
+  const Settings& s = context.settings;
+  auto env = context.environment(default_setup(s));
+  uint64_t limit = uint64_t(s.integer("limit_us", 3000)) * us;
+  double dropout = s.real("dropout_us", 60.0) * 1e6;
+  env->start();
+  env->run_exact_frames(all_ports, 1, limit);
+  uint64_t began = env->bench.now();
+  std::array<uint64_t, cameras> line0_before{};
+  for (int k = 0; k < cameras; k++) line0_before[size_t(k)] = env->checks[size_t(k)]->stats().stamps_line0;
+
+  // Camera 0: the header of a line 0 three matrices ahead is made uncorrectable
+  auto& link0 = *env->links[0];
+  uint64_t earliest = env->matrix_at(0, env->bench.now()) + 3;
+  link0.stream.sent_word((earliest + 4) * kMatrixWords + 1);
+  uint64_t lost_header = UINT64_MAX;
+  for (const auto& record : link0.camera.line_zero_records())
+    if (record.position / kMatrixBlockBytes >= earliest) {
+      lost_header = record.position;
+      break;
+    }
+  if (lost_header == UINT64_MAX) throw TestAbort("camera 0 sends no line 0 in the next matrices");
+  break_header(link0.stream, lost_header);
+  printf("camera 0: line 0 with its header at %s is made uncorrectable\n", place_text(lost_header).c_str());
+
+  // Camera 3: the dec reset lands 3 us before a matrix start reaches the
+  // pins and holds for 20 us. The SPI frame of the write takes 5.6 us.
+  const int dec_camera = 3;
+  uint64_t matrix = env->matrix_at(dec_camera, env->bench.now()) + 2;
+  uint64_t matrix_pins = uint64_t(env->links[dec_camera]->clock.word_time(matrix * kMatrixWords));
+  quiet_bus(*env);
+  uint64_t reset_written = 0;
+  env->checks[dec_camera]->expect_break(matrix_pins - 10 * us, 800 * us);
+  env->registers.write_later(address::soft_reset, 1u << (8 + dec_camera), matrix_pins - 3 * us - 5600 * ps_per_ns,
+                             [&](uint64_t end) { reset_written = end; });
+  env->bench.run_while([&] { return reset_written == 0; }, 200 * us, "the dec reset write");
+  printf("camera %d: dec reset written at %s, matrix %llu starts at the pins at %s\n", dec_camera,
+         time_text(reset_written).c_str(), (unsigned long long)matrix, time_text(matrix_pins).c_str());
+  env->require(reset_written + 300 * ps_per_ns < matrix_pins && reset_written + 6500 * ps_per_ns > matrix_pins, "bench",
+               "the dec reset does not end the lane FIFO's reads within 6.5 us before the matrix start");
+  env->bench.run_until(reset_written + 20 * us);
+  env->registers.write(address::soft_reset, 0);
+  env->check_frame_status = true;
+
+  // Cameras 1 and 2: dropouts that leave the toggle at 0 and at 1
+  std::array<uint64_t, cameras> back{};
+  for (int k = 1; k <= 2; k++) {
+    int level = k == 1 ? 0 : 1;
+    wait_toggle(*env, k, level, 200 * us);
+    double start = double(env->bench.now()) + 1e6;
+    env->camera_pins[size_t(k)]->add_dropout(start, dropout);
+    env->checks[size_t(k)]->expect_break(uint64_t(start), uint64_t(dropout) + 800 * us);
+    back[size_t(k)] = uint64_t(start + dropout);
+    printf("camera %d stops from %s to %s with its mark toggle at %d\n", k, time_text(uint64_t(start)).c_str(),
+           time_text(back[size_t(k)]).c_str(), level);
+    env->bench.run_until(uint64_t(start) + 1 * us);
+    env->require(mark_toggle(*env, k) == level, "bench", format("camera %d's toggle moved as its clock stopped", k));
+  }
+
+  // Camera 0: 8 bad headers in a row in the middle of a later matrix
+  uint64_t search_matrix = env->matrix_at(0, env->bench.now()) + 6;
+  uint32_t searches_before = address::high(read_camera(*env, 0, address::alignment));
+  uint64_t reference_searches = link0.reference.counters().searches;
+  for (int i = 0; i < 8; i++) link0.stream.add_header_damage({search_matrix * kFramesPerMatrix + 40 + uint64_t(i), 0x5A5A});
+  printf("camera 0: headers 40 to 47 of matrix %llu damaged\n", (unsigned long long)search_matrix);
+  uint64_t search_time = uint64_t(link0.clock.word_time(search_matrix * kMatrixWords));
+  env->bench.run_until(search_time + 50 * us);
+
+  env->wait_exact(all_ports, 2000 * us);
+  uint64_t frames = 0;
+  for (int k = 0; k < cameras; k++) frames = std::max(frames, env->checks[size_t(k)]->stats().exact_frames);
+  env->run_exact_frames(all_ports, frames + 2, limit);
+
+  // Each case must have happened as intended
+  uint32_t searches_after = address::high(read_camera(*env, 0, address::alignment));
+  printf("camera 0: searches %u to %u, the reference %llu to %llu\n", searches_before, searches_after,
+         (unsigned long long)reference_searches, (unsigned long long)link0.reference.counters().searches);
+  env->require(searches_after > searches_before && link0.reference.counters().searches > reference_searches,
+               "bench", "the 8 bad headers did not start a new alignment search");
+  env->require(any_flags(flags_since(*env, 0, began), kStampNoLine0), "bench",
+               "camera 0 showed no frame without line 0 after its line 0 was lost");
+  bool joined = false;
+  for (int k = 1; k <= 2; k++) {
+    auto flags = flags_since(*env, k, back[size_t(k)]);
+    bool no_line0 = any_flags(flags, kStampNoLine0);
+    printf("camera %d: after the relock the frames carry flags", k);
+    for (uint16_t f : flags) printf(" 0x%02x", f);
+    printf("\n");
+    joined = joined || no_line0;
+    uint32_t dropouts = address::high(read_camera(*env, k, address::link_events));
+    env->require(dropouts >= 1, "register", format("camera %d counted no dropout", k));
+  }
+  env->require(joined, "bench", "neither relock joined a camera frame after its line 0");
+  for (int k = 0; k < cameras; k++) {
+    uint64_t after = env->checks[size_t(k)]->stats().stamps_line0 - line0_before[size_t(k)];
+    env->require(after >= 2, "stamp", format("port %d showed only %llu frames with a valid line 0 stamp after its "
+                                             "break", k, (unsigned long long)after));
+  }
+  print_stamp_errors(*env);
+  final_checks(*env, 0);
+  context.account(*env);
+}
+
 const std::map<std::string, std::function<void(Context&)>> registry = {
     {"clean", test_clean},
     {"random_errors", test_clean},
@@ -3909,6 +4286,8 @@ const std::map<std::string, std::function<void(Context&)>> registry = {
     {"mdio", test_mdio},
     {"reset_rgmii_rx", test_reset_rgmii_rx},
     {"reset_sys_ethernet", test_reset_sys_ethernet},
+    {"timestamps", test_timestamps},
+    {"timestamp_breaks", test_timestamp_breaks},
 };
 
 }  // namespace
