@@ -77,14 +77,17 @@ ci: $(BUILD)/rtl/Vtb_top
 run: $(BUILD)/rtl/Vtb_top
 	$(RUN_TESTS) --binary $< --logs $(BUILD)/logs $(TEST)
 
-# The checks must catch an altered pixel, VFLAG, frame status and frame end
-SELFTEST := pixel:"FAIL pixel" flag:"FAIL VFLAG" status:"FAIL frame status" frame:"FAIL frame"
+# The checks must catch an altered pixel, VFLAG, frame status and frame end,
+# a stamp 25 counts off, a word in a frame's lead, VD between two lines and
+# an altered FRAME_INFO read
+SELFTEST := pixel:"FAIL pixel" flag:"FAIL VFLAG" status:"FAIL frame status" frame:"FAIL frame" \
+	stamp:"FAIL stamp:" lead:"FAIL stamp words" gap:"FAIL VD outside VLV" frame_registers:"FAIL frame registers"
 
 selftest: $(BUILD)/rtl/Vtb_top
 	@mkdir -p $(BUILD)/logs
 	@for case in $(SELFTEST); do \
 		kind=$${case%%:*}; expected=$${case#*:}; log=$(BUILD)/logs/selftest_$$kind.log; \
-		if $< --list $(LIST) --test clean --set tamper=$$kind --set frames=2 > $$log 2>&1; then \
+		if $< --list $(LIST) --test clean --set tamper=$$kind --set frames=2 --set register_ports=1 > $$log 2>&1; then \
 			echo "selftest: the checks passed a tampered $$kind"; exit 1; fi; \
 		grep -q "^$$expected" $$log || { echo "selftest: a tampered $$kind failed for another reason"; \
 			tail -5 $$log; exit 1; }; \

@@ -206,6 +206,7 @@ void Environment::write_geometry() {
 // The PLL model locks 5 us after power-up, and sys_clk leaves reset a few
 // cycles after that
 void Environment::start() {
+  if (tamper == Tamper::gap) monitors[0]->tamper_gap_after(300 * ps_per_us);
   bench.at(1 * ps_per_us, [this] { bench.top().reset_n = 1; });
   bench.run_until(8 * ps_per_us);
   uint32_t id = registers.read(address::id);

@@ -133,8 +133,8 @@ void PortCheck::check_frame_lead(const Observation& observation) {
   std::string error = camera_model::read_lead(observation.lead_data.data(), observation.lead_data.size(), words);
   if (tamper_stamp_ && frame_opening_known_ && frame_opening_.kind == camera_model::FrameOpening::kLineZero) {
     tamper_stamp_ = false;
-    words.stamp += 13;
-    printf("self-test: the stamp of port %d's frame at %s raised by 13 counts\n", port_, time_text(frame_vfv_).c_str());
+    words.stamp += 25;
+    printf("self-test: the stamp of port %d's frame at %s raised by 25 counts\n", port_, time_text(frame_vfv_).c_str());
   }
   frame_stamp_ = words;
   frame_blank_flag_ = words.flags & camera_model::kStampBlank;

@@ -33,12 +33,14 @@ struct Context {
     env->trace_period = uint64_t(settings.integer("trace_us", 0)) * us;
     if (settings.integer("print_stamps", 0))
       for (auto& check : env->checks) check->print_stamps = true;
+    env->read_frame_registers = unsigned(settings.integer("register_ports", 0));
     std::string tamper = settings.text("tamper", "none");
     const std::map<std::string, Environment::Tamper> kinds = {
         {"none", Environment::Tamper::none},     {"pixel", Environment::Tamper::pixel},
         {"flag", Environment::Tamper::flag},     {"status", Environment::Tamper::status},
         {"frame", Environment::Tamper::frame},   {"stamp", Environment::Tamper::stamp},
-        {"lead", Environment::Tamper::lead},     {"frame_registers", Environment::Tamper::frame_registers}};
+        {"lead", Environment::Tamper::lead},     {"gap", Environment::Tamper::gap},
+        {"frame_registers", Environment::Tamper::frame_registers}};
     const std::set<std::string> ethernet_kinds = {"rgmii_byte", "rgmii_error", "rgmii_inject", "rgmii_late",
                                                   "up_overflow", "mailbox_byte"};
     if (ethernet_kinds.count(tamper)) {
@@ -4041,7 +4043,7 @@ void print_stamp_errors(Environment& env) {
 void test_timestamps(Context& context) {
   const Settings& s = context.settings;
   Setup setup = default_setup(s);
-  auto matrices = s.list("lr01_matrix", {8.0, 9.0, 10.0, 11.0});
+  auto matrices = s.list("lr01_matrix", {11.0, 12.0, 13.0, 14.0});
   uint64_t per_frame = uint64_t(setup.active_lines + setup.blank_lines);
   std::array<HeaderPlacement, cameras> placements;
   for (int k = 0; k < cameras; k++) {
@@ -4061,7 +4063,7 @@ void test_timestamps(Context& context) {
            "%d-byte frame ahead\n", k, (unsigned long long)(place.line / per_frame), place_text(place.header).c_str(),
            symbol.arrival_word, (long long)place.phase, kEthernetMin + place.grid);
   }
-  env->read_frame_registers = unsigned(s.integer("register_ports", 0x9));
+  if (!s.has("register_ports")) env->read_frame_registers = 0x9;
   uint64_t limit = uint64_t(s.integer("limit_us", 3000)) * us;
 
   env->start();

@@ -42,6 +42,11 @@ void VideoMonitor::edge(uint64_t now) {
   bool line_valid = *pins_.line_valid & 1;
   bool flag = *pins_.flag & 1;
   uint16_t data = *pins_.data;
+  if (now > tamper_gap_after_ && frame_valid && !line_valid && !collecting_lead_ && line_valid_) {
+    tamper_gap_after_ = never;
+    data = 1;
+    printf("self-test: VD of port %d read as 1 at %s, after a line\n", port_, time_text(now).c_str());
+  }
   edges_++;
   last_edge_ = now;
 

@@ -50,6 +50,8 @@ class VideoMonitor : public Observer {
   void excuse_until(uint64_t time) { excused_until_ = time; }
   uint64_t excused() const { return excused_; }
   bool line_valid() const { return line_valid_; }
+  // Self-test: VD reads 1 at the first edge between two lines after the given time
+  void tamper_gap_after(uint64_t time) { tamper_gap_after_ = time; }
 
  private:
   void edge(uint64_t now);
@@ -67,6 +69,7 @@ class VideoMonitor : public Observer {
 
   // Lead of the frame in progress, and VD outside VLV elsewhere
   static constexpr size_t lead_cycles = 32;
+  uint64_t tamper_gap_after_ = never;
   bool collecting_lead_ = false;
   uint64_t lead_time_ = 0;
   std::vector<uint16_t> lead_;
