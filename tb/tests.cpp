@@ -4248,6 +4248,157 @@ void test_timestamp_breaks(Context& context) {
   context.account(*env);
 }
 
+// VLAN tags: vlan
+
+// A camera frame to the host that carries a VLAN tag of its own
+std::vector<uint8_t> camera_tagged_frame(int camera, int vid, size_t length) {
+  std::vector<uint8_t> frame(length - kVlanTagBytes, 0);
+  put_address(frame.data(), kHostAddress);
+  put_address(frame.data() + 6, camera_address(camera));
+  frame[12] = 0x88;
+  frame[13] = 0xB5;
+  for (size_t i = 14; i + 4 < frame.size(); i++) frame[i] = uint8_t(i * 3 + size_t(camera) * 7 + size_t(vid));
+  return insert_vlan_tag(frame, uint16_t(vid));
+}
+
+// Queues a frame at camera k a few words from now
+void queue_camera_frame(Environment& env, int k, const std::vector<uint8_t>& frame) {
+  auto& link = *env.links[size_t(k)];
+  link.camera.queue_ethernet(frame, link.clock.word_at(double(env.bench.now())) + 150);
+}
+
+uint16_t tci(int pcp, int vid) { return uint16_t(pcp << 13 | vid); }
+
+// Both directions with every camera's VLAN on, each with its own VID and
+// PCP, then, under upstream traffic and with downstream frames on the wire,
+// two cameras turned off and a third moved to another VID, and both
+// directions again with the cameras mixed on and off
+void test_vlan(Context& context) {
+  const Settings& s = context.settings;
+  UpstreamSetup up = upstream_setup(s);
+  auto env = context.environment(up.setup);
+  CheckTamper tamper(s);
+  RgmiiLog log;
+  log.install(*env, context);
+  Delivery delivery(*env, tamper);
+  HostTraffic host(HostTrafficConfig{setup_seed(s) + 11, 64, 1518, 0.0});
+  uint64_t limit = uint64_t(s.integer("limit_us", 3000)) * us;
+
+  // Every camera on, before the traffic window opens
+  auto vids = s.list("vids", {101.0, 202.0, 303.0, 404.0});
+  auto pcps = s.list("pcps", {1.0, 3.0, 5.0, 7.0});
+  env->start();
+  for (int k = 0; k < cameras; k++) {
+    uint32_t value = 1u << 31 | uint32_t(pcps[size_t(k)]) << 13 | uint32_t(vids[size_t(k)]);
+    env->write_vlan_tag(k, value);
+    printf("camera %d: VLAN_TAG 0x%08x (VID %d, PCP %d)\n", k, value, int(vids[size_t(k)]), int(pcps[size_t(k)]));
+  }
+  // VID 0 and 4,095 store the enable as 0
+  for (uint32_t vid : {0u, 4095u}) {
+    env->registers.write(address::camera(0, address::vlan_tag), 1u << 31 | 2u << 13 | vid);
+    uint32_t read = env->registers.read(address::camera(0, address::vlan_tag));
+    env->require(read == (2u << 13 | vid), "register", format("VLAN_TAG written with VID %u reads 0x%08x", vid, read));
+  }
+  env->write_vlan_tag(0, 1u << 31 | uint32_t(pcps[0]) << 13 | uint32_t(vids[0]));
+
+  env->wait_exact(all_ports, limit);
+  if (env->bench.now() >= up.start) throw TestAbort("the ports were exact only after the traffic started");
+  env->check_merge = true;
+  env->bench.run_while([&] { return delivery.learned != 0xF; }, limit, "a frame from every camera on RGMII");
+  printf("%s: every camera's source address has left on RGMII\n", time_text(env->bench.now()).c_str());
+  DownstreamCounters before = read_downstream_counters(*env);
+  auto base = delivery.counts();
+  std::array<uint32_t, cameras> vlan_events_before{};
+  for (int k = 0; k < cameras; k++)
+    vlan_events_before[size_t(k)] = address::low(read_camera(*env, k, address::vlan_events));
+
+  // Downstream with every camera on
+  auto vid = [&](int k) { return int(vids[size_t(k)]); };
+  delivery.send(host.make_tagged(HostFrameKind::broadcast, tci(2, vid(1)), 1, 64).bytes);
+  delivery.send(host.make_tagged(HostFrameKind::learned_unicast, tci(0, vid(2)), 2, 1522).bytes);
+  delivery.send(host.make_tagged(HostFrameKind::learned_unicast, tci(4, vid(0)), 3, 200).bytes);
+  delivery.send(host.make_tagged(HostFrameKind::unknown_unicast, tci(1, vid(3)), 0, 300).bytes);
+  delivery.send(host.make_tagged(HostFrameKind::multicast, tci(5, vid(0)), 0, 100).bytes);
+  delivery.send(host.make_tagged(HostFrameKind::broadcast, tci(0, 999), 0, 80).bytes);
+  delivery.send(host.make_tagged(HostFrameKind::broadcast, tci(0, 4095), 0, 80).bytes);
+  delivery.send(host.make(HostFrameKind::broadcast, 0, 64).bytes);
+  delivery.send(host.make_tagged(HostFrameKind::broadcast, 0, 2, 96).bytes);
+  delivery.send(insert_vlan_tag(odd_frame(1519, 7), tci(0, vid(1))));
+  delivery.wait_complete(1000 * us, "frames with every camera's VLAN on");
+
+  // A camera frame with a tag of its own is dropped while the camera's VLAN is on
+  auto own_tagged = camera_tagged_frame(0, 55, 200);
+  queue_camera_frame(*env, 0, own_tagged);
+
+  // Under traffic: cameras 1 and 3 off, camera 2 to another VID and PCP,
+  // while downstream frames of both settings are copied
+  delivery.send(host.make(HostFrameKind::broadcast, 1, 1518).bytes);
+  delivery.send(host.make_tagged(HostFrameKind::broadcast, tci(3, vid(2)), 2, 1522).bytes);
+  delivery.send(host.make_tagged(HostFrameKind::broadcast, tci(6, 222), 2, 1000).bytes);
+  delivery.send(host.make(HostFrameKind::learned_unicast, 3, 1518).bytes);
+  env->bench.run_until(env->bench.now() + 10 * us);
+  uint64_t written = env->write_vlan_tag(1, 0);
+  env->write_vlan_tag(2, 1u << 31 | 6u << 13 | 222u);
+  env->write_vlan_tag(3, 0);
+  printf("%s: cameras 1 and 3 off and camera 2 on VID 222 with PCP 6, written from %s\n",
+         time_text(env->bench.now()).c_str(), time_text(written).c_str());
+  delivery.wait_complete(1000 * us, "frames around the VLAN_TAG writes");
+
+  // Downstream with cameras 0 and 2 on and 1 and 3 off (LR-02)
+  delivery.send(host.make_tagged(HostFrameKind::broadcast, tci(3, 0), 1, 64).bytes);
+  delivery.send(host.make_tagged(HostFrameKind::learned_unicast, tci(5, 0), 1, 1522).bytes);
+  delivery.send(host.make(HostFrameKind::learned_unicast, 0, 400).bytes);
+  delivery.send(host.make(HostFrameKind::learned_unicast, 3, 300).bytes);
+  delivery.send(host.make_tagged(HostFrameKind::learned_unicast, tci(6, 222), 2, 1522).bytes);
+  delivery.send(host.make_tagged(HostFrameKind::multicast, tci(1, vid(0)), 0, 72).bytes);
+  delivery.send(host.make_tagged(HostFrameKind::broadcast, tci(0, vid(2)), 0, 90).bytes);
+  delivery.send(host.make(HostFrameKind::unknown_unicast, 0, 1518).bytes);
+  delivery.wait_complete(1000 * us, "frames with cameras mixed on and off");
+
+  // A camera frame with a tag passes unchanged while its camera is off
+  auto passing = camera_tagged_frame(3, 66, 300);
+  queue_camera_frame(*env, 3, passing);
+  auto dropped = camera_tagged_frame(2, 77, 64);
+  queue_camera_frame(*env, 2, dropped);
+
+  while (env->bench.now() < up.stop) env->bench.run_until(std::min(up.stop, env->bench.now() + 50 * us));
+  drain_traffic(*env, up);
+  wait_push(*env);
+  check_downstream_counters(*env, tamper, before, base, delivery.counts());
+  delivery.finish();
+
+  // Upstream: tags, drops and VLAN_EVENTS
+  check_upstream_counters(*env, log, {UpCheck::reference, UpCheck::reference, UpCheck::reference, UpCheck::reference});
+  require_traffic(*env, log, all_ports, 3);
+  require_never_sent(*env, log, own_tagged, "camera 0's own tagged frame");
+  require_never_sent(*env, log, dropped, "camera 2's own tagged frame");
+  bool passed = std::any_of(log.frames.begin(), log.frames.end(),
+                            [&](const RgmiiFrame& frame) { return !frame.error && frame.bytes == passing; });
+  env->require(passed, "vlan", "camera 3's tagged frame did not leave unchanged while its VLAN was off");
+  const auto& stats = env->merge.stats();
+  size_t longest = 0;
+  for (const auto& frame : log.frames)
+    if (!frame.error && vlan_tagged(frame.bytes)) longest = std::max(longest, frame.bytes.size());
+  printf("merge: tagged frames per camera %llu %llu %llu %llu, dropped for their own tag %llu %llu %llu %llu, %llu "
+         "frames judged across a VLAN_TAG write, longest tagged frame on RGMII %zu bytes\n",
+         (unsigned long long)stats.tagged[0], (unsigned long long)stats.tagged[1], (unsigned long long)stats.tagged[2],
+         (unsigned long long)stats.tagged[3], (unsigned long long)stats.vlan_drops[0],
+         (unsigned long long)stats.vlan_drops[1], (unsigned long long)stats.vlan_drops[2],
+         (unsigned long long)stats.vlan_drops[3], (unsigned long long)stats.vlan_undecided, longest);
+  env->require(longest == size_t(kEthernetTaggedMax), "bench", "no 1,522-byte tagged frame left on RGMII");
+  for (int k = 0; k < cameras; k++) {
+    env->require(stats.tagged[size_t(k)] > 0, "bench", format("camera %d sent no tagged frame", k));
+    uint32_t events = (address::low(read_camera(*env, k, address::vlan_events)) - vlan_events_before[size_t(k)]) & 0xFFFF;
+    uint32_t expected = k == 0 || k == 2 ? 1 : 0;
+    env->require(events == expected, "VLAN_EVENTS",
+                 format("camera %d counted %u frames dropped for their tag, expected %u", k, events, expected));
+  }
+  require_no_flags(*env, all_ports);
+  final_checks(*env, all_ports);
+  tamper.finish();
+  context.account(*env);
+}
+
 const std::map<std::string, std::function<void(Context&)>> registry = {
     {"clean", test_clean},
     {"random_errors", test_clean},
@@ -4290,6 +4441,7 @@ const std::map<std::string, std::function<void(Context&)>> registry = {
     {"reset_sys_ethernet", test_reset_sys_ethernet},
     {"timestamps", test_timestamps},
     {"timestamp_breaks", test_timestamp_breaks},
+    {"vlan", test_vlan},
 };
 
 }  // namespace
