@@ -123,7 +123,6 @@ Environment::Environment(int argc, char** argv, const Setup& setup_in, const std
 
 void Environment::InternalWatch::sample(uint64_t now) {
   Vtb_top& top = env_.bench.top();
-  if (!top.internals_seen) return;
 
   bool sys_reset = top.sys_rst_seen & 1;
   if (sys_reset && !sys_reset_ && env_.time_count.running(double(now))) env_.time_count.stop(double(now));

@@ -66,7 +66,6 @@ module tb_top (
   output logic        rgmii_rx_rst_seen,
   output logic [3:0]  lane_rst_seen,
   output logic [51:0] down_fifo_used,
-  output logic        internals_seen,
   output logic [3:0]  port_rst_seen,
   output logic [1:0]  time_epoch_seen,
   output logic [3:0]  mark_toggle_seen,
@@ -114,7 +113,6 @@ module tb_top (
 
   // Each port's own sys reset, the time base epoch, the lane mark toggles and
   // the VLAN_TAG values, for the timestamp and VLAN tests
-  assign internals_seen   = 1'b1;
   assign time_epoch_seen  = dut.time_epoch;
   assign mark_toggle_seen = dut.lane_mark_toggle;
   for (genvar k = 0; k < 4; k++) begin : g_camera_seen
@@ -141,14 +139,17 @@ module tb_top (
   always @(negedge hold_dec_pll_unlocked) dut.u_pll_dec.LOCK = 1'b1;
   always @(posedge pulse_rgmii_rx_reset) dut.u_rgmii_rx_rst.stage = '1;
 `else
-  assign sys_rst_seen         = 1'b0;
+  assign sys_rst_seen         = dut.sys_rst;
   assign dec_rst_seen         = 1'b0;
   assign rgmii_rx_rst_seen    = 1'b0;
   assign lane_rst_seen        = '0;
   assign down_fifo_used       = '0;
-  assign internals_seen       = 1'b0;
-  assign port_rst_seen        = '0;
-  assign time_epoch_seen      = '0;
+
+  // The netlist keeps these nets by name, which the timestamp checks need:
+  // the end of the sys reset starts TIME_COUNT
+  assign port_rst_seen        = {dut.\camera[3].cam_sys_rst , dut.\camera[2].cam_sys_rst ,
+                                 dut.\camera[1].cam_sys_rst , dut.\camera[0].cam_sys_rst };
+  assign time_epoch_seen      = dut.time_epoch;
   assign mark_toggle_seen     = '0;
   assign vlan_seen            = '0;
 `endif

@@ -103,6 +103,23 @@ void run_past_matrix(Environment& env, const std::array<uint64_t, cameras>& matr
   env.run_exact_frames(all_ports, frames + 1, limit);
 }
 
+// Timestamp tallies over the four ports
+
+uint64_t total_stamps(Environment& env, uint64_t PortCheckStats::*field) {
+  uint64_t sum = 0;
+  for (int k = 0; k < cameras; k++) sum += env.checks[size_t(k)]->stats().*field;
+  return sum;
+}
+
+void print_stamp_errors(Environment& env) {
+  for (int k = 0; k < cameras; k++) {
+    const auto& stats = env.checks[size_t(k)]->stats();
+    printf("camera %d: worst timestamp error %+.1f ns over %llu stamps of line 0 (frame at %s)\n", k,
+           stats.worst_stamp_error_ps / 1e3, (unsigned long long)(stats.stamps_line0 + stats.stamps_loose),
+           time_text(stats.worst_stamp_frame).c_str());
+  }
+}
+
 // clean, random_errors
 
 uint64_t setup_seed(const Settings& settings) { return uint64_t(settings.integer("seed", 1)); }
@@ -1008,8 +1025,10 @@ void require_never_sent(Environment& env, const RgmiiLog& log, const std::vector
 }
 
 // Every link must be up, and every port exact, before the traffic starts
-void join_traffic(Environment& env, const UpstreamSetup& up, uint64_t limit) {
+void join_traffic(Environment& env, const UpstreamSetup& up, uint64_t limit,
+                  const std::function<void()>& after_start = nullptr) {
   env.start();
+  if (after_start) after_start();
   auto all_up = [&] {
     for (int k = 0; k < cameras; k++)
       if (!(read_camera(env, k, address::camera_status) & status_bit::link_up)) return false;
@@ -1526,27 +1545,33 @@ void test_control_upstream(Context& context) {
 // fulllength
 
 // Ethernet throughput per camera and on RGMII, as carried on the wire: a
-// frame of n bytes takes n + 20 byte times with its preamble and gap
+// frame of n bytes takes n + 20 byte times with its preamble and gap. A
+// camera's rate counts its frames as the camera sent them, without the tag
+// that the merge inserts, and the rate on RGMII with the tags is given beside.
 void report_throughput(Environment& env, const RgmiiLog& log) {
-  auto rate = [](const std::vector<const RgmiiFrame*>& frames) {
+  auto rate = [](const std::vector<const RgmiiFrame*>& frames, bool untagged) {
     if (frames.size() < 2) return 0.0;
     double bits = 0.0;
-    for (size_t i = 0; i + 1 < frames.size(); i++) bits += double(frames[i]->bytes.size() + 20) * 8.0;
+    for (size_t i = 0; i + 1 < frames.size(); i++) {
+      size_t bytes = frames[i]->bytes.size();
+      if (untagged && vlan_tagged(frames[i]->bytes)) bytes -= size_t(kVlanTagBytes);
+      bits += double(bytes + 20) * 8.0;
+    }
     return bits / ((frames.back()->start_ps - frames.front()->start_ps) * 1e-12);
   };
   for (int k = 0; k < cameras; k++) {
     auto frames = log.of_camera(k, false);
     const auto& link = env.setup.links[size_t(k)];
     double camera_rate = link.camera.ethernet_load_bps * (1.0 + link.clock.crystal_ppm * 1e-6);
-    double measured = rate(frames);
-    printf("camera %d: %zu frames, %.3f Mb/s on RGMII against %.3f Mb/s offered by the camera\n", k, frames.size(),
-           measured / 1e6, camera_rate / 1e6);
+    double measured = rate(frames, true);
+    printf("camera %d: %zu frames, %.3f Mb/s on RGMII (%.3f Mb/s with tags) against %.3f Mb/s offered by the "
+           "camera\n", k, frames.size(), measured / 1e6, rate(frames, false) / 1e6, camera_rate / 1e6);
     env.require(std::fabs(measured / camera_rate - 1.0) < 5e-3, "throughput",
                 format("camera %d: %.3f Mb/s, its camera offers %.3f", k, measured / 1e6, camera_rate / 1e6));
   }
   std::vector<const RgmiiFrame*> all;
   for (const auto& frame : log.frames) all.push_back(&frame);
-  double total = rate(all);
+  double total = rate(all, false);
   printf("RGMII: %zu frames, %.3f Mb/s, %.1f %% of the gigabit line\n", all.size(), total / 1e6, total / 1e7);
 }
 
@@ -1560,8 +1585,18 @@ void test_fulllength(Context& context) {
   RgmiiLog log;
   log.install(*env, context);
   env->check_frame_status = true;
+
+  // VLAN tags on every camera, written before the traffic window opens
+  std::vector<double> vids, pcps;
+  if (s.has("vlan_vids")) {
+    vids = s.list("vlan_vids", {0.0, 0.0, 0.0, 0.0});
+    pcps = s.list("vlan_pcps", {0.0, 0.0, 0.0, 0.0});
+  }
   if (ethernet)
-    join_traffic(*env, up, 3000 * us);
+    join_traffic(*env, up, 3000 * us, [&] {
+      for (int k = 0; k < cameras && !vids.empty(); k++)
+        env->write_vlan_tag(k, 1u << 31 | uint32_t(pcps[size_t(k)]) << 13 | uint32_t(vids[size_t(k)]));
+    });
   else
     env->start();
   env->run_exact_frames(all_ports, uint64_t(s.integer("frames", 1)), uint64_t(s.integer("limit_us", 80000)) * us);
@@ -1591,7 +1626,13 @@ void test_fulllength(Context& context) {
     drain_traffic(*env, up);
     check_upstream_counters(*env, log, {UpCheck::reference, UpCheck::reference, UpCheck::reference, UpCheck::reference});
     report_throughput(*env, log);
+    for (int k = 0; k < cameras && !vids.empty(); k++)
+      env->require(env->merge.stats().tagged[size_t(k)] == env->merge.stats().frames[size_t(k)], "vlan",
+                   format("camera %d: %llu of %llu frames left tagged", k,
+                          (unsigned long long)env->merge.stats().tagged[size_t(k)],
+                          (unsigned long long)env->merge.stats().frames[size_t(k)]));
   }
+  print_stamp_errors(*env);
   require_no_flags(*env, all_ports);
   final_checks(*env, all_ports);
   context.account(*env);
@@ -4019,21 +4060,6 @@ const PortCheck::FrameWords* frame_with_header(Environment& env, int k, uint64_t
   for (const auto& frame : env.checks[size_t(k)]->frame_words())
     if (frame.header == header) return &frame;
   return nullptr;
-}
-
-uint64_t total_stamps(Environment& env, uint64_t PortCheckStats::*field) {
-  uint64_t sum = 0;
-  for (int k = 0; k < cameras; k++) sum += env.checks[size_t(k)]->stats().*field;
-  return sum;
-}
-
-void print_stamp_errors(Environment& env) {
-  for (int k = 0; k < cameras; k++) {
-    const auto& stats = env.checks[size_t(k)]->stats();
-    printf("camera %d: worst timestamp error %+.1f ns over %llu stamps of line 0 (frame at %s)\n", k,
-           stats.worst_stamp_error_ps / 1e3, (unsigned long long)(stats.stamps_line0 + stats.stamps_loose),
-           time_text(stats.worst_stamp_frame).c_str());
-  }
 }
 
 // Every frame of all four cameras, each at its own crystal offset and

@@ -36,6 +36,9 @@ geometry to the short frames of the test and reads it back.
 A `VideoMonitor` per port samples VFV, VLV, VFLAG and VD on the rising edge
 of VCLK and checks the port protocol: VLV only inside VFV, 2,048 pixels per
 line, VFV never falling inside a line and VFLAG never falling inside a line.
+VD must be zero whenever VLV is low, except in each frame's lead, the cycles
+from the rise of VFV to its first line (32 at most), which carries the
+timestamp words and goes to the timestamp check below.
 
 `PortCheck` compares each port with the reference. It starts loose, where a
 pixel with VFLAG low must belong to a line that the reference committed in
@@ -59,6 +62,65 @@ the port may leave the exact state, and its pixels with VFLAG low must still
 be right, which is the "correct or flagged" rule of DR-02. Each test then
 states which ports must be exact at its end, which must never have left the
 exact state, and what the registers must show.
+
+## Frame timestamps
+
+Every frame of every port is checked for its timestamp words, in every test.
+The monitor hands the lead to the port check with the port's frame count,
+which the bench counts from the end of the port's own sys reset. The check
+reads the stamp from cycles 8 to 11 and the flags from cycle 12
+(`camera_model::read_lead`, which also requires the rest of the lead to be
+zero) and judges them with the model's `camera_model::FrameStamps`.
+
+When the check is exact at the rise of VFV, the port model's opening of the
+frame gives the expectation. A frame opened by the camera's line 0 must carry
+the pin time of that line's first header byte within 0.1 us, on the time base
+in force when its matrix was marked, and VALID. Around a load of TIME_COUNT,
+a sys reset or a mark older than 2^16 cycles the model allows RELOADED or
+NO_MARK instead, as the specification's flags say. Any other opening (a
+substitute line 0, a frame joined after a relock) must carry NO_LINE0 and a
+zero stamp. A frame that the model did not follow from its start, which is
+every blank frame and the frame in which the check joins the port, waits for
+its first line. When that line is the first match of the loose check, its
+number decides the expectation as above. Otherwise the frame is judged at its
+end by `check_loose`: a blank frame's stamp must be TIME_COUNT in one of the
+three cycles before the VCLK edge at which the bench sees VFV high, NO_MARK
+needs a sys reset or load in the 206 us before, and a VALID or RELOADED stamp
+must fit a line 0 that the camera sent in that time. A frame whose flags say
+BLANK must carry only blank lines. A camera's own sys side reset (SOFT_RESET
+19:16) clears its mark table, so a frame whose line 0 matrix was marked
+before the end of that reset may also carry NO_MARK.
+
+Every stamp judged against a pin time counts toward its port's worst
+timestamp error, which each test prints in a table with the number of frames
+judged each way (`line0`, `reload`, `blank`, `zero`, `loose`, `excused`) and
+the FRAME register reads. `--set print_stamps=1` prints every frame's words
+and how they were judged.
+
+The bench's TIME_COUNT is `camera_model::TimeCount`, driven from what the
+wrapper `tb/tb_top.sv` shows of the design. TIME_COUNT is 0 in the sys_clk
+cycle that starts at the edge where the sys reset ends, as the register block
+counts it, and a load takes effect at the edge where the time base epoch
+(`time_epoch_seen`) steps, with the value the bench wrote. sys_clk comes from
+the PLL model's own delays, so its period is exactly 8,000 ps and the
+bench's count is exact to the cycle. It adds no error of its own to the stamp
+check beyond the 8 ns resolution that the specification's budget already
+holds. It is checked against the design in two ways. A read of
+TIME_COUNT_LOW and TIME_COUNT_HIGH must lie between the bench's counts at the
+start and the end of the read of the low half (`timestamps` reads it after
+the reset and after a load), which ties the origin to within the 6.4 us of
+that read. Every blank frame's stamp must equal the bench's count within the
+three cycles above, which ties it to 24 ns on every port.
+
+With `--set register_ports=MASK` the bench reads FRAME_TIMESTAMP_LOW,
+FRAME_TIMESTAMP_HIGH and FRAME_INFO, in that order, after every VFV rise of
+the ports in the mask. The reads must end before the port's next VFV rise,
+the stamp and flags must equal the frame's in-band words, and FRAME_INFO
+31:16 must be the frame count whose low byte the flags carry.
+
+The gate-level run takes the sys reset, the ports' sys resets and the epoch
+from the netlist's nets of those names (`sys_rst`, `camera[k].cam_sys_rst`,
+`time_epoch`), which synthesis keeps. A netlist without them does not build.
 
 ## Ethernet, return pairs and mailboxes
 
@@ -120,10 +182,17 @@ MDIO_ACCESS for up to 200 us.
 ## Downstream checks
 
 The downstream tests keep, per camera, the Ethernet packets and the control
-packets that its return receiver must get, each in order. The expectation is
-made when the PHY is given a frame: `camera_model::decide_downstream` on a
-copy of the steering, which learns the source address of every frame seen on
-RGMII transmit and mirrors the STATIC_ADDRESS writes. A frame is matched only
+packets that its return receiver must get, each in order. The expectation
+comes from `camera_model::decide_downstream` on a copy of the steering, taken
+when the PHY is given a frame, which learns the source address of every frame
+seen on RGMII transmit and mirrors the STATIC_ADDRESS writes. The downstream
+side reads every camera's VLAN_TAG at the frame's first byte, once the whole
+frame is in the receive FIFO, so the expectation is settled when that window
+has passed, from 1 us before the frame's end on the wire to 15 us after it.
+Every value of the four registers in force in the window gives an allowed
+outcome. When a write lies in the window, a camera that some outcomes reach
+and others do not may get the frame or not, and the cameras that got it must
+be exactly those of one allowed outcome. A frame is matched only
 against packets of its own kind, so a control message may overtake frames,
 and a packet that is altered, extra or out of order is a `delivery` failure.
 At the end every receiver must be locked, with no packet discarded, no
@@ -133,9 +202,10 @@ compared, as differences over the test:
 | Register | Expected |
 |---|---|
 | RGMII_RX_FRAMES | Every frame the PHY sent |
-| MAC_RX_FRAMES | Frames with a good FCS, no RX_ER and 64 to 1,518 bytes |
+| MAC_RX_FRAMES | Frames with a good FCS, no RX_ER and 64 to 1,518 bytes (1,522 with a tag) |
 | MAC_RX_ERRORS 31:16, 15:0 | Frames with a bad FCS or RX_ER; the other frames out of length |
-| MAC_RX_DROPS 31:16, 15:0 | Unknown unicast frames; 0 |
+| MAC_RX_DROPS 31:16, 15:0 | Frames flooded to every camera that their VID selects; 0 |
+| MAC_VLAN_DROPS 15:0 | Frames whose VID selected no camera |
 | DOWN_FRAMES | Copies committed to the camera's FIFO, lost ones included |
 | DOWN_DROPS 31:16, 15:0 | Packets ended with an abort block; 0 |
 | RETURN_PACKETS | Packets the receiver took whole |
@@ -219,17 +289,22 @@ different sensor phases.
 | `ethernet_overflow` | 100 Mb/s of Ethernet on every camera, and each camera releases a backlog of 12 frames of 1,518 bytes at once, far more than the merge's 1 Gb/s | Every frame on RGMII matches one the reference delivered, in order, and none has TX_ER. On every camera UP_DROPS 15:0 moves, the frames missing on RGMII equal it exactly, and UP_FRAMES plus UP_DROPS equal the containers completed. At least two frames of every camera leave after its last backlog frame. Every port exact | 1,308 us | 40 s |
 | `ethernet_flagged` | 100 Mb/s of Ethernet on every camera. A 513-symbol burst makes one block uncorrectable in the middle of a 1,518-byte frame of each camera. On cameras 0 and 2 it lies in the last nine parity columns, so the frame's bytes and FCS stay intact and only the flags can drop it, and on cameras 1 and 3 it starts in column 0 and spoils the bytes too | The reference sees one uncorrectable codeword and one flagged frame per camera. That frame never leaves, whole or cut, UP_DROPS 31:16 counts it as the reference does, and the other frames and counters are as in `ethernet_upstream`. No port line is flagged | 1,408 us | 44 s |
 | `control_drops` | Camera 2 sends 40 messages of 64 bytes at once while its mailbox waits for the host | CONTROL_EVENTS counts 31 taken and 9 dropped (the mailbox holds one, and the FIFO's 512 words 30 of 17 words). IRQ_STATUS bit 18 is set and IRQ_N low, and both clear on IRQ_CLEAR while the same message waits. The host then reads the 31 messages in order (kind and length of each, payload of the first three and the last two), and each new head message sets the interrupt again. Three later messages arrive whole, and the other cameras count nothing | 2,296 us | 49 s |
+| `timestamps` | One line 0 of every camera placed with its header at offset 237 of block 63 (arrival word 7,727, LR-01), in matrices 11 to 14, by the camera's sensor phase and a short Ethernet frame ahead of the line. TIME_COUNT read after the reset, loaded with 0x0000_1234_5678_0000 under video after two exact frames and read again. FRAME registers read after every VFV rise of ports 0 and 3 | Every frame's words as above; each placed line 0 judged VALID against its pin time, some frame RELOADED across the load, the reads of TIME_COUNT inside the bench's count, at least four line 0 stamps and one blank frame on every port, every port exact and unflagged | 1,111 us | 30 s |
+| `timestamp_breaks` | LR-03: camera 0 loses the line 0 of a frame to an uncorrectable header and later gets 8 bad headers in a row (headers 40 to 47 of a matrix), which start a new alignment search; cameras 1 and 2 stop for 60 us with their lane's mark toggle at 0 and at 1, in mid-frame; camera 3's dec path is reset 3 us before a matrix start reaches the pins, so the lane FIFO holds that start while the dec side is held, for 20 us | Every frame's words as above through each break; camera 0 shows a frame without line 0 and the bridge and the reference both search again; the frame after one of the relocks is joined after its line 0 and carries NO_LINE0; every port shows at least two valid line 0 stamps after its break and is exact at the end | 1,511 us | 28 s |
+| `vlan` | 100 Mb/s of Ethernet on every camera, 64- and 1,518-byte frames in turn, with every camera's VLAN on (VIDs 101, 202, 303 and 404, PCPs 1, 3, 5 and 7); VLAN_TAG written with VID 0 and 4,095. Downstream: a 64-byte tagged broadcast, a 1,522-byte tagged unicast, unicast to a camera outside the VID, unknown unicast and multicast inside a VID, VIDs 999 and 4,095, untagged and priority-tagged frames, and a 1,523-byte tagged frame. A tagged frame from camera 0. Then, with downstream frames of both settings on the wire, cameras 1 and 3 turned off and camera 2 moved to VID 222 with PCP 6. Downstream again with the cameras mixed (LR-02: priority-tagged frames of 64 and 1,522 bytes, untagged unicast to a camera that is on), and tagged frames from cameras 3 (off) and 2 (on) | VLAN_TAG reads back with the enable cleared for VID 0 and 4,095. Every upstream frame tagged or not as its camera's VLAN_TAG says when it left, with 1,522-byte frames on RGMII; the tagged frames of cameras 0 and 2 never leave and VLAN_EVENTS counts one each, camera 3's leaves unchanged. Every camera gets exactly the untagged, padded frames that its VID and the address rules give, and the counter table, MAC_VLAN_DROPS included, matches. Every port exact | 1,895 us | 36 s |
 | `lost_lines_latency` | Three lines lost in a row before a line whose header is at offset 232 of block 62 (the worst pixel 0 after lost lines in the specification's search), on every camera in its own matrix (16 to 19), with a 1,518-byte Ethernet frame ahead of each of the four lines before the run. The run's headers are made uncorrectable with twelve symbol errors each (not in CI) | Every port exact, three substitutes on each, the reference's three uncorrectable codewords, and the line after the run within 150 us, printed beside the bounds of 144.7 us (pixel 0) and 148.6 us (any pixel) | 1,595 us | 36 s |
 | `switch_latency` | The first line after the switch from blank frames, headed at offset 186 of block 46 (worst pixel 1,927), on every camera. Every earlier video header is made uncorrectable, and the camera starts so that the line commits `lead_ns` after a blank line's VLV rises. The blank lines run from the sys reset, and a first short run finds them (not in CI) | The placed line is the first the port shows, within 150 us, printed beside the 145.2 us bound with the time from the commit to its pixel 0 | 1,646 us | 67 s |
 | `recovery_worst` | Camera 1 with full blanking (8 active and 64 blank lines) and pairs skewed by 0, 1, 5 and 12 UIs returns so that the last active line of frame 2 is just lost: a first run finds when the aligner finishes after a return, and the second moves the return by whole link frames so that it finishes `margin_us` after the matrix with that line's header starts. 100 Mb/s of Ethernet on every camera (not in CI) | The first real line after the return is line 0 of the next frame, within 2 ms of the clock's return, printed beside the 1.89 ms bound; the other three ports never leave the exact state and flag nothing, and their Ethernet is as in `ethernet_upstream` | 8,464 us | 146 s |
-| `fulllength` | Two whole frames of 1,536 lines on all four cameras with 100 Mb/s of Ethernet on each (not in CI) | Every port exact, worst lane-pin-to-port latency within 150 us with the worst pixel's place in the stream, port rate within 0.1 % of the camera's. The merge check and the counters as in `ethernet_upstream`, and each camera's Ethernet throughput on RGMII within 0.5 % of what it offers | 66,074 us | 1,100 s |
+| `fulllength` | Two whole frames of 1,536 lines on all four cameras with 100 Mb/s of Ethernet on each, every camera's VLAN on (VIDs 101, 202, 303 and 404) and the FRAME registers read after every VFV rise (not in CI) | Every port exact, worst lane-pin-to-port latency within 150 us with the worst pixel's place in the stream, port rate within 0.1 % of the camera's. The merge check and the counters as in `ethernet_upstream`, every frame on RGMII tagged, and each camera's Ethernet throughput on RGMII within 0.5 % of what it offers, counted without the tags it gained (the rate with them is printed beside). Every frame's timestamp as above, with the worst error per camera printed | 66,074 us | 1,100 s |
 
 Wall times are for one process on this machine with a second test running
 beside it. The CI set takes 7.6 minutes with `JOBS=2` and needs 15 minutes of
 processor time in all, so with `JOBS=8` the longest test (`dropout`, about
 2.5 minutes) sets the time. The upstream tests' wall times come from a later run
 on a quieter machine, in which the whole CI set of 24 tests took 4.5 minutes
-with `JOBS=2` and 8.9 minutes of processor time.
+with `JOBS=2` and 8.9 minutes of processor time. The rows of `timestamps`,
+`timestamp_breaks` and `vlan` come from a run of the CI set with `JOBS=4`, in
+which the 38 tests took 5.3 minutes and 18.3 minutes of processor time.
 
 In `reset_each` the sys and dec resets come from the PLL lock pins, which the
 wrapper `tb/tb_top.sv` pulls low for 2 us, and the rgmii_rx reset from its
@@ -285,7 +360,7 @@ From the repository root:
 |---|---|
 | `make -f tb/Makefile ci` | Builds the bench and runs the CI set, `JOBS` tests at once |
 | `make -f tb/Makefile run TEST=dropout` | One named test |
-| `make -f tb/Makefile selftest` | Alters one observed pixel, VFLAG, frame status and frame end in turn, and requires the checks to fail each time |
+| `make -f tb/Makefile selftest` | Alters one observed pixel, VFLAG, frame status and frame end, a stamp by 25 counts, one cycle of a frame's lead, VD between two lines and one FRAME_INFO read in turn, and requires the checks to fail each time |
 | `make -f tb/Makefile selftest_ethernet` | Alters one RGMII byte, removes the TX_ER of the cut frame, moves the frame after it 100 us later, puts a frame that must never leave in place of a transmitted one, raises one overflow count and alters one mailbox message, and requires the Ethernet and mailbox checks to fail each time |
 | `make -f tb/Makefile fulllength` | The full-length run |
 | `make -f tb/Makefile worstcase` | `lost_lines_latency`, `switch_latency` and `recovery_worst` |
