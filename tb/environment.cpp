@@ -73,6 +73,10 @@ Environment::Environment(int argc, char** argv, const Setup& setup_in, const std
       {&top.vid3_clk, &top.vid3_data, &top.vid3_fv, &top.vid3_lv, &top.vid3_flag},
   }};
 
+  // The internal view comes first, so that a load or reset is known before
+  // any port event of the same instant is judged
+  bench.add_observer(&internal_watch_);
+
   for (int k = 0; k < cameras; k++) {
     links[size_t(k)] = std::make_unique<camera_model::CameraLink>(setup.links[size_t(k)]);
     camera_pins[size_t(k)] = std::make_unique<CameraPins>(k, *links[size_t(k)], clock_pins[size_t(k)],
@@ -103,9 +107,6 @@ Environment::Environment(int argc, char** argv, const Setup& setup_in, const std
     report_merge_errors();
   };
 
-  // The internal view comes first, so that a load or reset is known before
-  // any port event of the same instant is judged
-  bench.add_observer(&internal_watch_);
   bench.add_source(&ref_clock);
   bench.add_source(&rgmii_clock);
   bench.add_source(&phy);
