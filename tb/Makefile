@@ -78,16 +78,20 @@ run: $(BUILD)/rtl/Vtb_top
 	$(RUN_TESTS) --binary $< --logs $(BUILD)/logs $(TEST)
 
 # The checks must catch an altered pixel, VFLAG, frame status and frame end,
-# a stamp 25 counts off, a word in a frame's lead, VD between two lines and
-# an altered FRAME_INFO read
-SELFTEST := pixel:"FAIL pixel" flag:"FAIL VFLAG" status:"FAIL frame status" frame:"FAIL frame" \
-	stamp:"FAIL stamp:" lead:"FAIL stamp words" gap:"FAIL VD outside VLV" frame_registers:"FAIL frame registers"
+# a stamp 25 counts off, a word in a frame's lead, VD between two lines, a
+# BLANK flag on a frame of video, an altered FRAME_INFO read and a TIME_COUNT
+# read 1,000 counts off
+SELFTEST := clean:pixel:"FAIL pixel" clean:flag:"FAIL VFLAG" clean:status:"FAIL frame status" \
+	clean:frame:"FAIL frame" clean:stamp:"FAIL stamp:" clean:lead:"FAIL stamp words" \
+	clean:gap:"FAIL VD outside VLV" clean:blank_flag:"FAIL stamp flags" \
+	clean:frame_registers:"FAIL frame registers" timestamps:time_read:"FAIL TIME_COUNT"
 
 selftest: $(BUILD)/rtl/Vtb_top
 	@mkdir -p $(BUILD)/logs
 	@for case in $(SELFTEST); do \
-		kind=$${case%%:*}; expected=$${case#*:}; log=$(BUILD)/logs/selftest_$$kind.log; \
-		if $< --list $(LIST) --test clean --set tamper=$$kind --set frames=2 --set register_ports=1 > $$log 2>&1; then \
+		test=$${case%%:*}; rest=$${case#*:}; kind=$${rest%%:*}; expected=$${rest#*:}; \
+		log=$(BUILD)/logs/selftest_$$kind.log; \
+		if $< --list $(LIST) --test $$test --set tamper=$$kind --set frames=2 --set register_ports=1 > $$log 2>&1; then \
 			echo "selftest: the checks passed a tampered $$kind"; exit 1; fi; \
 		grep -q "^$$expected" $$log || { echo "selftest: a tampered $$kind failed for another reason"; \
 			tail -5 $$log; exit 1; }; \
@@ -96,11 +100,12 @@ selftest: $(BUILD)/rtl/Vtb_top
 
 # The Ethernet and mailbox checks must catch an altered RGMII byte, a cut
 # frame without TX_ER, a late frame after it, a frame that must never leave,
-# an overflow count and an altered message
+# an overflow count, an altered message, a frame that lost its VLAN tag and
+# a VLAN_EVENTS count
 ETHERNET_SELFTEST := ethernet_upstream:rgmii_byte:"FAIL merge" merge_fifo_reset:rgmii_error:"FAIL TX_ER" \
 	merge_fifo_reset:rgmii_late:"FAIL grant" ethernet_bad_fcs_up:rgmii_inject:"FAIL never sent" \
 	ethernet_dropout:rgmii_inject:"FAIL never sent" ethernet_upstream_uniform:up_overflow:"FAIL UP_DROPS" \
-	control_upstream:mailbox_byte:"FAIL control"
+	control_upstream:mailbox_byte:"FAIL control" vlan:rgmii_untag:"FAIL merge" vlan:vlan_events:"FAIL VLAN_EVENTS"
 
 selftest_ethernet: $(BUILD)/rtl/Vtb_top
 	@mkdir -p $(BUILD)/logs

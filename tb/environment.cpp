@@ -252,6 +252,11 @@ void Environment::frame_lead(int port, uint64_t time, const std::vector<uint16_t
     tamper = Tamper::none;
     checks[size_t(port)]->tamper_stamp();
   }
+  if (tamper == Tamper::blank_flag && port == 0 && lead.size() > 12 && lead[12] == camera_model::kStampValid) {
+    tamper = Tamper::none;
+    lead[12] |= camera_model::kStampBlank;
+    printf("self-test: BLANK set in the flags of port 0's frame at %s\n", time_text(time).c_str());
+  }
   uint16_t count = frame_count_[size_t(port)];
   checks[size_t(port)]->frame_lead(time, lead, count);
   if (read_frame_registers >> port & 1) read_frame_registers_of(port, time, count);

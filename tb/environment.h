@@ -102,7 +102,9 @@ class Environment : public PortListener {
   // Self-test of the checks: one observed line, one status read, one
   // timestamp, one lead cycle or one FRAME register read is altered on its
   // way to the check, which must then fail
-  enum class Tamper { none, pixel, flag, status, frame, stamp, lead, gap, frame_registers } tamper = Tamper::none;
+  enum class Tamper {
+    none, pixel, flag, status, frame, stamp, lead, gap, blank_flag, frame_registers, time_read
+  } tamper = Tamper::none;
   uint64_t tamper_line = 12;
 
   // PortListener

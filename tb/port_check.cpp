@@ -244,7 +244,7 @@ void PortCheck::check_line(const ObservedLine& line) {
   bool blank = line.first_flag() == 0 && line.all_zero();
   if (blank) frame_blank_lines_++;
   if (frame_blank_flag_ && !(blank && !line.flag_falls()))
-    failures.report("stamp", where(time) + ": a frame whose flags say BLANK carries a line that is not blank");
+    failures.report("stamp flags", where(time) + ": a frame whose flags say BLANK carries a line that is not blank");
 
   if (!exact_) {
     loose_line(line);

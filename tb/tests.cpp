@@ -40,9 +40,11 @@ struct Context {
         {"flag", Environment::Tamper::flag},     {"status", Environment::Tamper::status},
         {"frame", Environment::Tamper::frame},   {"stamp", Environment::Tamper::stamp},
         {"lead", Environment::Tamper::lead},     {"gap", Environment::Tamper::gap},
-        {"frame_registers", Environment::Tamper::frame_registers}};
+        {"blank_flag", Environment::Tamper::blank_flag},
+        {"frame_registers", Environment::Tamper::frame_registers},
+        {"time_read", Environment::Tamper::time_read}};
     const std::set<std::string> ethernet_kinds = {"rgmii_byte", "rgmii_error", "rgmii_inject", "rgmii_late",
-                                                  "up_overflow", "mailbox_byte"};
+                                                  "up_overflow", "mailbox_byte", "rgmii_untag", "vlan_events"};
     if (ethernet_kinds.count(tamper)) {
       ethernet_tamper = tamper;
       tamper = "none";
@@ -968,13 +970,19 @@ struct RgmiiLog {
 
   void install(Environment& env, Context& context) {
     tamper = context.ethernet_tamper;
-    if (tamper.rfind("rgmii", 0) == 0 || tamper == "up_overflow") context.ethernet_tamper_used = true;
+    if (tamper.rfind("rgmii", 0) == 0 || tamper == "up_overflow" || tamper == "vlan_events")
+      context.ethernet_tamper_used = true;
     env.rgmii_hook = [this](RgmiiFrame& frame) {
       if (!tampered && tamper == "rgmii_late" && !frames.empty() && frames.back().error) {
         frame.start_ps += 100e6;
         frame.end_ps += 100e6;
         tampered = true;
         printf("self-test: the frame after the cut one moved 100 us later\n");
+      }
+      if (!tampered && tamper == "rgmii_untag" && !frame.error && vlan_tagged(frame.bytes)) {
+        frame.bytes = with_fresh_fcs(remove_vlan_tag(frame.bytes));
+        tampered = true;
+        printf("self-test: the tag of the frame at %s removed\n", time_text(uint64_t(frame.start_ps)).c_str());
       }
       if (!tampered && tamper == "rgmii_byte" && frames.size() == 3 && frame.bytes.size() > 30) {
         frame.bytes[30] ^= 0x10;
@@ -1088,6 +1096,10 @@ void check_upstream_counters(Environment& env, const RgmiiLog& log, const std::a
       printf("self-test: camera 0's overflow count read one higher\n");
     }
     uint32_t vlan_events = address::low(read_camera(env, k, address::vlan_events));
+    if (log.tamper == "vlan_events" && k == 2) {
+      vlan_events++;
+      printf("self-test: camera 2's VLAN_EVENTS read one higher\n");
+    }
     merged += stats.frames[size_t(k)];
     printf("%-6d %6zu %6llu %9llu %7llu %7llu %9u %6u %8u %6llu %6llu %6llu %6llu %6u\n", k,
            env.links[size_t(k)]->camera.ethernet_sent().size(), (unsigned long long)camera_bad,
@@ -2132,6 +2144,7 @@ class Delivery : public Observer {
       group.resolved = true;
       unsigned certain = group.choices.certain() & ~group.excluded;
       unsigned reached = group.received | certain;
+      if (tamper_.hit("vlan_outcome")) reached ^= group.choices.possible() & ~certain;
       int found = -1;
       for (size_t i = 0; i < group.choices.decisions.size() && found < 0; i++)
         if ((group.choices.decisions[i].steering.cameras & ~group.excluded) == reached) found = int(i);
@@ -4045,6 +4058,11 @@ void check_time_read(Environment& env, const std::string& when) {
   uint64_t after = env.bench.now();
   uint32_t high = env.registers.read(address::time_count_high);
   uint64_t value = uint64_t(high) << 32 | low;
+  if (env.tamper == Environment::Tamper::time_read) {
+    env.tamper = Environment::Tamper::none;
+    value += 1000;
+    printf("self-test: TIME_COUNT read 1,000 counts higher\n");
+  }
   uint64_t lowest = env.time_count.count_at(double(before));
   uint64_t highest = env.time_count.count_at(double(after));
   printf("TIME_COUNT %s: read 0x%016llx, the bench's count runs from 0x%016llx to 0x%016llx over the read\n",

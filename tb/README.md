@@ -237,7 +237,8 @@ Each of these checks can be made to fail on purpose with
 sees: `ethernet_bytes`, `control_bytes`, `ethernet_order`, `arp_reply`,
 `aborts`, `back_to_back`, `ethernet_share`, `lag`, `abort_time`,
 `queue_free`, `message_latency`, `message_first`, `read_data`, `mdc_period`,
-`phy_reset`, `reset_in_sys`, `cut_frames`, `first_message`, and each counter
+`phy_reset`, `reset_in_sys`, `cut_frames`, `first_message`, `vlan_outcome`
+(the cameras that a frame left open by a VLAN_TAG write reached), and each counter
 of the table by its name in the printed table (`down_frames`, `floods` and so
 on). A test that is given a name it never reaches fails. The upstream tests
 `ethernet_overflow`, `ethernet_flagged` and `control_drops` take the same
@@ -360,8 +361,8 @@ From the repository root:
 |---|---|
 | `make -f tb/Makefile ci` | Builds the bench and runs the CI set, `JOBS` tests at once |
 | `make -f tb/Makefile run TEST=dropout` | One named test |
-| `make -f tb/Makefile selftest` | Alters one observed pixel, VFLAG, frame status and frame end, a stamp by 25 counts, one cycle of a frame's lead, VD between two lines and one FRAME_INFO read in turn, and requires the checks to fail each time |
-| `make -f tb/Makefile selftest_ethernet` | Alters one RGMII byte, removes the TX_ER of the cut frame, moves the frame after it 100 us later, puts a frame that must never leave in place of a transmitted one, raises one overflow count and alters one mailbox message, and requires the Ethernet and mailbox checks to fail each time |
+| `make -f tb/Makefile selftest` | Alters one observed pixel, VFLAG, frame status and frame end, a stamp by 25 counts, one cycle of a frame's lead, VD between two lines, the flags of a frame of video (BLANK set), one FRAME_INFO read and one TIME_COUNT read in turn, and requires the checks to fail each time |
+| `make -f tb/Makefile selftest_ethernet` | Alters one RGMII byte, removes the TX_ER of the cut frame, moves the frame after it 100 us later, puts a frame that must never leave in place of a transmitted one, raises one overflow count, alters one mailbox message, removes the VLAN tag of one transmitted frame and raises one VLAN_EVENTS count, and requires the Ethernet and mailbox checks to fail each time |
 | `make -f tb/Makefile fulllength` | The full-length run |
 | `make -f tb/Makefile worstcase` | `lost_lines_latency`, `switch_latency` and `recovery_worst` |
 | `make -f tb/Makefile coverage` | The CI set with Verilator line coverage, the coverage of `rtl/`, and the lines not reached grouped by the units of `flow/units.tsv` (`uncovered.txt` in the report folder) |
