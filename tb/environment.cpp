@@ -252,7 +252,7 @@ void Environment::frame_lead(int port, uint64_t time, const std::vector<uint16_t
     tamper = Tamper::none;
     checks[size_t(port)]->tamper_stamp();
   }
-  if (tamper == Tamper::blank_flag && port == 0 && lead.size() > 12 && lead[12] == camera_model::kStampValid) {
+  if (tamper == Tamper::blank_flag && port == 0 && lead.size() > 12 && (lead[12] & 0xFF) == camera_model::kStampValid) {
     tamper = Tamper::none;
     lead[12] |= camera_model::kStampBlank;
     printf("self-test: BLANK set in the flags of port 0's frame at %s\n", time_text(time).c_str());

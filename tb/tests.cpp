@@ -2144,7 +2144,7 @@ class Delivery : public Observer {
       group.resolved = true;
       unsigned certain = group.choices.certain() & ~group.excluded;
       unsigned reached = group.received | certain;
-      if (tamper_.hit("vlan_outcome")) reached ^= group.choices.possible() & ~certain;
+      if (tamper_.hit("vlan_outcome")) reached |= ~group.choices.possible() & kAllCameras;
       int found = -1;
       for (size_t i = 0; i < group.choices.decisions.size() && found < 0; i++)
         if ((group.choices.decisions[i].steering.cameras & ~group.excluded) == reached) found = int(i);
