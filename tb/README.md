@@ -296,7 +296,7 @@ different sensor phases.
 | `lost_lines_latency` | Three lines lost in a row before a line whose header is at offset 232 of block 62 (the worst pixel 0 after lost lines in the specification's search), on every camera in its own matrix (16 to 19), with a 1,518-byte Ethernet frame ahead of each of the four lines before the run. The run's headers are made uncorrectable with twelve symbol errors each (not in CI) | Every port exact, three substitutes on each, the reference's three uncorrectable codewords, and the line after the run within 150 us, printed beside the bounds of 144.7 us (pixel 0) and 148.6 us (any pixel) | 1,595 us | 36 s |
 | `switch_latency` | The first line after the switch from blank frames, headed at offset 186 of block 46 (worst pixel 1,927), on every camera. Every earlier video header is made uncorrectable, and the camera starts so that the line commits `lead_ns` after a blank line's VLV rises. The blank lines run from the sys reset, and a first short run finds them (not in CI) | The placed line is the first the port shows, within 150 us, printed beside the 145.2 us bound with the time from the commit to its pixel 0 | 1,646 us | 67 s |
 | `recovery_worst` | Camera 1 with full blanking (8 active and 64 blank lines) and pairs skewed by 0, 1, 5 and 12 UIs returns so that the last active line of frame 2 is just lost: a first run finds when the aligner finishes after a return, and the second moves the return by whole link frames so that it finishes `margin_us` after the matrix with that line's header starts. 100 Mb/s of Ethernet on every camera (not in CI) | The first real line after the return is line 0 of the next frame, within 2 ms of the clock's return, printed beside the 1.89 ms bound; the other three ports never leave the exact state and flag nothing, and their Ethernet is as in `ethernet_upstream` | 8,464 us | 146 s |
-| `fulllength` | Two whole frames of 1,536 lines on all four cameras with 100 Mb/s of Ethernet on each, every camera's VLAN on (VIDs 101, 202, 303 and 404) and the FRAME registers read after every VFV rise (not in CI) | Every port exact, worst lane-pin-to-port latency within 150 us with the worst pixel's place in the stream, port rate within 0.1 % of the camera's. The merge check and the counters as in `ethernet_upstream`, every frame on RGMII tagged, and each camera's Ethernet throughput on RGMII within 0.5 % of what it offers, counted without the tags it gained (the rate with them is printed beside). Every frame's timestamp as above, with the worst error per camera printed | 66,074 us | 1,100 s |
+| `fulllength` | Two whole frames of 1,536 lines on all four cameras with 100 Mb/s of Ethernet on each, every camera's VLAN on (VIDs 101, 202, 303 and 404) and the FRAME registers read after every VFV rise (not in CI) | Every port exact, worst lane-pin-to-port latency within 150 us with the worst pixel's place in the stream, port rate within 0.1 % of the camera's. The merge check and the counters as in `ethernet_upstream`, every frame on RGMII tagged, and each camera's Ethernet throughput on RGMII within 0.5 % of what it offers, counted without the tags it gained (the rate with them is printed beside). Every frame's timestamp as above, with the worst error per camera printed | 66,100 us | 1,371 s |
 
 Wall times are for one process on this machine with a second test running
 beside it. The CI set takes 7.6 minutes with `JOBS=2` and needs 15 minutes of
