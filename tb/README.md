@@ -290,9 +290,9 @@ different sensor phases.
 | `ethernet_overflow` | 100 Mb/s of Ethernet on every camera, and each camera releases a backlog of 12 frames of 1,518 bytes at once, far more than the merge's 1 Gb/s | Every frame on RGMII matches one the reference delivered, in order, and none has TX_ER. On every camera UP_DROPS 15:0 moves, the frames missing on RGMII equal it exactly, and UP_FRAMES plus UP_DROPS equal the containers completed. At least two frames of every camera leave after its last backlog frame. Every port exact | 1,308 us | 40 s |
 | `ethernet_flagged` | 100 Mb/s of Ethernet on every camera. A 513-symbol burst makes one block uncorrectable in the middle of a 1,518-byte frame of each camera. On cameras 0 and 2 it lies in the last nine parity columns, so the frame's bytes and FCS stay intact and only the flags can drop it, and on cameras 1 and 3 it starts in column 0 and spoils the bytes too | The reference sees one uncorrectable codeword and one flagged frame per camera. That frame never leaves, whole or cut, UP_DROPS 31:16 counts it as the reference does, and the other frames and counters are as in `ethernet_upstream`. No port line is flagged | 1,408 us | 44 s |
 | `control_drops` | Camera 2 sends 40 messages of 64 bytes at once while its mailbox waits for the host | CONTROL_EVENTS counts 31 taken and 9 dropped (the mailbox holds one, and the FIFO's 512 words 30 of 17 words). IRQ_STATUS bit 18 is set and IRQ_N low, and both clear on IRQ_CLEAR while the same message waits. The host then reads the 31 messages in order (kind and length of each, payload of the first three and the last two), and each new head message sets the interrupt again. Three later messages arrive whole, and the other cameras count nothing | 2,296 us | 49 s |
-| `timestamps` | Crystals at +200, -200, +25 and -80 ppm, camera 2's pair 0 and camera 3's pairs 1 to 3 late by 12.4 UIs. One line 0 of every camera placed with its header at offset 237 of block 63 (arrival word 7,727, LR-01), in matrices 11 to 14, by the camera's sensor phase and a short Ethernet frame ahead of the line. TIME_COUNT read after the reset, loaded with 0x0000_1234_5678_0000 under video after two exact frames and read again. FRAME registers read after every VFV rise of ports 0 and 3 | Every frame's words as above; each placed line 0 judged VALID against its pin time, some frame RELOADED across the load, the reads of TIME_COUNT inside the bench's count, at least four line 0 stamps and one blank frame on every port, every port exact and unflagged | 1,111 us | 34 s |
-| `timestamp_breaks` | LR-03: camera 0 loses the line 0 of a frame to an uncorrectable header and later gets 8 bad headers in a row (headers 40 to 47 of a matrix), which start a new alignment search; cameras 1 and 2 stop for 60 us with their lane's mark toggle at 0 and at 1, in mid-frame; camera 3's dec path is reset 3 us before a matrix start reaches the pins, so the lane FIFO holds that start while the dec side is held, for 20 us | Every frame's words as above through each break; camera 0 shows a frame without line 0 and the bridge and the reference both search again; the frame after one of the relocks is joined after its line 0 and carries NO_LINE0; every port shows at least two valid line 0 stamps after its break and is exact at the end | 1,511 us | 28 s |
-| `vlan` | 100 Mb/s of Ethernet on every camera, 64- and 1,518-byte frames in turn, with every camera's VLAN on (VIDs 101, 202, 303 and 404, PCPs 1, 3, 5 and 7); VLAN_TAG written with VID 0 and 4,095. Downstream: a 64-byte tagged broadcast, a 1,522-byte tagged unicast, unicast to a camera outside the VID, unknown unicast and multicast inside a VID, VIDs 999 and 4,095, untagged and priority-tagged frames, and a 1,523-byte tagged frame. A tagged frame from camera 0. Then, with downstream frames of both settings on the wire, cameras 1 and 3 turned off and camera 2 moved to VID 222 with PCP 6. Downstream again with the cameras mixed (LR-02: priority-tagged frames of 64 and 1,522 bytes, untagged unicast to a camera that is on), and tagged frames from cameras 3 (off) and 2 (on) | VLAN_TAG reads back with the enable cleared for VID 0 and 4,095. Every upstream frame tagged or not as its camera's VLAN_TAG says when it left, with 1,522-byte frames on RGMII; the tagged frames of cameras 0 and 2 never leave and VLAN_EVENTS counts one each, camera 3's leaves unchanged. Every camera gets exactly the untagged, padded frames that its VID and the address rules give, and the counter table, MAC_VLAN_DROPS included, matches. Every port exact | 1,895 us | 36 s |
+| `timestamps` | Crystals at +200, -200, +25 and -80 ppm, camera 2's pair 0 and camera 3's pairs 1 to 3 late by 12.4 UIs. One line 0 of every camera placed with its header at offset 237 of block 63 (arrival word 7,727, LR-01), in matrices 11 to 14, by the camera's sensor phase and a short Ethernet frame ahead of the line. TIME_COUNT read after the reset, loaded with 0x0000_1234_5678_0000 under video after two exact frames and read again. FRAME registers read after every VFV rise of ports 0 and 3 | Every frame's words as above; each placed line 0 judged VALID against its pin time, some frame RELOADED across the load, the reads of TIME_COUNT inside the bench's count, at least four line 0 stamps and one blank frame on every port, every port exact and unflagged | 1,111 us | 32 s |
+| `timestamp_breaks` | LR-03: camera 0 loses the line 0 of a frame to an uncorrectable header and later gets 8 bad headers in a row (headers 40 to 47 of a matrix), which start a new alignment search; cameras 1 and 2 stop for 60 us with their lane's mark toggle at 0 and at 1, in mid-frame; camera 3's dec path is reset 3 us before a matrix start reaches the pins, so the lane FIFO holds that start while the dec side is held, for 20 us | Every frame's words as above through each break; camera 0 shows a frame without line 0 and the bridge and the reference both search again; the frame after one of the relocks is joined after its line 0 and carries NO_LINE0; every port shows at least two valid line 0 stamps after its break and is exact at the end | 1,511 us | 35 s |
+| `vlan` | 100 Mb/s of Ethernet on every camera, 64- and 1,518-byte frames in turn, with every camera's VLAN on (VIDs 101, 202, 303 and 404, PCPs 1, 3, 5 and 7); VLAN_TAG written with VID 0 and 4,095. Downstream: a 64-byte tagged broadcast, a 1,522-byte tagged unicast, unicast to a camera outside the VID, unknown unicast and multicast inside a VID, VIDs 999 and 4,095, untagged and priority-tagged frames, and a 1,523-byte tagged frame. A tagged frame from camera 0. Then, with downstream frames of both settings on the wire, cameras 1 and 3 turned off and camera 2 moved to VID 222 with PCP 6. Downstream again with the cameras mixed (LR-02: priority-tagged frames of 64 and 1,522 bytes, untagged unicast to a camera that is on), and tagged frames from cameras 3 (off) and 2 (on) | VLAN_TAG reads back with the enable cleared for VID 0 and 4,095. Every upstream frame tagged or not as its camera's VLAN_TAG says when it left, with 1,522-byte frames on RGMII; the tagged frames of cameras 0 and 2 never leave and VLAN_EVENTS counts one each, camera 3's leaves unchanged. Every camera gets exactly the untagged, padded frames that its VID and the address rules give, and the counter table, MAC_VLAN_DROPS included, matches. Every port exact | 1,895 us | 41 s |
 | `lost_lines_latency` | Three lines lost in a row before a line whose header is at offset 232 of block 62 (the worst pixel 0 after lost lines in the specification's search), on every camera in its own matrix (16 to 19), with a 1,518-byte Ethernet frame ahead of each of the four lines before the run. The run's headers are made uncorrectable with twelve symbol errors each (not in CI) | Every port exact, three substitutes on each, the reference's three uncorrectable codewords, and the line after the run within 150 us, printed beside the bounds of 144.7 us (pixel 0) and 148.6 us (any pixel) | 1,595 us | 36 s |
 | `switch_latency` | The first line after the switch from blank frames, headed at offset 186 of block 46 (worst pixel 1,927), on every camera. Every earlier video header is made uncorrectable, and the camera starts so that the line commits `lead_ns` after a blank line's VLV rises. The blank lines run from the sys reset, and a first short run finds them (not in CI) | The placed line is the first the port shows, within 150 us, printed beside the 145.2 us bound with the time from the commit to its pixel 0 | 1,646 us | 67 s |
 | `recovery_worst` | Camera 1 with full blanking (8 active and 64 blank lines) and pairs skewed by 0, 1, 5 and 12 UIs returns so that the last active line of frame 2 is just lost: a first run finds when the aligner finishes after a return, and the second moves the return by whole link frames so that it finishes `margin_us` after the matrix with that line's header starts. 100 Mb/s of Ethernet on every camera (not in CI) | The first real line after the return is line 0 of the next frame, within 2 ms of the clock's return, printed beside the 1.89 ms bound; the other three ports never leave the exact state and flag nothing, and their Ethernet is as in `ethernet_upstream` | 8,464 us | 146 s |
@@ -305,7 +305,8 @@ processor time in all, so with `JOBS=8` the longest test (`dropout`, about
 on a quieter machine, in which the whole CI set of 24 tests took 4.5 minutes
 with `JOBS=2` and 8.9 minutes of processor time. The rows of `timestamps`,
 `timestamp_breaks` and `vlan` come from a run of the CI set with `JOBS=4`, in
-which the 38 tests took 5.3 minutes and 18.3 minutes of processor time.
+which the 38 tests took 5.4 minutes and 19.6 minutes of processor time, 109 s
+of it in those three.
 
 In `reset_each` the sys and dec resets come from the PLL lock pins, which the
 wrapper `tb/tb_top.sv` pulls low for 2 us, and the rgmii_rx reset from its
