@@ -65,7 +65,11 @@ module tb_top (
   output logic        dec_rst_seen,
   output logic        rgmii_rx_rst_seen,
   output logic [3:0]  lane_rst_seen,
-  output logic [51:0] down_fifo_used
+  output logic [51:0] down_fifo_used,
+  output logic [3:0]  port_rst_seen,
+  output logic [1:0]  time_epoch_seen,
+  output logic [3:0]  mark_toggle_seen,
+  output logic [63:0] vlan_seen
 );
 
   wire  mdio;
@@ -107,6 +111,15 @@ module tb_top (
   assign lane_rst_seen        = {dut.camera[3].lane_rst, dut.camera[2].lane_rst,
                                  dut.camera[1].lane_rst, dut.camera[0].lane_rst};
 
+  // Each port's own sys reset, the time base epoch, the lane mark toggles and
+  // the VLAN_TAG values, for the timestamp and VLAN tests
+  assign time_epoch_seen  = dut.time_epoch;
+  assign mark_toggle_seen = dut.lane_mark_toggle;
+  for (genvar k = 0; k < 4; k++) begin : g_camera_seen
+    assign port_rst_seen[k]      = dut.camera[k].cam_sys_rst;
+    assign vlan_seen[16*k +: 16] = {dut.vlan_enable[k], dut.vlan_pcp[k], dut.vlan_vid[k]};
+  end
+
   // Bytes written and not yet read in each downstream FIFO, for the return capacity test
   for (genvar k = 0; k < 4; k++) begin : g_down_fifo
     assign down_fifo_used[13*k +: 13] = dut.u_downstream.g_camera[k].u_fifo.write_bin
@@ -126,11 +139,19 @@ module tb_top (
   always @(negedge hold_dec_pll_unlocked) dut.u_pll_dec.LOCK = 1'b1;
   always @(posedge pulse_rgmii_rx_reset) dut.u_rgmii_rx_rst.stage = '1;
 `else
-  assign sys_rst_seen         = 1'b0;
+  assign sys_rst_seen         = dut.sys_rst;
   assign dec_rst_seen         = 1'b0;
   assign rgmii_rx_rst_seen    = 1'b0;
   assign lane_rst_seen        = '0;
   assign down_fifo_used       = '0;
+
+  // The netlist keeps these nets by name, which the timestamp checks need:
+  // the end of the sys reset starts TIME_COUNT
+  assign port_rst_seen        = {dut.\camera[3].cam_sys_rst , dut.\camera[2].cam_sys_rst ,
+                                 dut.\camera[1].cam_sys_rst , dut.\camera[0].cam_sys_rst };
+  assign time_epoch_seen      = dut.time_epoch;
+  assign mark_toggle_seen     = '0;
+  assign vlan_seen            = '0;
 `endif
 
 endmodule

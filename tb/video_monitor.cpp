@@ -42,6 +42,11 @@ void VideoMonitor::edge(uint64_t now) {
   bool line_valid = *pins_.line_valid & 1;
   bool flag = *pins_.flag & 1;
   uint16_t data = *pins_.data;
+  if (now > tamper_gap_after_ && frame_valid && !line_valid && !collecting_lead_ && line_valid_) {
+    tamper_gap_after_ = never;
+    data = 1;
+    printf("self-test: VD of port %d read as 1 at %s, after a line\n", port_, time_text(now).c_str());
+  }
   edges_++;
   last_edge_ = now;
 
@@ -49,7 +54,22 @@ void VideoMonitor::edge(uint64_t now) {
   if (frame_valid && !frame_valid_) {
     frames_++;
     listener_->frame_start(port_, now);
+    collecting_lead_ = true;
+    lead_time_ = now;
+    lead_.clear();
   }
+
+  // The lead carries the timestamp words, and VD is zero in every other
+  // cycle without VLV
+  if (collecting_lead_ && frame_valid && !line_valid) lead_.push_back(data);
+  bool in_lead = collecting_lead_;
+  if (collecting_lead_ && (!frame_valid || line_valid || lead_.size() == lead_cycles)) {
+    collecting_lead_ = false;
+    listener_->frame_lead(port_, lead_time_, lead_);
+  }
+  if (!line_valid && !in_lead && data != 0)
+    protocol(now, "VD outside VLV", format("port %d at %s: VD is 0x%04x with VLV low, outside the frame's lead",
+                                           port_, time_text(now).c_str(), data));
   if (line_valid && !frame_valid)
     protocol(now, "VLV outside VFV", format("port %d at %s", port_, time_text(now).c_str()));
 
