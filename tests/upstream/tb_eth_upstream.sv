@@ -206,8 +206,8 @@ module tb_eth_upstream;
     end
     counts_due   = !dec_rst;
     frames_due   = up_frames + 32'(fifo_commits());
-    bad_due      = up_bad + 16'(dut.write_last && !dut.frame_good);
-    overflow_due = up_overflow + 16'(dut.frame_good && !fifo_commits());
+    bad_due      = up_bad + 16'(dut.store_last && !dut.store_good);
+    overflow_due = up_overflow + 16'(dut.store_last && dut.store_good && !fifo_commits());
     if (!dec_rst && dut.fifo_commit && !dut.fifo_write_ready) idle_commits++;
   end
 
