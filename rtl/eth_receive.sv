@@ -138,10 +138,22 @@ module eth_receive (
   // length_within is length <= MAX_TAGGED_LENGTH kept in a flop, so no
   // compare sits in front of the FIFO's write accept
   assign write_enable = state == FRAME && pending_valid && length_within;
-  assign fcs_good     = crc == crc32_pkg::RESIDUE && !receive_error;
-  assign length_good  = length >= 11'(MIN_LENGTH) &&
-                        length <= (frame_tagged ? 11'(MAX_TAGGED_LENGTH) : 11'(MAX_LENGTH));
   assign overflow     = write_overflow;
+
+  // The FCS and length verdicts are taken from flops. The CRC, length and tag
+  // stop moving in the cycle of frame_end, so at closing the flops hold the
+  // frame's final values, and the length compare with its two bounds stays
+  // off the commit and the counters.
+  always_ff @(posedge rx_clk or posedge rx_rst)
+    if (rx_rst) begin
+      fcs_good    <= 1'b0;
+      length_good <= 1'b0;
+    end else begin
+      fcs_good    <= crc == crc32_pkg::RESIDUE && !receive_error;
+      length_good <= length >= 11'(MIN_LENGTH) &&
+                     length <= (frame_tagged ? 11'(MAX_TAGGED_LENGTH) : 11'(MAX_LENGTH));
+    end
+
   assign frame_good   = fcs_good && length_good && !overflow;
 
   always_ff @(posedge rx_clk or posedge rx_rst)
