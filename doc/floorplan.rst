@@ -62,10 +62,11 @@ Regions
 
 The device is cut into three bands. The top band (rows 2 to 33, with block
 RAM row 22) holds each camera's video port and demultiplexer under its own
-video pins, one quarter of the width each. Below it, rows 23 to 46 hold the
-register block in the centre and the Ethernet merge, MAC and address table
-beside the RGMII pins. The lower half (rows 47 to 93, block RAM rows 70 and
-82) holds the camera links. Each lane capture lies against its bank, and the
+video pins, one quarter of the width each. Below it, rows 23 to 47 hold the
+register block in the centre and rows 23 to 50 the Ethernet merge, MAC and
+address table beside the RGMII pins. The lower half (rows 47 to 93, block
+RAM rows 70 and 82) holds the camera links, with the right side's upper
+regions starting at row 51 under the Ethernet region. Each lane capture lies against its bank, and the
 camera's deinterleaver and decoder lie between it and the centre column, one
 camera above the other on each side. The return framers share a rectangle
 beside their return pairs on each side.
@@ -85,49 +86,53 @@ beside their return pairs on each side.
      - Video port and demultiplexer of camera k, with its upstream
        Ethernet and control FIFOs
      - 930 (900 for ``top3``)
-     - 4,861 to 4,879
-     - 65.3 to 67.8 %
+     - 5,695 to 5,709
+     - 76.5 to 79.3 %
      - 9 / 12 to 14
    * - ``registers``
-     - (30, 23, 84, 46)
-     - Register block, SPI slave, mailboxes and MDIO
-     - 1,210
-     - 4,176
-     - 43.1 %
+     - (30, 23, 84, 47)
+     - Register block, SPI slave, mailboxes, MDIO, time counter
+     - 1,265
+     - 4,768
+     - 47.1 %
      - 1 / 24
    * - ``ethernet``
-     - (85, 23, 124, 46)
+     - (85, 23, 124, 50)
      - Merge, MAC, address table, receive and downstream copies
-     - 880
-     - 2,947
-     - 41.9 %
+     - 1,040
+     - 3,409
+     - 41.0 %
      - 13 / 16
    * - ``lane0`` to ``lane3``
-     - (2, 47, 19, 70), (2, 71, 19, 93), (107, 47, 124, 70),
+     - (2, 47, 19, 70), (2, 71, 19, 93), (105, 51, 124, 70),
        (107, 71, 124, 93)
      - Lane capture of camera k, with its lane FIFO
-     - 396
-     - 2,030 or 2,031
-     - 64.1 %
+     - 396 (360 for ``lane2``)
+     - 2,125 or 2,126
+     - 67.1 % (73.8 % for ``lane2``)
      - 1 / 7 or 8
    * - ``decode0`` to ``decode3``
-     - (20, 47, 62, 70), (20, 71, 62, 93), (64, 47, 107, 70),
+     - (20, 48, 62, 70), (20, 71, 62, 93), (64, 51, 107, 70),
        (64, 71, 107, 93)
      - Deinterleaver and RS decoder of camera k
-     - 946 or 968
-     - 4,287
-     - 55.4 or 56.6 %
+     - 792 to 968
+     - 4,399 or 4,400
+     - 56.8 to 69.4 %
      - 18 / 19
    * - ``return01``, ``return23``
      - (2, 59, 35, 81), (91, 59, 124, 81)
      - Return framers of cameras 0 and 1, and of 2 and 3
      - 748
-     - 1,346 or 1,347
+     - 1,347 or 1,348
      - 22.5 %
      - 2 / 14 or 15
 
 The sizes come from the units' LUT4 sites in the synthesis statistics
-(``make synth`` of f1630de) and the Trellis sites. A region is sized for a fill
+(``make synth`` of release 1.1, with the timestamp and VLAN logic) and the
+Trellis sites. The later release grew the video ports, the register block
+and the merge, so the register and Ethernet regions reach two and four rows
+further down than in 1.0, and the upper right lane and decode regions start
+lower, with ``lane2`` two columns wider. A region is sized for a fill
 of about 55 to 70 % by its own units, so that the placer has room to pack
 carry chains and the flip-flops of each slice, and so that the cells that no
 region holds can sit among them. The block RAM rows set the shapes. A
@@ -152,20 +157,20 @@ their tiles:
      - LUT4 sites used
      - Fill
    * - ``top0`` to ``top3``, ``registers``, ``ethernet``
-     - 4,735
-     - 26,621
-     - 70.3 %
+     - 4,950
+     - 30,999
+     - 78.3 %
    * - ``lane0``, ``lane1``, ``decode0``, ``decode1``, ``return01``
-     - 2,684
-     - 13,982
-     - 65.1 %
+     - 2,641
+     - 14,397
+     - 68.1 %
    * - ``lane2``, ``lane3``, ``decode2``, ``decode3``, ``return23``
-     - 2,684
-     - 13,982
-     - 65.1 %
+     - 2,440
+     - 14,398
+     - 73.8 %
 
 The check fails above 80 % for a region or a group. Across the whole device
-the design fills 66 % of the LUT4 sites, so no floorplan can leave much more
+the design fills 73 % of the LUT4 sites, so no floorplan can leave much more
 room than this.
 
 Cells that stay free
