@@ -81,7 +81,7 @@ module eth_downstream (
   // only takes the aborted bytes back out of the queue.
   logic [7:0]            queue_data [1 << QUEUE_BITS];
   logic                  queue_last [1 << QUEUE_BITS];
-  logic [QUEUE_BITS-1:0] write_pointer, read_pointer, frame_start;
+  logic [QUEUE_BITS-1:0] write_pointer, frame_start;
   logic [4:0]            input_count;
   logic                  input_done, tpid_first, input_tagged;
   logic [11:0]           input_vid;
@@ -141,10 +141,11 @@ module eth_downstream (
 
   phase_t                phase;
   logic [3:0]            position;
+  logic                  first_byte, tag_position;
   logic [5:0]            written;
   logic [1:0]            check_count;
   logic [31:0]           crc;
-  logic [QUEUE_BITS-1:0] occupancy, fcs_pointer, send_pointer;
+  logic [QUEUE_BITS-1:0] occupancy, read_pointer, fcs_pointer, skip_pointer, send_pointer;
   logic                  at_tag, ready, at_end, send_data, send_pad, start_check, abort_send;
   logic [7:0]            send_byte;
 
@@ -153,10 +154,11 @@ module eth_downstream (
   logic [3:0]            vid_match, selectable;
   logic                  selectable_known;
 
+  // The sums of the read pointer are kept in registers of their own, which
+  // keeps adders off the path through the LUT RAM reads.
   assign occupancy    = write_pointer - read_pointer;
-  assign fcs_pointer  = read_pointer + QUEUE_BITS'(3);
-  assign send_pointer = at_tag ? read_pointer + QUEUE_BITS'(4) : read_pointer;
-  assign at_tag       = position == 4'(TAG_AT) && input_tagged;
+  assign send_pointer = at_tag ? skip_pointer : read_pointer;
+  assign at_tag       = tag_position && input_tagged;
   assign ready        = phase == SEND && (at_tag ? occupancy > 4'd7 : occupancy > 4'd3);
   assign at_end       = ready && !at_tag && queue_last[fcs_pointer];
   assign send_data    = ready && !at_end;
@@ -167,7 +169,7 @@ module eth_downstream (
 
   // VLAN_TAG of every camera, taken at the frame's first byte
   always_ff @(posedge clk)
-    if (send_data && position == '0) begin
+    if (send_data && first_byte) begin
       vlan_on_sample  <= vlan_enable;
       vlan_vid_sample <= vlan_vid;
     end
@@ -192,10 +194,14 @@ module eth_downstream (
     if (rst) begin
       phase            <= SEND;
       position         <= '0;
+      first_byte       <= 1'b1;
+      tag_position     <= 1'b0;
       written          <= '0;
       check_count      <= '0;
       crc              <= '1;
       read_pointer     <= '0;
+      fcs_pointer      <= QUEUE_BITS'(3);
+      skip_pointer     <= QUEUE_BITS'(4);
       selectable       <= '0;
       selectable_known <= 1'b0;
       out_valid        <= 1'b0;
@@ -207,9 +213,13 @@ module eth_downstream (
     end else if (abort_send) begin
       phase            <= SEND;
       position         <= '0;
+      first_byte       <= 1'b1;
+      tag_position     <= 1'b0;
       written          <= '0;
       crc              <= '1;
       read_pointer     <= write_pointer;
+      fcs_pointer      <= write_pointer + QUEUE_BITS'(3);
+      skip_pointer     <= write_pointer + QUEUE_BITS'(4);
       selectable_known <= 1'b0;
       out_valid        <= 1'b0;
       out_last         <= 1'b0;
@@ -228,18 +238,22 @@ module eth_downstream (
 
           if (send_data || send_pad) begin
             out_valid <= 1'b1;
-            out_first <= position == '0 && send_data;
+            out_first <= first_byte && send_data;
             out_data  <= send_byte;
             if (written != 6'(MIN_DATA)) written <= written + 1'b1;
           end
 
           if (send_data) begin
-            read_pointer <= send_pointer + 1'b1;
+            read_pointer <= at_tag ? read_pointer + QUEUE_BITS'(5) : read_pointer + 1'b1;
+            fcs_pointer  <= at_tag ? fcs_pointer + QUEUE_BITS'(5) : fcs_pointer + 1'b1;
+            skip_pointer <= at_tag ? skip_pointer + QUEUE_BITS'(5) : skip_pointer + 1'b1;
+            first_byte   <= 1'b0;
+            tag_position <= position == 4'(TAG_AT - 1);
             if (position != 4'(TAG_AT + 1)) position <= position + 1'b1;
           end
 
           // A priority tag (VID 0) selects the same cameras as no tag
-          if (send_data && position == 4'(TAG_AT)) begin
+          if (send_data && tag_position) begin
             selectable       <= input_tagged && input_vid != '0 ? vid_match : ~vlan_on_sample;
             selectable_known <= 1'b1;
           end
@@ -248,6 +262,8 @@ module eth_downstream (
             phase        <= CHECK;
             check_count  <= 2'd1;
             read_pointer <= read_pointer + QUEUE_BITS'(4);
+            fcs_pointer  <= fcs_pointer + QUEUE_BITS'(4);
+            skip_pointer <= skip_pointer + QUEUE_BITS'(4);
             out_valid    <= 1'b1;
             out_fcs      <= 1'b1;
             out_data     <= ~crc_now[7:0];
@@ -270,6 +286,8 @@ module eth_downstream (
           if (closing) begin
             phase            <= SEND;
             position         <= '0;
+            first_byte       <= 1'b1;
+            tag_position     <= 1'b0;
             written          <= '0;
             crc              <= '1;
             selectable_known <= 1'b0;
