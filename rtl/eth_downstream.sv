@@ -365,6 +365,9 @@ module eth_downstream (
   //
   // A camera reset during a frame leaves part of the copy in its FIFO after
   // the reset ends, so that copy is marked void and discarded at the end.
+  // keep leaves the camera reset out: while it is high the FIFO is held in
+  // reset whatever its commit, and from the next cycle void_copy carries it.
+  // That keeps the reset's long route off the FIFO's commit logic.
   logic [3:0]       void_copy, keep, write_overflow, fifo_rst;
   logic [3:0][8:0]  read_word;
 
@@ -375,7 +378,7 @@ module eth_downstream (
 
   for (genvar k = 0; k < 4; k++) begin : g_camera
     assign fifo_rst[k] = rst || camera_rst[k];
-    assign keep[k]     = selected[k] && !void_copy[k] && !camera_rst[k];
+    assign keep[k]     = selected[k] && !void_copy[k];
 
     /* verilator lint_off PINCONNECTEMPTY */
     sync_packet_fifo #(.WIDTH (9), .ADDR_BITS (12)) u_fifo (
