@@ -54,3 +54,84 @@ FIFO's block RAM output into the prefetch register, 4.26 ns of clock to
 output and 1.63 ns of routing from a DP16KD placed 15 rows away. Seeds 2 and
 3 place the two block RAMs together and pass. The cure is the DP16KD output
 register, which would change the FIFO's read latency, and it was not made.
+
+## VLAN tags, 257bef6 against cddbf2d
+
+The merge and MAC gained the VLAN tag functions of release 1.1: the tag and
+the tag check in `eth_transmit`, the 1,522-byte limit in `eth_receive`, and
+tag removal, padding, a second CRC-32 and the VID compares in
+`eth_downstream`. We ran `tests/sys/ooc/run_ooc_ethernet.sh` with `SEED` 1
+to 4 and `LIMIT=1200` on 257bef6, and the same script on cddbf2d from a `git
+archive`, four runs at a time. The script now places with `--placer static`,
+as the release flow does, and stops a run after `LIMIT` seconds, which then
+counts as a failure.
+
+### Cause and fix
+
+The first version of the new `eth_downstream` missed 167 MHz on every seed
+with the default placer (143.2 to 152.2 MHz). Its worst path ran from the
+queue's read pointer through an adder, the LUT RAM read of the end mark, the
+send decision and the LUT RAM read of the data byte into the CRC register.
+5cf5404 takes the new FCS from the write stage, a cycle after each byte
+leaves the queue, and 257bef6 keeps the read pointer plus 3 and plus 4 in
+registers of their own and the tag position in a flag. The worst path now
+ends at the same send decision with one LUT RAM read and no adder.
+
+```
+Info: Max frequency for clock 'clk': 171.73 MHz (PASS at 167.00 MHz)
+FAIL eth_downstream clk: stopped after 1200 s
+```
+
+`eth_transmit` drops from 217.6 to 237.4 MHz to 179.2 to 187.7 MHz. Its worst
+path is now six LUTs from the tag state through the byte multiplexer (line,
+deeper line tap, TPID or TCI byte) into the CRC register, 5.54 ns on seed 1,
+and it meets 167 MHz on every seed.
+
+### Result at 167 MHz, static placer (MHz)
+
+| Unit | Clock | cddbf2d seed 1 | 2 | 3 | 4 | 257bef6 seed 1 | 2 | 3 | 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| eth_transmit | clk | 227.69 | 217.58 | 221.53 | 237.36 | 180.57 | 186.15 | 179.15 | 187.72 |
+| eth_address_table | clk | 199.16 | 197.24 | 200.52 | 201.21 | 199.16 | 197.24 | 200.52 | 201.21 |
+| eth_downstream | clk | stopped | 163.91 | 159.06 | 166.39 | 171.73 | stopped | stopped | stopped |
+| eth_receive | rx_clk | stopped | stopped | stopped | stopped | stopped | 171.09 | 174.79 | stopped |
+| eth_receive | sys_clk | stopped | stopped | stopped | stopped | stopped | 183.32 | 181.49 | stopped |
+
+A stopped run is one in which the static placer had not legalized the block
+RAMs after 1,200 s, its overlap staying near 25 %. Every such run is a
+failure of the unit at that seed, for both commits. `eth_address_table` is
+unchanged. The same netlist and seed do not always give the same figure: a
+second run of `eth_receive` on seed 3 of 257bef6 gave 167.14 and 181.59 MHz.
+
+Because so many static runs stopped, `eth_downstream` was also placed with
+nextpnr's default placer, with the same command otherwise:
+
+| Unit | Clock | cddbf2d seed 1 | 2 | 3 | 4 | 257bef6 seed 1 | 2 | 3 | 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| eth_downstream | clk | 163.08 | 161.26 | 159.06 | 158.73 | 169.95 | 159.36 | 172.47 | 171.35 |
+
+In cddbf2d the worst paths are in the downstream packet FIFOs (the free count
+after a rollback, and the words-waiting flag after a read). The table above
+gives this unit 173.3 to 176.6 MHz with the default placer, and we did not
+find out why the same FIFOs now miss. In 257bef6 seed 2 the worst path runs
+from the write pointer through the queue's fill level and the end mark into
+the send decision, 6.28 ns.
+
+### Utilization
+
+| Unit | LUT4 | CCU2C | DPR16X4 | FF | DP16KD |
+|---|---|---|---|---|---|
+| eth_transmit, cddbf2d | 214 | 24 | 0 | 239 | 0 |
+| eth_transmit, 257bef6 | 332 | 24 | 0 | 369 | 0 |
+| eth_downstream, cddbf2d | 771 | 272 | 0 | 609 | 8 |
+| eth_downstream, 257bef6 | 1,066 | 278 | 3 | 775 | 8 |
+| eth_receive, cddbf2d | 384 | 82 | 3 | 347 | 2 |
+| eth_receive, 257bef6 | 405 | 87 | 3 | 348 | 2 |
+
+### Not met or not checked
+
+`eth_downstream` meets 167 MHz on one of four static seeds and three of four
+default seeds, and `eth_receive` on two of four static seeds, where the other
+seeds stopped. cddbf2d meets it on none of those seeds for either unit. The
+units were not placed together, and the whole design was not placed and
+routed with these changes.
