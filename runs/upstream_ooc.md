@@ -130,3 +130,21 @@ Its worst sys_clk path is again the RAM output into the catch register, now
 with 1.53 to 1.69 ns of routing on seeds 2 and 4, so the catch register
 does not always sit beside the RAM. `eth_upstream` was not timed alone again
 after 868e900.
+
+## Tag look-ahead, 257bef6 against cddbf2d
+
+For the merge's VLAN tag check, `eth_upstream` now holds a frame's first
+three words in three stages until the fourth arrives and writes bit 35 of the
+first word. Both commits were run as above, cddbf2d from a `git archive`:
+`yosys -s flow/ooc_upstream.ys`, then `nextpnr-ecp5 --85k --package CABGA756
+--speed 8 --out-of-context --pre-pack flow/ooc_upstream_clocks.py --seed N`,
+seeds 1 and 2 only.
+
+| Clock | Target | cddbf2d, seeds 1 and 2 | 257bef6, seeds 1 and 2 |
+|---|---|---|---|
+| dec_clk | 120 | 175.69, 172.21 | 169.20, 172.41 |
+| sys_clk | 167 | 168.18, 187.37 | 195.69, 173.43 |
+
+The unit grows from 1,235 to 1,268 LUT4 and from 552 to 713 flip-flops, the
+stages and the registered FIFO word. Seeds 3 and 4 were not run, and neither
+was `control_upstream`, which did not change.
