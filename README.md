@@ -7,7 +7,9 @@ deinterleaves, decodes and descrambles every link and puts each camera's
 video on its own 16-bit parallel port. The cameras' tunneled Ethernet is
 merged onto one RGMII port, frames received there and the host's control
 messages go back to each camera on a 125 Mb/s return pair, and a host
-reaches the registers and the control mailboxes over SPI.
+reaches the registers and the control mailboxes over SPI. Each camera can
+have its own VLAN tag on its Ethernet, and every video frame carries the time
+at which its line 0 reached the lane pins.
 
 The link is fixed bit for bit in `doc/specification.rst`, the pins and
 registers in `doc/interface.rst` and `doc/register_map.rst`, and the review
@@ -44,9 +46,13 @@ make ci
 
 `.ci/run` installs what is missing (make, g++, python3, perl, zlib headers
 from Debian), checks that yosys, nextpnr-ecp5, ecppack, Verilator and Icarus
-are in `/usr/local/bin`, and runs `make ci` with `JOBS=8`. On a clean clone of b8d09e4 with an empty
-HOME, `.ci/run` took 11 min 14 s (`make ci` 674 s), part of it beside the
-gate-level test of the release run.
+are in `/usr/local/bin`, and runs `make ci` with `JOBS=8`. On a clean clone of b8d09e4 (release 1.0) with an empty
+HOME, `.ci/run` took 11 min 14 s. With the eye sweep and `narrow_eye`,
+`make ci` of e6803fb took 18 min 11 s with the machine shared by other runs
+(load average above 20). The 1.1 tests add about 2 min of unit tests at
+4 jobs (`runs/unit_tests_timestamps_vlan.md`) and about 2 min of processor
+time to the CI set, and the CI stage of the 1.1 release run passed inside
+its 60 min 48 s.
 Everything is built under `build/`, one folder per stage, and a stage is
 skipped when the hash of its input files, the Makefile, its settings and its
 tools' versions has not changed. `make full` from a clean clone rebuilds every
@@ -72,6 +78,7 @@ result of the release.
 | `framer-long` | Three seconds of 100 Mb/s downstream Ethernet with control messages through one return framer |
 | `gate` | The `clean` test on the netlist that `synth_ecp5` gives, with a block RAM model (`tb/gate_cells.v`) |
 | `full` | `ci`, `pnr`, `bitstream`, `fulllength`, `worstcase`, `framer-long` and `gate`, the release run |
+| `planted` | Not in CI: every wrong expectation of `tests/cases/planted.tsv` must make its 1.1 unit test fail |
 
 nextpnr prints hold only when it fails and puts no requirement on paths
 between clocks. `flow/check_timing.py` therefore computes hold slack at every
@@ -84,10 +91,36 @@ buffer's slot record, shorter than the faster clock's period.
 
 ## Status
 
+The later release (1.1) adds per-camera VLAN tags and frame timestamps on
+the pins of 1.0. Its release run has not yet passed as one run: `make full`
+of 84eb8e6 on a clean clone passed CI and met every clock on seeds 2, 3 and
+4, but seed 1, the committed seed, missed sys_clk by 0.76 MHz. The table
+below gives the figures of that commit and of fe91606, which removes the
+failing path, each with its run.
+
+| What | Result | Commit and run |
+|---|---|---|
+| Release run | `make full` stopped after `pnr` with exit code 2 after 60 min 48 s: CI passed, seeds 2 to 4 met every clock with every check, seed 1 sys_clk 124.24 MHz against 125 | 84eb8e6, `runs/release_84eb8e6.md` |
+| Place and route after the fix | Seeds 1, 2 and 4 meet every clock with hold, crossings, pin plan and floorplan passing: dec_clk 113.31 to 133.19 MHz, sys_clk 132.08 to 145.84 MHz, lane clocks 173.91 to 210.66 MHz, rgmii_rx_clk 164.39 to 171.59 MHz, hold 0.243 ns, 2,709 crossings; seed 3 had not finished routing when the record was written. Seed 1 packs, 2,229,065 bytes, SHA-256 ba3c5828b9502e204fa484aa85533860d0e5240096857e599405fca271ab94d5 (not kept) | fe91606, `runs/pnr_fe91606.md` |
+| Place and route of 84eb8e6 | dec_clk 114.67 to 136.09 MHz, sys_clk 124.24 (seed 1, miss) to 133.44 MHz, lane clocks 172.38 to 233.59 MHz, rgmii_rx_clk 150.20 to 163.88 MHz; hold worst 0.243 ns over 97,219 inputs; 2,709 crossings with routed delays, none failing | 84eb8e6, `runs/release_84eb8e6.md` |
+| Same pins | Every LOCATE and IOBUF line of `constraints/bridge.lpf` as in f1630de (254 lines, `flow/frozen_pins.py` in `make lint`), pin plan check passing | 84eb8e6, `make lint` |
+| Utilization | 60,793 LUT4 sites (73 %) and 130 DP16KD; per unit below | 84eb8e6, `make synth` |
+| Top-level testbench, CI set | 39 of 39 named tests, every frame's timestamp words and VD outside VLV checked on every port in every test; `timestamps` (four cameras at +200, -200, +25 and -80 ppm, 12.4 UIs of pair skew on two, a line 0 at block 63, offset 237 on each, a TIME_COUNT load under video, FRAME register reads), `timestamp_breaks` (a lost line 0, dropouts with the mark toggle at 0 and at 1, a dec reset 2.95 us before a matrix start, 8 bad headers), `vlan` (both directions on four VIDs and PCPs, mixed on and off, padding, 1,522-byte and priority-tagged frames, unknown VIDs, a camera's own tagged frame, floods within a VID, VLAN_TAG writes under traffic) and `narrow_eye` | 84eb8e6, `make ci` in the release run |
+| Timestamp error | Worst +24.7 ns in `timestamps`, -13.1 ns in `timestamp_breaks`, +5.9, -12.6, +0.7 and -11.2 ns over two whole frames in `fulllength`, against 0.1 us | 84eb8e6 |
+| Worst latency, lane pin to port | 127.373 us after each port's first line, 130.965 us for a first line after a switch, with VLAN and timestamps on every camera; after three lost lines 138.408 to 138.422 us (bound 148.6), first line after a switch at its worst phase 144.939 to 144.955 us (bound 145.2), against 150 us | 84eb8e6, `fulllength` and `worstcase` |
+| Port rate and Ethernet | 98.294 to 98.327 Mpixel/s per port; 3,901 frames on RGMII, all tagged, none with TX_ER, 99.937 to 100.033 Mb/s per camera of camera frames, 100.431 to 100.525 Mb/s with tags, 401.9 Mb/s in all | 84eb8e6, `fulllength` |
+| Recovery | `recovery_worst` 1,572.9 us (bound 1.89 ms); `recovery_2ms` 224.9 and 287.9 us | 84eb8e6, `worstcase`; e6803fb |
+| Return pair | 3.000 s at the framer, 35,451 frames and 52,817 messages with none lost, 81.91 % Ethernet | 84eb8e6, `framer-long` |
+| Gate-level and four-state | Gate-level `clean` passes on the synth_ecp5 netlist, 772.4 us in 94.7 s; four-state run with no control output X or Z in 75,055 checks | 84eb8e6 |
+| Line coverage | 95.5 % (3,743 of 3,919 lines) over the 39 CI tests, unreached lines listed | 84eb8e6, `runs/coverage_84eb8e6.md` |
+| Unit testbenches of 1.1 | `tests/sys` `stamp_marks` 65, `video_stamp` 1,321 and `regs_stamp` 106 checks; `tests/eth` `eth_vlan_transmit` 246 and `eth_vlan_receive` 261 checks; `tests/dec` stamp test (27 headers, words 6,505 and 7,727); 0 failures. `make planted` (not in CI) requires 56 planted wrong expectations to fail, and all did on the merged RTL | 84eb8e6, `make unit`; `runs/unit_tests_timestamps_vlan.md` |
+| Units alone | Video port with timestamps 175.47 to 183.52 MHz and the mark table 251.32 to 267.17 MHz at 167 MHz; register block 167.62 to 179.34 MHz; merge and MAC units in `runs/ethernet_ooc.md` (the static placer stalls on some seeds, known issue 23); decoder 182.25 to 191.79 MHz and decode path 142.49 to 152.98 MHz at 120 MHz | `runs/sys_ooc.md`, `runs/spi_regs_mailbox_ooc.md`, `runs/ethernet_ooc.md`, `runs/rs_decoder_ooc.md`, `runs/dec_path_ooc.md` |
+
+### Release 1.0 status
+
 Every figure below comes from the release run of commit f1630de (`make full`
 on a clean clone with an empty HOME, `runs/release_f1630de.md`) unless the
-row names another commit. The commits after f1630de change documents and run
-records only.
+row names another commit.
 
 | What | Result | Commit and run |
 |---|---|---|
@@ -119,23 +152,48 @@ records only.
 
 ### Utilization per unit
 
-From `make synth` of f1630de, in LUT4 sites (a carry cell counts two) and
-DP16KD, against the requirements' estimates.
+From `make synth` of f1630de (1.0) and 84eb8e6 (1.1), in LUT4 sites (a carry
+cell counts two) and DP16KD, against the requirements' estimates. The
+requirements expect each unit that 1.1 grows to grow by a tenth at most;
+known issue 18 gives the reasons where it grew more.
 
-| Unit | Copies | LUT4 | Estimate | DP16KD | Estimate | Flip-flops |
-|---|---|---|---|---|---|---|
-| Lane capture, gearbox, frame aligner, descrambler | 4 | 8,123 | 7,200 | 4 | 4 | 5,216 |
-| Deinterleaver | 4 | 3,076 | 2,800 | 64 | 64 | 3,140 |
-| Reed-Solomon decoder | 4 | 14,072 | 24,000 | 8 | 8 | 4,756 |
-| Container demultiplexer and FIFOs | 4 | 14,799 | 4,800 | 12 | 12 | 7,312 |
-| Video line buffers and output port | 4 | 4,699 | 3,600 | 24 | 24 | 2,924 |
-| Ethernet merge and gigabit MAC | 1 | 2,947 | 3,000 | 13 | 12 | 1,741 |
-| Return-channel framer | 4 | 2,693 | 2,800 | 4 | 4 | 1,608 |
-| Registers, SPI port, link health, resets | 1 | 5,164 | 2,500 | 1 | 2 | 6,435 |
-| Total | | 55,573 | 50,700 | 130 | 130 | 33,132 |
+| Unit | Copies | LUT4 1.0 | LUT4 1.1 | Growth | Estimate | DP16KD | Estimate | Flip-flops 1.1 |
+|---|---|---|---|---|---|---|---|---|
+| Lane capture, gearbox, frame aligner, descrambler | 4 | 8,123 | 8,503 | 4.7 % | 7,200 | 4 | 4 | 5,264 |
+| Deinterleaver | 4 | 3,076 | 3,109 | 1.1 % | 2,800 | 64 | 64 | 3,260 |
+| Reed-Solomon decoder | 4 | 14,072 | 14,488 | 3.0 % | 24,000 | 8 | 8 | 4,868 |
+| Container demultiplexer and FIFOs | 4 | 14,799 | 15,373 | 3.9 % | 4,800 | 12 | 12 | 8,860 |
+| Video line buffers and output port | 4 | 4,699 | 7,441 | 58.4 % | 3,600 | 24 | 24 | 5,836 |
+| Ethernet merge and gigabit MAC | 1 | 2,947 | 3,420 | 16.1 % | 3,000 | 13 | 12 | 2,040 |
+| Return-channel framer | 4 | 2,693 | 2,695 | 0.1 % | 2,800 | 4 | 4 | 1,608 |
+| Registers, SPI port, link health, resets | 1 | 5,164 | 5,764 | 11.6 % | 2,500 | 1 | 2 | 8,327 |
+| Total | | 55,573 | 60,793 | 9.4 % | 50,700 | 130 | 130 | 40,063 |
+
+The lane capture's growth includes the new eye training search of 1.0's
+open findings (67 LUT4 sites), and the decoder's the wider tag that carries
+the matrix number.
 
 The descrambler is counted with the demultiplexer, where it sits in the
 decode path.
+
+## Release 1.1
+
+Release 1.1 adds a VLAN tag per camera in both directions (interface,
+VLAN tags) and a timestamp on every video frame, in the lead of VFV and in
+each camera's FRAME registers (specification, Frame timestamps), with the
+registers TIME_COUNT, VLAN_TAG, FRAME_TIMESTAMP, FRAME_INFO, VLAN_EVENTS and
+MAC_VLAN_DROPS (register map 1.2). It goes in after the open findings of 1.0:
+the eye training search that cannot miss a 29-tap eye, PLL A's even divider
+and the dec_clk margin.
+
+It is not yet released. On 84eb8e6 it meets CI, the same pins, every clock
+on three seeds of four, the stamp bound on every frame checked (worst
+24.7 ns against 100 ns), the latency, rate, recovery and Ethernet figures of
+1.0 with both functions on, 95.5 % line coverage and the gate-level and four-state runs. The
+committed seed missed sys_clk by 0.05 ns on a path of 1.0, which fe91606
+removes: on fe91606 seeds 1, 2 and 4 meet every clock with every check, and seed 1's bitstream packs. A `make full` of one commit that passes from end to end
+is still owed, and the video ports, the merge and the register block grow by
+more than a tenth (known issue 18).
 
 ## Release 1.0
 
@@ -248,3 +306,59 @@ with it.
 17. `control_upstream`'s margin on sys_clk rests on where the placer puts the
     catch register after its block RAM, because the DP16KD output register
     is not used (R4-20).
+18. Release 1.1 grows the video ports by 58 % (4,699 to 7,441 LUT4 sites),
+    against the requirements' tenth. Each port now forms a 64-bit stamp
+    with one 64-bit add, tests the mark's age with an exact 64-bit compare,
+    converts the arrival word to counts (round(5w / 6) by shifts and adds,
+    no multiplier), keeps 17 more bits in each of its three slot records,
+    multiplexes the timestamp words onto VD and settles stamp and flags in
+    the strobe cycle, and its mark table takes about 146 LUT4 sites. The
+    merge and MAC grow by 16 % (2,947 to 3,420) for the upstream tag
+    insertion and tag check, the downstream tag removal with its byte queue,
+    padding, a second CRC-32 and the VID compares. The register block grows
+    by 12 % (5,164 to 5,764) for the 64-bit loadable time counter, the
+    FRAME and VLAN registers of four cameras and their read multiplexer. No
+    function was cut to meet the tenth, and the total stays inside the
+    device (60,793 LUT4 sites, 73 %, and the same 130 block RAMs).
+19. D_CAPTURE (11 counts) rests on the lane pipeline of the RTL and on the
+    latency of our IDDRX2F simulation model, which has not been compared
+    with the device. The top-level tests measure the stamp error against the
+    camera model's pin record through that model, so a different cell
+    latency would move every stamp by the same amount.
+20. On a camera's sys soft reset the RTL and the specification clear that
+    camera's mark table, so the first frame whose matrix started before the
+    reset ended carries NO_MARK. The bridge reference was first written to
+    keep the table, and the bench accepts either outcome there, so no test
+    decides this rule. Only `control_downstream` reaches it.
+21. The top-level VLAN and timestamp tests leave some cases to timing or to
+    assumption: no upstream frame straddles a VLAN_TAG write in `vlan` (each
+    frame matches one whole setting), the window in which the downstream
+    copy reads VLAN_TAG is taken by the bench as 1 us before to 15 us after
+    the frame's end, the dec reset of `timestamp_breaks` is placed 2.95 us
+    before a matrix start by timing without observing the lane FIFO, and
+    the bench takes its TIME_COUNT origin from the design's internal sys
+    reset and epoch nets, cross-checked by SPI reads and blank stamps. The
+    SPI read-ahead rule of the FRAME registers (copies made only when the
+    host clocks in the low word) was seen only in a testbench that is not
+    committed.
+22. Two harnesses time the lane logic alone (`flow/ooc_lane_capture.*` and
+    `flow/lane_timing.*`), written side by side for the training search and
+    for the matrix marks. They wrap the same units on the same pins, and
+    each record compares only with its own baseline.
+23. The Ethernet units alone do not show a third above sys_clk on every seed:
+    the static placer left the block RAMs of `eth_downstream` and
+    `eth_receive` unplaced after 1,200 s on some seeds, for 1.0's RTL as for
+    1.1's, and the same netlist and seed gave 167.14 and 174.79 MHz in two
+    runs (`runs/ethernet_ooc.md`). In the whole design the merge's grant
+    into its transmit enable and tag drop is now sys_clk's worst path on
+    three seeds of fe91606 (6.86 to 7.57 ns against 8 ns).
+24. VLAN details that no test asserts: the downstream byte queue's bound of 8
+    bytes is derived and was measured only in a testbench that is not
+    committed; a camera's tagged frame dropped upstream holds the merge for
+    its length; after an RGMII receive reset a frame whose last byte was
+    already read is still delivered (documented); untagged frames of 1,519
+    to 1,522 bytes are written into the receive FIFO before the length
+    check drops them. Upstream frames leave RGMII 4 dec_clk cycles later
+    than in 1.0, because the tag look-ahead holds a frame's first word until
+    its fourth arrives.
+25. The release run of 1.1 has not passed as one `make full` (Release 1.1).
