@@ -70,7 +70,7 @@ in turn. We start with these reads:
        (PLL A) and the SPI wiring
    * - 2
      - Read VERSION (0x0004)
-     - 0x00010001 (register map 1.1)
+     - 0x00010002 (register map 1.2)
      - Another image is loaded
    * - 3
      - Write a pattern to SCRATCH (0x002C), read it back

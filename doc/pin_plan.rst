@@ -170,9 +170,10 @@ confirm them.
        the board because ``DIFFRESISTOR=100`` terminates them on the die. The
        return pairs need 100 ohm at the camera's receiver
    * - RGMII PHY
-     - 2.5 V I/O, strapped (or set over MDIO) for RX internal delay on and TX
-       internal delay off, because the bridge shifts TXC itself and expects
-       RXC already centred (see the interface document, RGMII port)
+     - 2.5 V I/O, strapped (or set over MDIO) for the internal delay on in
+       both directions, because TXC leaves edge-aligned with the data and the
+       bridge expects RXC already centred (see the interface document, RGMII
+       port)
    * - MDIO
      - Pull-up resistor to 2.5 V, as clause 22 needs. The weak pull-up of
        the ball does not replace it
