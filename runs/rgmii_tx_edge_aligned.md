@@ -2,6 +2,8 @@
 
 The I/O budgets were derived again from data-sheet figures (`doc/interface.rst`, Timing budgets). RGMII transmit had 0.1 ns of margin with TXC shifted by 90 degrees from a second PLL output (sys_clk90) and the PHY's transmit delay off. With the data sheet's duty cycle of 45 to 55 % and an output skew of 0.3 ns the hold side of that scheme comes to 0.0 ns, against the 0.3 ns a production board needs.
 
+The 90-degree scheme was budgeted against the RGMII specification's receive setup and hold of 1.0 ns at a PHY with its transmit delay off. It kept 0.5 ns of setup and no hold margin at all. On the hold side the 2.0 ns quarter period lost 0.4 ns to the duty cycle, 0.1 ns to PLL jitter, 0.1 ns to the phase error between the two PLL outputs, 0.3 ns to output skew, 0.1 ns to the board and 1.0 ns to the PHY's hold. The interface document carried this comparison under Timing budgets, RGMII transmit, before it moved to this record.
+
 We moved TXC to an ODDRX1F on sys_clk with D0 = 1 and D1 = 0, so each TXC edge leaves with a data change, and the PHY must now have its internal transmit delay on. The duty cycle and the PLL jitter then move TXC and the data together, and the phase error between two PLL outputs is gone with sys_clk90. CLKOS of PLL A is disabled and its frequency line left the LPF.
 
 The testbench's RGMII PHY now models a PHY with internal transmit delay. It takes TXD and TX_CTL 1.8 ns after each TXC edge and reports a failure for every change of them from 0.9 to 2.7 ns after an edge, the window of a typical gigabit PHY with that delay on. `flow/check_pack.py` also requires every video, RGMII transmit and return-pair output to leave from an ODDRX1F on sys_clk.
