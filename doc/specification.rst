@@ -995,15 +995,6 @@ has not been written since the last sys reset therefore reads as a mark
 older than 2^16 cycles with the current epoch, and a frame whose line 0 lies
 in that matrix gets NO_MARK.
 
-A change of the toggle that reaches the synchronizer while the sys side is
-in reset makes no mark, and a change after the reset ends is taken like any
-other, including one in the first cycle. A sys reset also restarts
-TIME_COUNT from zero, so an entry written before it would be measured
-against a count on another base and could even look recent. Every entry that
-has not been written since the last sys reset therefore reads as a mark
-older than 2^16 cycles with the current epoch, and a frame whose line 0 lies
-in that matrix gets NO_MARK.
-
 Number through the decode path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1444,8 +1435,11 @@ Buffers
      - 4,096 bytes
      - 2
      - Drained at 121.2 Mb/s by the return channel and filled at up to
-       1 Gb/s, so it takes a back-to-back burst of about 4,600 bytes (three
-       maximal frames) from the host before it drops whole frames
+       1 Gb/s. A frame starts on the return pair only once all of it is in
+       the FIFO (interface, Downstream, RGMII to cameras), so little drains
+       while a burst is copied. Two maximal frames fit back to back, and a
+       third only once about 460 bytes have drained (3 x 1,518 - 4,096 =
+       458). A frame that does not fit is dropped whole
    * - Return-channel control queue, per camera
      - 512 x 33
      - 1
