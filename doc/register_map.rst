@@ -347,7 +347,8 @@ its event and stays set until the host clears it through IRQ_CLEAR.
    * - 4k + 2
      - Frame status: a frame ended with its status set after a frame that
        ended good. A run of bad frames, such as blank frames during a
-       dropout, gives one event
+       dropout, gives one event. After a reset the frame before counts as
+       good, so the end of the first blank frame is an event
    * - 4k + 3
      - Uncorrectable: the pushed count of uncorrectable codewords changed.
        The first push after a reset, and a count that a dec reset returned to
@@ -675,8 +676,11 @@ both counters in the same cycle. Every counter wraps.
 
 A lock loss is a fall of the locked level and a dropout a fall of link up,
 both counted on sys_clk, so they keep counting while the camera's clock is
-stopped. A partial frame is a camera frame that the port began or ended at a
-switch between video and blank frames.
+stopped. A lane reset clears the locked level, so a dropout of a locked link
+through a lane reset (a lost lane clock or SOFT_RESET bit k) counts one lock
+loss as well. A dec reset takes the link down with the lock kept and counts
+a dropout alone. A partial frame is a camera frame that the port began or
+ended at a switch between video and blank frames.
 
 Frame timestamps and VLAN tags
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -757,8 +761,10 @@ host sends a 12-byte message of kind 0x21 by writing three words to 0x2040 to
 read below 4, the send would be refused.
 
 Messages from camera k wait in its upstream control FIFO. The head message is
-shown through RX_STATUS and RX_DATA until the host writes 1 to RX_CONTROL,
-which drops it and brings up the next one. RX_DATA word i is payload word i,
+moved out of the FIFO into the mailbox, so 31 maximal messages wait (30 in
+the FIFO and one in the mailbox) when the host releases none. It is shown
+through RX_STATUS and RX_DATA until the host writes 1 to RX_CONTROL, which
+drops it and brings up the next one. RX_DATA word i is payload word i,
 and words past the length carry no meaning. Each rise of RX_STATUS bit 31 sets
 IRQ_STATUS bit 16 + k.
 
