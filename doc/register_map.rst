@@ -366,11 +366,16 @@ SOFT_RESET holds one camera's lane, dec path, sys side or Ethernet FIFOs in
 reset while its bit is 1, and bit 28 holds the RGMII receive side. A camera's
 Ethernet reset clears its upstream Ethernet FIFO and its downstream FIFO, and
 its sys side reset also clears its return channel's control queue. The
-register block only drives the request. The lane sequencing, and what each
-domain does while in reset, are in the specification (Reset of each domain). A
-camera's soft reset never touches the register block, so its health block
-stays readable, with the stale bits telling which values are no longer
-refreshed.
+register block only drives the request. The first cycle of a camera's Ethernet
+or sys side reset, as the merge and the return framer see it, begins at the
+seventh rising sys_clk edge after the rising SCK edge of the write's last bit
+reaches the SCK synchronizer, which is 6 to 7 cycles (48 to 56 ns) after that
+edge. The interface document times the merge's error byte and the framer's
+abort block from that cycle (Ethernet merge, Return channel). The lane
+sequencing, and what each domain does while in reset, are in the specification
+(Reset of each domain). A camera's soft reset never touches the register
+block, so its health block stays readable, with the stale bits telling which
+values are no longer refreshed.
 
 Blank frames and port timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1830,9 +1830,16 @@ subject to the rules below.
      - The receive side drops any frame in progress, and a frame that was
        being copied from the receive FIFO when the reset came is discarded
        in every downstream FIFO. The receive FIFO's sys side accepts nothing
-       until both sides are out of reset, which takes 3 rx_clk cycles, so a
-       frame whose preamble starts in the first cycle after the reset is
-       received. The receive counters restart from zero with their next
+       until both sides are out of reset. The domain is released at the
+       third rising rgmii_rx_clk edge after its reset request from sys_clk
+       clears, and a frame whose first preamble nibble is sampled at that
+       edge or later is received (interface, Receive). After the write that
+       clears SOFT_RESET bit 28, that edge comes 56 to 72 ns after the
+       rising SCK edge of the write's last bit reaches the SCK synchronizer.
+       With the PHY's nibbles 2 ns ahead of RXC, every frame whose preamble
+       starts 70 ns or more after the SCK edge is therefore received, and
+       none that starts before 54 ns. In between, the phases of sys_clk and
+       RXC decide. The receive counters restart from zero with their next
        push
    * - Camera k Ethernet (SOFT_RESET bit 24 + k, or camera k's sys side)
      - Camera k's upstream Ethernet FIFO is emptied on both sides. A frame
