@@ -995,15 +995,6 @@ has not been written since the last sys reset therefore reads as a mark
 older than 2^16 cycles with the current epoch, and a frame whose line 0 lies
 in that matrix gets NO_MARK.
 
-A change of the toggle that reaches the synchronizer while the sys side is
-in reset makes no mark, and a change after the reset ends is taken like any
-other, including one in the first cycle. A sys reset also restarts
-TIME_COUNT from zero, so an entry written before it would be measured
-against a count on another base and could even look recent. Every entry that
-has not been written since the last sys reset therefore reads as a mark
-older than 2^16 cycles with the current epoch, and a frame whose line 0 lies
-in that matrix gets NO_MARK.
-
 Number through the decode path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1444,8 +1435,11 @@ Buffers
      - 4,096 bytes
      - 2
      - Drained at 121.2 Mb/s by the return channel and filled at up to
-       1 Gb/s, so it takes a back-to-back burst of about 4,600 bytes (three
-       maximal frames) from the host before it drops whole frames
+       1 Gb/s. A frame starts on the return pair only once all of it is in
+       the FIFO (interface, Downstream, RGMII to cameras), so little drains
+       while a burst is copied. Two maximal frames fit back to back, and a
+       third only once about 460 bytes have drained (3 x 1,518 - 4,096 =
+       458). A frame that does not fit is dropped whole
    * - Return-channel control queue, per camera
      - 512 x 33
      - 1
@@ -1836,9 +1830,16 @@ subject to the rules below.
      - The receive side drops any frame in progress, and a frame that was
        being copied from the receive FIFO when the reset came is discarded
        in every downstream FIFO. The receive FIFO's sys side accepts nothing
-       until both sides are out of reset, which takes 3 rx_clk cycles, so a
-       frame whose preamble starts in the first cycle after the reset is
-       received. The receive counters restart from zero with their next
+       until both sides are out of reset. The domain is released at the
+       third rising rgmii_rx_clk edge after its reset request from sys_clk
+       clears, and a frame whose first preamble nibble is sampled at that
+       edge or later is received (interface, Receive). After the write that
+       clears SOFT_RESET bit 28, that edge comes 56 to 72 ns after the
+       rising SCK edge of the write's last bit reaches the SCK synchronizer.
+       With the PHY's nibbles 2 ns ahead of RXC, every frame whose preamble
+       starts 70 ns or more after the SCK edge is therefore received, and
+       none that starts before 54 ns. In between, the phases of sys_clk and
+       RXC decide. The receive counters restart from zero with their next
        push
    * - Camera k Ethernet (SOFT_RESET bit 24 + k, or camera k's sys side)
      - Camera k's upstream Ethernet FIFO is emptied on both sides. A frame
