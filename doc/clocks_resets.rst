@@ -108,26 +108,25 @@ checks only the VCO range.
      - Not used
      - 450 / 5 = 90 MHz, dec_clk
 
-PLL A has no second output. RGMII's TXC used to come from a 90-degree CLKOS
-(sys_clk90), and it now leaves from sys_clk edge-aligned with the data, with
-the PHY's internal transmit delay on (interface document, Timing budgets), so
-sys_clk90 is gone from the design and the LPF.
+PLL A has no second output. RGMII's TXC leaves from sys_clk edge-aligned
+with the data, and the PHY's internal transmit delay centres it (interface
+document, Timing budgets).
 
 The video ports and RGMII transmit use both edges of sys_clk, so PLL A's
 output divider is even. With a VCO of 500 MHz and CLKOP_DIV 4, sys_clk is
 high for two VCO cycles and low for two, and the divider adds no asymmetry
 of its own. Their budgets take the duty cycle of 45 to 55 % from the data
-sheet, which then covers the output path and the clock tree alone. The
-earlier setting (VCO 625 MHz, CLKOP_DIV 5) could split 2 VCO cycles high and
-3 low (40 %), which would have left RGMII transmit with 0.0 ns of hold. The
+sheet, which then covers the output path and the clock tree alone. An odd
+divider such as VCO 625 MHz with CLKOP_DIV 5 can split 2 VCO cycles high and
+3 low (40 %), which leaves RGMII transmit with 0.0 ns of hold. The
 PLL model in ``sim/cells/EHXPLLL.v`` gives every output a 50 % duty cycle,
 and the cell test checks PLL A's settings at 125 MHz with 4.0 ns high.
 
 PLL B cannot take its feedback from a 90 MHz output. With CLKOP feedback at
 90 MHz the loop needs 25 / CLKI_DIV = 90 / CLKFB_DIV, which holds only for
 CLKI_DIV = 5m and CLKFB_DIV = 18m, so the phase detector would run at 5 / m
-MHz. The earlier setting (CLKI_DIV 5, CLKFB_DIV 18, VCO 720 MHz) ran it at
-5 MHz, half the data sheet's minimum. ecppll also picks an input divider of
+MHz. CLKI_DIV 5 with CLKFB_DIV 18 (VCO 720 MHz) runs it at 5 MHz, half the
+data sheet's minimum. ecppll also picks an input divider of
 5 for 90 MHz, because it allows the phase detector down to 3.125 MHz. With the phase detector at 25 MHz or 12.5 MHz,
 the VCO must be a multiple of 90 MHz in range (450, 540, 630 or 720 MHz) and
 a whole multiple of the phase detector frequency, and only 450 MHz is both.
@@ -137,12 +136,9 @@ The CPHASE values follow the usual convention of divider minus one, and the
 phase of dec_clk against its reference does not matter because every
 crossing from dec_clk is asynchronous.
 
-With the port and net constraints taken away, nextpnr derived 125.0 and
-125.0 MHz for sys_clk and sys_clk90, and 25.0 and 90.0 MHz for PLL B's
-feedback and dec_clk, from the settings of the pin plan's stand-in, in a run
-made while PLL A still had its 90-degree output. In the routed stand-in the feedback of each PLL leaves through
-the PLL's fabric output and returns on ``JCLKFB3`` within the PLL's own
-tiles, as it did before the change.
+In the routed stand-in of the pin plan (pin plan, Results) the feedback of
+each PLL leaves through the PLL's fabric output and returns on ``JCLKFB3``
+within the PLL's own tiles.
 
 Reference jitter
 ~~~~~~~~~~~~~~~~

@@ -386,10 +386,6 @@ from the ``ROUTING`` attribute of the routed netlist.
      - PLL A unchanged. PLL B at EHXPLL_UR, CLKI from B29 over
        ``JPADDIA_PIO`` to ``JREFCLK0_4``, 6 wires. No errors or warnings,
        and every clock met
-   * - The same, ``--pack-only`` without the ``FREQUENCY NET`` lines
-     - Derived 125.0 MHz for ``sys_clk`` and ``sys_clk90``, 25.0 MHz for
-       PLL B's feedback and 90.0 MHz for ``dec_clk`` (a run made while PLL A
-       still had its 90-degree output)
    * - The full design, seed 1 (``make pnr-seed1``, commit 666973b)
      - PLL A at EHXPLL_UL and PLL B at EHXPLL_UR, each CLKI on its dedicated
        wire in 6 wires (``JREFCLK1_4`` of each PLL), every clock met
