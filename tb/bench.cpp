@@ -36,10 +36,16 @@ void Failures::summary() const {
   for (const Kind& kind : kinds_) printf("  %-28s %d\n", kind.name.c_str(), kind.count);
 }
 
-Bench::Bench(int argc, char** argv, const std::string& coverage_file)
+Bench::Bench(int argc, char** argv, const std::string& coverage_file, uint64_t random_state_seed)
     : coverage_file_(coverage_file) {
   context_.commandArgs(argc, argv);
   context_.fatalOnError(false);
+
+  // Both must be set before the model is built, which draws the values
+  if (random_state_seed != 0) {
+    context_.randReset(2);
+    context_.randSeed(int(random_state_seed & 0x7FFFFFFF));
+  }
   top_ = std::make_unique<Vtb_top>(&context_, "TOP");
 
   // Every time in the bench is an integer number of picoseconds

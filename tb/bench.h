@@ -61,7 +61,9 @@ class Observer {
 
 class Bench {
  public:
-  Bench(int argc, char** argv, const std::string& coverage_file);
+  // A nonzero random_state_seed starts every variable of the design without
+  // an initial value at a random value drawn from it, instead of zero
+  Bench(int argc, char** argv, const std::string& coverage_file, uint64_t random_state_seed = 0);
   ~Bench();
 
   Vtb_top& top() { return *top_; }

@@ -52,7 +52,7 @@ Setup default_setup(const Settings& settings) {
 }
 
 Environment::Environment(int argc, char** argv, const Setup& setup_in, const std::string& coverage_file)
-    : bench(argc, argv, coverage_file),
+    : bench(argc, argv, coverage_file, setup_in.random_state_seed),
       setup(setup_in),
       ref_clock(&bench.top().ref_clk, 25e6, 0.0),
       rgmii_clock(&bench.top().rgmii_rxc, 125e6, setup_in.rgmii_ppm, 0.0, 1234.0),
@@ -120,6 +120,10 @@ Environment::Environment(int argc, char** argv, const Setup& setup_in, const std
   top.hold_sys_pll_unlocked = 0;
   top.hold_dec_pll_unlocked = 0;
   top.pulse_rgmii_rx_reset = 0;
+  top.hold_rgmii_rxc_low = 0;
+  top.phy_mdio_enable = 0;
+  top.phy_mdio_data = 0;
+  top.phy_mdio_pull_down = 0;
 }
 
 void Environment::InternalWatch::sample(uint64_t now) {

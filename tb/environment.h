@@ -29,6 +29,8 @@ struct Setup {
   double rgmii_ppm = 37.0;
   camera_model::MergeConfig merge;
   uint64_t seed = 1;
+  // Flops and memories start at random values drawn from this seed, 0 for zeros
+  uint64_t random_state_seed = 0;
 };
 
 Setup default_setup(const Settings& settings);

@@ -33,7 +33,7 @@ void VideoMonitor::protocol(uint64_t now, const std::string& kind, const std::st
 
 void VideoMonitor::sample(uint64_t now) {
   uint8_t clock = *pins_.clock & 1;
-  if (clock && !last_clock_) edge(now);
+  if (clock && !last_clock_ && now >= observe_from_) edge(now);
   last_clock_ = clock;
 }
 

@@ -49,6 +49,9 @@ class VideoMonitor : public Observer {
   // breaks up to this time are counted instead of reported
   void excuse_until(uint64_t time) { excused_until_ = time; }
   uint64_t excused() const { return excused_; }
+  // Edges before this time are not observed at all, for a start from random
+  // flop values, where the port shows whatever its flops held before reset
+  void observe_from(uint64_t time) { observe_from_ = time; }
   bool line_valid() const { return line_valid_; }
   // Self-test: VD reads 1 at the first edge between two lines after the given time
   void tamper_gap_after(uint64_t time) { tamper_gap_after_ = time; }
@@ -65,6 +68,7 @@ class VideoMonitor : public Observer {
   ObservedLine line_;
   uint64_t edges_ = 0, lines_ = 0, frames_ = 0, last_edge_ = 0;
   uint64_t excused_until_ = 0, excused_ = 0;
+  uint64_t observe_from_ = 0;
   void protocol(uint64_t now, const std::string& kind, const std::string& text);
 
   // Lead of the frame in progress, and VD outside VLV elsewhere
