@@ -4510,6 +4510,287 @@ void test_vlan(Context& context) {
   context.account(*env);
 }
 
+// Register values after resets, table commands and lane resets
+
+uint32_t read_rx_status(Environment& env, int camera) {
+  return env.registers.read(address::mailbox(camera, address::rx_status));
+}
+
+// RESET_N low for 1 us, returning once the sys reset has ended
+uint64_t pulse_reset_n(Environment& env) {
+  Vtb_top& top = env.bench.top();
+  break_all(env, all_ports);
+  quiet_bus(env);
+  for (auto& monitor : env.monitors) monitor->excuse_until(env.bench.now() + 20 * us);
+  top.reset_n = 0;
+  env.bench.run_until(env.bench.now() + 1 * us);
+  top.reset_n = 1;
+  uint64_t end = wait_fall(env, [&] { return top.sys_rst_seen & 1; }, 20 * us, "the sys reset");
+  env.check_frame_status = true;
+  return end;
+}
+
+void test_rx_status_reset(Context& context) {
+  const Settings& s = context.settings;
+  int camera = int(s.integer("camera", 2));
+  uint64_t limit = uint64_t(s.integer("limit_us", 1500)) * us;
+
+  // A message of kind 0x45 with 56 bytes, left waiting and then released
+  {
+    auto env = context.environment(default_setup(s));
+    auto& link = *env->links[size_t(camera)];
+    env->start();
+    for (bool release : {false, true}) {
+      wait_status(*env, camera, status_bit::link_up, limit);
+      ControlMessage message;
+      message.kind = 0x45;
+      message.payload.resize(56);
+      for (size_t b = 0; b < message.payload.size(); b++) message.payload[b] = uint8_t(0x90 + b);
+      message.at_word = link.clock.word_at(double(env->bench.now())) + 150;
+      link.camera.queue_control(message);
+      if (!env->mailbox.wait_message(camera, 400 * us, 5 * us))
+        throw TestAbort(format("camera %d's message never reached its mailbox", camera));
+
+      uint32_t waiting = read_rx_status(*env, camera);
+      env->require(waiting == 0x80380045, "RX_STATUS",
+                   format("camera %d reads 0x%08x with the message waiting, expected 0x80380045", camera, waiting));
+      uint32_t released = 0;
+      if (release) {
+        env->registers.write(address::mailbox(camera, address::rx_control), 1);
+        released = read_rx_status(*env, camera);
+      }
+
+      uint64_t end = pulse_reset_n(*env);
+      uint32_t after = read_rx_status(*env, camera);
+      const char* variant = release ? "released" : "left waiting";
+      printf("camera %d message %s: RX_STATUS 0x%08x waiting", camera, variant, waiting);
+      if (release) printf(", 0x%08x released", released);
+      printf(", 0x%08x after the RESET_N pulse (sys reset ended at %s)\n", after, time_text(end).c_str());
+      env->require(after == 0, "RX_STATUS after reset",
+                   format("camera %d reads 0x%08x after a sys reset with the message %s, expected 0", camera, after,
+                          variant));
+      env->write_geometry();
+    }
+    env->print_summary();
+    context.account(*env);
+  }
+
+  // Power-up from random flop and memory values with the cameras stopped. The
+  // four mailboxes are read back to back from the first cycle after the sys reset.
+  for (long seed = 1; seed <= s.integer("random_starts", 8); seed++) {
+    Setup setup = default_setup(s);
+    setup.random_state_seed = uint64_t(seed);
+    for (auto& link : setup.links) link.clock.start_ps = 1e15;
+    auto env = context.environment(setup);
+    Vtb_top& top = env->bench.top();
+    for (auto& monitor : env->monitors) monitor->observe_from(1 * us);
+    env->bench.at(1 * us, [&top] { top.reset_n = 1; });
+    uint64_t end = wait_fall(*env, [&] { return top.sys_rst_seen & 1; }, 20 * us, "the power-up sys reset");
+    std::array<uint32_t, cameras> values{};
+    int done = 0;
+    for (int k = 0; k < cameras; k++)
+      env->registers.read_later(address::mailbox(k, address::rx_status), [&values, &done, k](uint32_t value, uint64_t) {
+        values[size_t(k)] = value;
+        done++;
+      }, end + 1);
+    env->bench.run_while([&] { return done < cameras; }, 100 * us, "the RX_STATUS reads");
+    printf("random start, seed %ld: RX_STATUS", seed);
+    for (uint32_t value : values) printf(" 0x%08x", value);
+    printf(" from the first cycle after the sys reset at %s\n", time_text(end).c_str());
+    for (int k = 0; k < cameras; k++)
+      env->require(values[size_t(k)] == 0, "RX_STATUS after power-up",
+                   format("seed %ld: camera %d reads 0x%08x after the power-up reset, expected 0", seed, k,
+                          values[size_t(k)]));
+    context.account(*env);
+  }
+}
+
+// Address table access through TABLE_INDEX, TABLE_ENTRY_LOW and HIGH and TABLE_COMMAND
+
+struct TableEntry {
+  uint32_t low = 0;
+  uint32_t high = 0;
+  bool operator==(const TableEntry& other) const { return low == other.low && high == other.high; }
+};
+
+std::string entry_text(const TableEntry& entry) { return format("0x%08x 0x%08x", entry.high, entry.low); }
+
+void table_command(Environment& env, uint32_t value) {
+  env.registers.write(address::table_command, value);
+  uint64_t end = env.bench.now() + 50 * us;
+  while (env.registers.read(address::table_command) >> 31 & 1)
+    if (env.bench.now() >= end) throw TestAbort(format("TABLE_COMMAND still busy 50 us after 0x%08x", value));
+}
+
+void write_entry_registers(Environment& env, const TableEntry& entry) {
+  env.registers.write(address::table_entry_low, entry.low);
+  env.registers.write(address::table_entry_high, entry.high);
+}
+
+TableEntry read_entry_registers(Environment& env) {
+  auto words = env.registers.read_burst(address::table_entry_low, 2);
+  return {words[0], words[1]};
+}
+
+TableEntry read_table_entry(Environment& env) {
+  table_command(env, 1);
+  return read_entry_registers(env);
+}
+
+// The table needs no camera, so every camera stays stopped and nothing is learned
+std::unique_ptr<Environment> table_environment(Context& context) {
+  Setup setup = default_setup(context.settings);
+  for (auto& link : setup.links) link.clock.start_ps = 1e15;
+  auto env = context.environment(setup);
+  env->start();
+  return env;
+}
+
+void test_table_command_values(Context& context) {
+  auto env = table_environment(context);
+
+  // A valid entry written to the registers, then command 6 at an empty index
+  const TableEntry written{0x378821E1, 0x80010AB4};
+  env->registers.write(address::table_index, 481);
+  write_entry_registers(*env, written);
+  table_command(*env, 6);
+  write_entry_registers(*env, {});
+  TableEntry entry = read_table_entry(*env);
+  printf("entry 481 after command 6 with %s in the registers: %s\n", entry_text(written).c_str(),
+         entry_text(entry).c_str());
+  env->require(entry == TableEntry{}, "TABLE_COMMAND 6",
+               format("entry 481 reads %s after command 6, expected zero", entry_text(entry).c_str()));
+
+  // Each value over a stored entry with other values in the registers. The
+  // registers must keep them, so nothing was read, and command 1 must then
+  // return the stored entry, so nothing was written.
+  const uint32_t values[] = {0, 3, 5, 6, 0x101, 0x80000002};
+  printf("%-10s %5s %-21s %-21s %-21s %-21s\n", "command", "index", "stored", "in registers", "registers after",
+         "entry after");
+  for (uint32_t i = 0; i < std::size(values); i++) {
+    uint32_t index = 600 + i;
+    const TableEntry stored{0x11220000 + i, 0x80010000 | (0x3300 + i)};
+    const TableEntry other{0xA5A50000 + i, 0x80020000 | (0x5A00 + i)};
+    env->registers.write(address::table_index, index);
+    write_entry_registers(*env, stored);
+    table_command(*env, 2);
+    write_entry_registers(*env, other);
+    table_command(*env, values[i]);
+    TableEntry registers_after = read_entry_registers(*env);
+    TableEntry entry_after = read_table_entry(*env);
+    printf("0x%08x %5u %-21s %-21s %-21s %-21s\n", values[i], index, entry_text(stored).c_str(),
+           entry_text(other).c_str(), entry_text(registers_after).c_str(), entry_text(entry_after).c_str());
+    env->require(registers_after == other, format("TABLE_COMMAND 0x%x read", values[i]),
+                 format("command 0x%08x at entry %u replaced the entry registers with %s", values[i], index,
+                        entry_text(registers_after).c_str()));
+    env->require(entry_after == stored, format("TABLE_COMMAND 0x%x write", values[i]),
+                 format("entry %u reads %s after command 0x%08x, expected the stored %s", index,
+                        entry_text(entry_after).c_str(), values[i], entry_text(stored).c_str()));
+  }
+  context.account(*env);
+}
+
+void test_table_entry_removed(Context& context) {
+  auto env = table_environment(context);
+
+  // Written valid, then written again with the valid bit clear
+  env->registers.write(address::table_index, 270);
+  write_entry_registers(*env, {0xE9CB5BED, 0x8002B687});
+  table_command(*env, 2);
+  env->registers.write(address::table_entry_high, 0x0002B687);
+  table_command(*env, 2);
+  TableEntry entry = read_table_entry(*env);
+  printf("entry 270 after a write with the valid bit clear: %s\n", entry_text(entry).c_str());
+  env->require(entry == TableEntry{}, "removed entry",
+               format("entry 270 reads %s after its removal, expected zero", entry_text(entry).c_str()));
+  context.account(*env);
+}
+
+// STATUS bit 3 while a lane is held in reset
+
+// Polls STATUS of one camera while its lane is held in reset. Only reads
+// that end before the release are judged, because their values were taken
+// in reset. Returns the reads judged.
+int searching_while_held(Environment& env, int camera, uint64_t limit, const std::string& when) {
+  Vtb_top& top = env.bench.top();
+  uint64_t end = env.bench.now() + limit;
+  int judged = 0, set = 0;
+  uint32_t first_set = 0;
+  while (top.lane_rst_seen >> camera & 1) {
+    if (env.bench.now() >= end) throw TestAbort(format("camera %d's lane still held after %s", camera, when.c_str()));
+    uint32_t status = read_camera(env, camera, address::camera_status);
+    if (!(top.lane_rst_seen >> camera & 1)) break;
+    judged++;
+    if (status & status_bit::searching && set++ == 0) first_set = status;
+  }
+  printf("camera %d %s: %d STATUS reads with the lane held, %d with bit 3 set, lane released at %s\n", camera,
+         when.c_str(), judged, set, time_text(env.bench.now()).c_str());
+  env.require(set == 0, "searching in lane reset",
+              format("camera %d %s: %d of %d reads with the lane held show bit 3, the first 0x%08x", camera,
+                     when.c_str(), set, judged, first_set));
+  return judged;
+}
+
+void test_searching_in_lane_reset(Context& context) {
+  const Settings& s = context.settings;
+  int camera = int(s.integer("camera", 2));
+  uint64_t read_after = uint64_t(s.real("read_after_us", 45.0) * 1e6);
+  uint64_t limit = uint64_t(s.integer("limit_us", 1500)) * us;
+
+  // A clock out of range keeps the lane in reset for good
+  for (double ppm : s.list("bad_ppm", {66666.667, -66666.667})) {
+    Setup setup = default_setup(s);
+    setup.links[size_t(camera)].clock.crystal_ppm = ppm;
+    setup.links[size_t(camera)].clock.drift_ppm_per_ms = 0.0;
+    double lane_hz = 150e6 * (1.0 + ppm * 1e-6);
+    double expected = 2048.0 * (lane_hz / 16.0) / 125e6;
+    auto env = context.environment(setup);
+    env->start();
+    uint64_t clock_start = uint64_t(setup.links[size_t(camera)].clock.start_ps);
+    env->bench.run_until(std::max(env->bench.now(), clock_start + read_after));
+    for (int read = 0; read < 3; read++) {
+      uint64_t at = env->bench.now();
+      uint32_t status = read_camera(*env, camera, address::camera_status);
+      uint32_t alignment = read_camera(*env, camera, address::alignment);
+      printf("lane clock %.3f MHz, %.1f us after it started: STATUS 0x%08x, ALIGNMENT 0x%08x\n", lane_hz / 1e6,
+             (at - clock_start) / 1e6, status, alignment);
+      env->require(std::fabs(double(address::high(status)) - expected) <= 1.0 && !(status & status_bit::clock_good),
+                   "clock count", format("camera %d reads %u, clock good %d at %.3f MHz, expected %.2f and not good",
+                                         camera, address::high(status), bool(status & status_bit::clock_good),
+                                         lane_hz / 1e6, expected));
+      env->require(alignment == 0, "alignment",
+                   format("camera %d ALIGNMENT 0x%08x with its lane in reset", camera, alignment));
+      env->require(!(status & status_bit::searching), "searching in lane reset",
+                   format("camera %d STATUS 0x%08x with a %.3f MHz lane clock shows bit 3", camera, status,
+                          lane_hz / 1e6));
+      env->bench.run_until(env->bench.now() + 20 * us);
+    }
+    env->print_summary();
+    context.account(*env);
+  }
+
+  // A good clock, from power-up to its lane release and again as it returns after a stop
+  auto env = context.environment(default_setup(s));
+  Vtb_top& top = env->bench.top();
+  env->bench.at(1 * us, [&top] { top.reset_n = 1; });
+  wait_fall(*env, [&] { return top.sys_rst_seen & 1; }, 20 * us, "the power-up sys reset");
+  int judged = searching_while_held(*env, camera, 100 * us, "after power-up");
+  env->require(judged > 0, "bench", "no read of STATUS ended before the lane release after power-up");
+  env->write_geometry();
+
+  wait_status(*env, camera, status_bit::link_up, limit);
+  double stop = double(env->bench.now()) + 5e6;
+  double stopped = s.real("stop_us", 60.0) * 1e6;
+  env->camera_pins[size_t(camera)]->add_dropout(stop, stopped);
+  env->checks[size_t(camera)]->expect_break(uint64_t(stop), 2000 * us);
+  env->bench.run_while([&] { return !(top.lane_rst_seen >> camera & 1); }, 20 * us, "the lane reset at the stop");
+  env->bench.run_until(uint64_t(stop + stopped));
+  judged = searching_while_held(*env, camera, 100 * us, "as its clock returns");
+  env->require(judged > 0, "bench", "no read of STATUS ended before the lane release after the clock returned");
+  env->print_summary();
+  context.account(*env);
+}
+
 const std::map<std::string, std::function<void(Context&)>> registry = {
     {"clean", test_clean},
     {"random_errors", test_clean},
@@ -4554,6 +4835,10 @@ const std::map<std::string, std::function<void(Context&)>> registry = {
     {"timestamps", test_timestamps},
     {"timestamp_breaks", test_timestamp_breaks},
     {"vlan", test_vlan},
+    {"rx_status_reset", test_rx_status_reset},
+    {"table_command_values", test_table_command_values},
+    {"table_entry_removed", test_table_entry_removed},
+    {"searching_in_lane_reset", test_searching_in_lane_reset},
 };
 
 }  // namespace

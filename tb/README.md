@@ -31,6 +31,15 @@ read data, 32-bit words), reads MISO just before each rising SCK edge, and
 serves queued transfers in order. After reset the bench writes the blank-frame
 geometry to the short frames of the test and reads it back.
 
+A test can start the design from random flop and memory values
+(`Setup::random_state_seed`). The bench then sets the Verilator runtime to
+random initial values with that seed (`randReset(2)` and `randSeed`) before
+it builds the model, and every variable without an initial value of its own
+is drawn from it. Verilator still starts at zero the variables that hold a
+submodule's output ports after inlining, so a random start does not reach
+every flop. Before the reset the video ports show whatever their flops held,
+so the monitors of such a test observe only from 1 us (`observe_from`).
+
 ## What is checked
 
 A `VideoMonitor` per port samples VFV, VLV, VFLAG and VD on the rising edge
@@ -294,6 +303,10 @@ different sensor phases.
 | `timestamps` | Crystals at +200, -200, +25 and -80 ppm, camera 2's pair 0 and camera 3's pairs 1 to 3 late by 12.4 UIs. One line 0 of every camera placed with its header at offset 237 of block 63 (arrival word 7,727, LR-01), in matrices 11 to 14, by the camera's sensor phase and a short Ethernet frame ahead of the line. TIME_COUNT read after the reset, loaded with 0x0000_1234_5678_0000 under video after two exact frames and read again. FRAME registers read after every VFV rise of ports 0 and 3 | Every frame's words as above; each placed line 0 judged VALID against its pin time, some frame RELOADED across the load, the reads of TIME_COUNT inside the bench's count, at least four line 0 stamps and one blank frame on every port, every port exact and unflagged | 1,111 us | 32 s |
 | `timestamp_breaks` | LR-03: camera 0 loses the line 0 of a frame to an uncorrectable header and later gets 8 bad headers in a row (headers 40 to 47 of a matrix), which start a new alignment search; cameras 1 and 2 stop for 60 us with their lane's mark toggle at 0 and at 1, in mid-frame; camera 3's dec path is reset 3 us before a matrix start reaches the pins, so the lane FIFO holds that start while the dec side is held, for 20 us | Every frame's words as above through each break; camera 0 shows a frame without line 0 and the bridge and the reference both search again; the frame after one of the relocks is joined after its line 0 and carries NO_LINE0; every port shows at least two valid line 0 stamps after its break and is exact at the end | 1,511 us | 35 s |
 | `vlan` | 100 Mb/s of Ethernet on every camera, 64- and 1,518-byte frames in turn, with every camera's VLAN on (VIDs 101, 202, 303 and 404, PCPs 1, 3, 5 and 7); VLAN_TAG written with VID 0 and 4,095. Downstream: a 64-byte tagged broadcast, a 1,522-byte tagged unicast, unicast to a camera outside the VID, unknown unicast and multicast inside a VID, VIDs 999 and 4,095, untagged and priority-tagged frames, and a 1,523-byte tagged frame. A tagged frame from camera 0. Then, with downstream frames of both settings on the wire, cameras 1 and 3 turned off and camera 2 moved to VID 222 with PCP 6. Downstream again with the cameras mixed (LR-02: priority-tagged frames of 64 and 1,522 bytes, untagged unicast to a camera that is on), and tagged frames from cameras 3 (off) and 2 (on) | VLAN_TAG reads back with the enable cleared for VID 0 and 4,095. Every upstream frame tagged or not as its camera's VLAN_TAG says when it left, with 1,522-byte frames on RGMII; the tagged frames of cameras 0 and 2 never leave and VLAN_EVENTS counts one each, camera 3's leaves unchanged. Every camera gets exactly the untagged, padded frames that its VID and the address rules give, and the counter table, MAC_VLAN_DROPS included, matches. Every port exact | 1,895 us | 41 s |
+| `rx_status_reset` | Camera 2 sends one control message of kind 0x45 with 56 bytes, the host reads RX_STATUS and leaves the message waiting, and RESET_N is held low for 1 us. Once the link is up again a second such message is read and released through RX_CONTROL before the same reset. Then eight power-ups from random flop and memory values (`random_starts`, seeds 1 to 8) with the cameras stopped | RX_STATUS reads 0x80380045 with each message waiting and 0 in the first read after each sys reset. After each random power-up, RX_STATUS of all four mailboxes reads 0, read back to back from the first sys_clk cycle after the reset | 937 us | 14 s |
+| `table_command_values` | Cameras stopped, so nothing is learned. TABLE_COMMAND 6 at the empty entry 481 with a valid entry (0x80010AB4, 0x378821E1) in TABLE_ENTRY_HIGH and LOW. Then at entries 600 to 605 an entry stored with command 2, other values written to the entry registers and TABLE_COMMAND 0, 3, 5, 6, 0x101 and 0x80000002 in turn | Entry 481 reads zero. After each of the other values the entry registers still hold what was written, and command 1 returns the stored entry | 619 us | 13 s |
+| `table_entry_removed` | Cameras stopped. Entry 270 written valid (0x8002B687, 0xE9CB5BED), then written again with TABLE_ENTRY_HIGH 0x0002B687, whose valid bit is clear | Command 1 returns zero in both entry registers | 115 us | 3 s |
+| `searching_in_lane_reset` | Camera 2's lane clock at 160 MHz and then at 140 MHz (a forwarded clock of 320 and 280 MHz), each from power-up. Then a good clock from power-up, which stops for 60 us once the link is up | With the clock out of range, STATUS and ALIGNMENT are read 45, 78 and 111 us after the clock starts. The count must be within one edge of 163.84 or 143.36, with clock good, ALIGNMENT and STATUS bit 3 all clear. With the good clock, STATUS is read from the end of the power-up reset, and again from the clock's return, until the lane is released. Every read that ends while the lane is held in reset must show bit 3 clear, and at least one must end there each time | 583 us | 16 s |
 | `lost_lines_latency` | Three lines lost in a row before a line whose header is at offset 232 of block 62 (the worst pixel 0 after lost lines in the specification's search), on every camera in its own matrix (16 to 19), with a 1,518-byte Ethernet frame ahead of each of the four lines before the run. The run's headers are made uncorrectable with twelve symbol errors each (not in CI) | Every port exact, three substitutes on each, the reference's three uncorrectable codewords, and the line after the run within 150 us, printed beside the bounds of 144.7 us (pixel 0) and 148.6 us (any pixel) | 1,595 us | 36 s |
 | `switch_latency` | The first line after the switch from blank frames, headed at offset 186 of block 46 (worst pixel 1,927), on every camera. Every earlier video header is made uncorrectable, and the camera starts so that the line commits `lead_ns` after a blank line's VLV rises. The blank lines run from the sys reset, and a first short run finds them (not in CI) | The placed line is the first the port shows, within 150 us, printed beside the 145.2 us bound with the time from the commit to its pixel 0 | 1,646 us | 67 s |
 | `recovery_worst` | Camera 1 with full blanking (8 active and 64 blank lines) and pairs skewed by 0, 1, 5 and 12 UIs returns so that the last active line of frame 2 is just lost: a first run finds when the aligner finishes after a return, and the second moves the return by whole link frames so that it finishes `margin_us` after the matrix with that line's header starts. 100 Mb/s of Ethernet on every camera (not in CI) | The first real line after the return is line 0 of the next frame, within 2 ms of the clock's return, printed beside the 1.89 ms bound; the other three ports never leave the exact state and flag nothing, and their Ethernet is as in `ethernet_upstream` | 8,464 us | 146 s |
@@ -307,7 +320,11 @@ on a quieter machine, in which the whole CI set of 24 tests took 4.5 minutes
 with `JOBS=2` and 8.9 minutes of processor time. The rows of `timestamps`,
 `timestamp_breaks` and `vlan` come from a run of the CI set with `JOBS=4`, in
 which the 38 tests took 5.4 minutes and 19.6 minutes of processor time, 109 s
-of it in those three.
+of it in those three. The rows of `rx_status_reset`,
+`table_command_values`, `table_entry_removed` and `searching_in_lane_reset`
+come from a run of the CI set with `JOBS=4` in which the 43 tests took 3.6
+minutes and 14.1 minutes of processor time, and those four 45 s of wall time
+between them.
 
 In `reset_each` the sys and dec resets come from the PLL lock pins, which the
 wrapper `tb/tb_top.sv` pulls low for 2 us, and the rgmii_rx reset from its
