@@ -260,12 +260,14 @@ module control_upstream (
 
   always_ff @(posedge sys_clk)
     if (sys_rst) begin
-      state         <= EMPTY;
-      arriving      <= 1'b0;
-      caught        <= 1'b0;
-      landed        <= 1'b0;
-      fetch_more    <= 1'b0;
-      message_valid <= 1'b0;
+      state          <= EMPTY;
+      arriving       <= 1'b0;
+      caught         <= 1'b0;
+      landed         <= 1'b0;
+      fetch_more     <= 1'b0;
+      message_valid  <= 1'b0;
+      message_kind   <= '0;
+      message_length <= '0;
     end else begin
       arriving <= fifo_read;
       caught   <= arriving;

@@ -21,8 +21,12 @@ all: test
 
 test: $(TESTS)
 
+# The mailbox bench starts every flop without a reset at a random value, so
+# its power-up check sees what a reset leaves behind
+RUN_ARGS_control_upstream := +verilator+rand+reset+2
+
 $(TESTS): %: $(BUILD)/%/Vtb
-	$<
+	$< $(RUN_ARGS_$*)
 
 $(BUILD)/eth_upstream/Vtb: tb_eth_upstream.sv $(HELP) $(CRC) $(CDC) $(RTL)/eth_upstream.sv
 	mkdir -p $(@D)

@@ -418,6 +418,9 @@ module tb_control_upstream;
     set_sys_reset(1'b0);
     #1ps;
     check(!message_valid, "sys reset: the waiting message is gone after the reset");
+    check(message_kind == '0 && message_length == '0,
+          $sformatf("sys reset: RX_STATUS keeps kind 0x%02h and length %0d of the message before it",
+                    message_kind, message_length));
     host_run = 1'b1;
     traffic(10);
     settle(1ms);
@@ -507,6 +510,8 @@ module tb_control_upstream;
     #(100ns);
     @(negedge dec_clk) dec_rst = 1'b0;
     @(negedge sys_clk) sys_rst = 1'b0;
+    check(message_kind == '0 && message_length == '0,
+          $sformatf("power-up reset: kind 0x%02h and length %0d, zero expected", message_kind, message_length));
     #(1us);
     stream_run = 1'b1;
 
