@@ -127,8 +127,8 @@ module spi_regs (
   // global registers reach 0x1B, and camera blocks 0x1D
   localparam int REGISTERS              = 30;
 
-  localparam logic [1:0] TABLE_COMMAND_READ  = 2'd1;
-  localparam logic [1:0] TABLE_COMMAND_WRITE = 2'd2;
+  localparam logic [31:0] TABLE_COMMAND_READ  = 32'd1;
+  localparam logic [31:0] TABLE_COMMAND_WRITE = 32'd2;
 
   // SPI. Addresses are byte addresses of 32-bit registers, and the two low
   // bits are ignored.
@@ -437,8 +437,8 @@ module spi_regs (
           6'(REG_TABLE_ENTRY_LOW):  table_entry_low  <= write_data;
           6'(REG_TABLE_ENTRY_HIGH): table_entry_high <= write_data & 32'h8013_FFFF;
           6'(REG_TABLE_COMMAND):
-            if (write_data[1:0] == TABLE_COMMAND_READ || write_data[1:0] == TABLE_COMMAND_WRITE) begin
-              table_reading <= write_data[1:0] == TABLE_COMMAND_READ;
+            if (write_data == TABLE_COMMAND_READ || write_data == TABLE_COMMAND_WRITE) begin
+              table_reading <= write_data == TABLE_COMMAND_READ;
               table_state   <= TABLE_ISSUE;
             end
           default: ;

@@ -338,6 +338,33 @@ module tb_spi_regs;
     read_register(16'h002C, value);
     check(value == 32'hA5C3_0F96, "write cut by CS_N took effect");
 
+    // address table access, where only the values 1 and 2 are commands
+    write_register(16'h0060, 32'd481);
+    write_register(16'h0064, 32'h3788_21E1);
+    write_register(16'h0068, 32'h8001_0AB4);
+    table_reads  = 0;
+    table_writes = 0;
+    foreach (ignored_commands[index]) begin
+      write_register(16'h006C, ignored_commands[index]);
+      read_register(16'h006C, value);
+      check(value == '0, $sformatf("TABLE_COMMAND %08h left busy %08h", ignored_commands[index], value));
+    end
+    check(table_reads == 0 && table_writes == 0,
+          $sformatf("ignored table commands gave %0d reads and %0d writes", table_reads, table_writes));
+    read_burst(16'h0060, 3, words);
+    check(words.size() == 3 && words[0] == 32'd481 && words[1] == 32'h3788_21E1 && words[2] == 32'h8001_0AB4,
+          "ignored table commands changed the index or entry registers");
+    write_register(16'h006C, 32'd2);
+    check(table_writes == 1 && table_reads == 0 && table_index == 10'd481 &&
+          table_write_entry == {1'b1, 1'b0, 2'd1, 48'h0AB4_3788_21E1},
+          $sformatf("table write: %0d writes, index %0d, entry %013h", table_writes, table_index,
+                    table_write_entry));
+    table_read_entry = {1'b1, 1'b1, 2'd2, 48'h1234_5678_9ABC};
+    write_register(16'h006C, 32'd1);
+    read_burst(16'h0064, 3, words);
+    check(table_reads == 1 && table_writes == 1 && words.size() == 3 && words[0] == 32'h5678_9ABC &&
+          words[1] == 32'h8012_1234 && words[2] == '0, "table read");
+
     // soft resets, held until cleared
     write_register(16'h0010, 32'hFFFF_FFFF);
     #100000.0;
@@ -491,6 +518,16 @@ module tb_spi_regs;
     $display("spi_regs: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "spi_regs test failed");
     $finish;
+  end
+
+  // Table requests seen by the address table
+  int table_reads = 0, table_writes = 0;
+  logic [31:0] ignored_commands[] = '{32'd0, 32'd3, 32'd5, 32'd6, 32'h0000_0101, 32'h0000_0102,
+                                      32'h8000_0001, 32'h4000_0002, 32'hFFFF_FFFE};
+
+  always @(posedge sys_clk) begin
+    if (table_read)  table_reads++;
+    if (table_write) table_writes++;
   end
 
   // Raise link up on camera 3 so that its event lands with the clear strobe
