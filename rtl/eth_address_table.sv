@@ -181,21 +181,30 @@ module eth_address_table #(
     end
 
   // Host read and write
+  logic host_take;
+
+  assign host_take = !host_busy && (host_read || host_write);
+
+  // A write with the valid bit clear stores zero, as the sweep's removal
+  // does. These flops have no reset, so the clear maps onto their own
+  // synchronous reset instead of a gate per bit.
+  always_ff @(posedge clk)
+    if (host_take)
+      host_entry <= host_write_entry[51] ? host_write_entry : '0;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       host_read_pending  <= 1'b0;
       host_write_pending <= 1'b0;
       host_busy          <= 1'b0;
       host_target        <= '0;
-      host_entry         <= '0;
       host_read_entry    <= '0;
     end else begin
-      if (!host_busy && (host_read || host_write)) begin
+      if (host_take) begin
         host_busy          <= 1'b1;
         host_read_pending  <= host_read && !host_write;
         host_write_pending <= host_write;
         host_target        <= host_index;
-        host_entry         <= host_write_entry;
       end
 
       if (grant_host_write) begin

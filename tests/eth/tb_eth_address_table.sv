@@ -563,10 +563,14 @@ module tb_eth_address_table;
     check(entry == entry_of(1, 0, 3, B), $sformatf("%s: host read back %013h", NAME, entry));
     host_write_index(fold(B), entry_of(0, 0, 3, B));
     expect_lookup(B, 4'b1111, 1'b1, "host-cleared entry");
+    host_read_index(fold(B), entry);
+    check(entry == '0, $sformatf("%s: entry removed by the host read back %013h", NAME, entry));
+    host_write_index(777, 52'hD_A5A5_1234_5678);
+    host_read_index(777, entry);
+    check(entry == 52'hD_A5A5_1234_5678, $sformatf("%s: index 777 read back %013h", NAME, entry));
     host_write_index(777, 52'h5_A5A5_1234_5678);
     host_read_index(777, entry);
-    check(entry == 52'h5_A5A5_1234_5678, $sformatf("%s: index 777 read back %013h", NAME, entry));
-    host_write_index(777, '0);
+    check(entry == '0, $sformatf("%s: index 777 written with its valid bit clear read back %013h", NAME, entry));
 
     // ageing: C is left alone, D refreshed
     learn(C, 0);
