@@ -229,7 +229,7 @@ module lane_capture #(
   always_comb begin
     status.aligned       = tracking;
     status.locked        = locked;
-    status.searching     = !tracking;
+    status.searching     = mode == SEARCH || mode == DESKEW;
     status.header_errors = header_errors;
     status.searches      = searches;
     status.delay_tap     = tap;

@@ -319,6 +319,12 @@ module lane_capture_tb;
       break_due = 1'b1;
     end
 
+  // A lane held in reset runs no search, though its clock may run
+  int searching_in_reset = 0;
+
+  always @(posedge lane_clk)
+    if (lane_rst === 1'b1 && status.searching !== 1'b0) searching_in_reset++;
+
   // utilities
   realtime aligned_at;
 
@@ -686,6 +692,8 @@ module lane_capture_tb;
 
     endcase
 
+    if (searching_in_reset != 0)
+      fail($sformatf("search in progress on %0d lane cycles of the lane reset", searching_in_reset));
     if (test != SWEEP && beats_checked < 1000)
       fail($sformatf("only %0d beats checked", beats_checked));
     // A sweep run ends soon after lock, so it sees a single mark
