@@ -734,8 +734,10 @@ Stale status
 At the top level the lane side pushes its status every 256 lane_clk cycles
 and the dec side every 256 dec_clk cycles. The register block keeps the last push, and the
 stale bit of that side rises once no push has arrived for 8,192 sys_clk
-cycles (65.5 us). A read never waits for a camera, so every register of a
-camera whose clock has stopped returns its last pushed value at once, with
+cycles (65.5 us). After a sys reset both stale bits are set and the pushed
+fields read zero until the first push after the reset arrives. A read never
+waits for a camera, so every register of a camera whose clock has stopped
+returns its last pushed value at once, with
 STATUS bits 4 and 5 telling which values have stopped moving. The register
 testbench stops camera 1's lane and dec clocks, changes their status behind
 the stopped push and reads the whole block, singly and in a burst, before and

@@ -43,17 +43,21 @@ module status_push #(
   logic toggle_sync, toggle_seen;
   logic [$clog2(STALE_CYCLES+1)-1:0] age;
 
+  // No reset here: a toggle from before a destination reset would otherwise
+  // pass for a push after it and bring back the snapshot that the reset
+  // cleared, with stale low, even from a stopped source clock.
   sync_bit u_toggle_sync (
-    .clk (dest_clk), .rst (dest_rst), .in (toggle), .out (toggle_sync)
+    .clk (dest_clk), .rst (1'b0), .in (toggle), .out (toggle_sync)
   );
+
+  always_ff @(posedge dest_clk)
+    toggle_seen <= toggle_sync;
 
   always_ff @(posedge dest_clk or posedge dest_rst)
     if (dest_rst) begin
-      toggle_seen <= 1'b0;
       dest_status <= '0;
       age         <= STALE_CYCLES[$clog2(STALE_CYCLES+1)-1:0];
     end else if (toggle_sync != toggle_seen) begin
-      toggle_seen <= toggle_sync;
       dest_status <= held;
       age         <= '0;
     end else if (age != STALE_CYCLES[$clog2(STALE_CYCLES+1)-1:0]) begin

@@ -508,6 +508,31 @@ module tb_spi_regs;
     read_register(16'h002C, value);
     check(value == '0, $sformatf("frame begun in reset was not ignored: scratch %08h", value));
 
+    // Camera 1 with its clocks stopped across a sys reset. Its last snapshots
+    // were taken before the reset, and no push follows it, so its lane and
+    // dec values read zero and stale until the clocks return.
+    do begin
+      camera_clocks_run = 1'b1;
+      wait (u_lane_push.toggle && u_dec_push.toggle);
+      camera_clocks_run = 1'b0;
+      #20000.0;
+    end while (!(u_lane_push.toggle && u_dec_push.toggle));
+    #200000.0;
+    sys_rst = 1'b1;
+    #50000.0;
+    @(negedge sys_clk) sys_rst = 1'b0;
+    #1000000.0;
+    read_register(16'h1100, value);
+    check(value[4] && value[5], $sformatf("camera 1 status %08h after a sys reset with its clocks stopped", value));
+    read_register(16'h1110, value);
+    check(value == '0, $sformatf("camera 1 BEATS %08h after a sys reset with its clocks stopped", value));
+    check(lane_status[1] == '0 && dec_status[1] == '0 && lane_stale[1] && dec_stale[1],
+          "camera 1 shows status from before the sys reset");
+    camera_clocks_run = 1'b1;
+    #20000000.0;
+    check(!lane_stale[1] && !dec_stale[1] && lane_status[1] == lane_source[1] && dec_status[1] == dec_source[1],
+          "camera 1 not updated after a sys reset once its clocks return");
+
     // slower SCK at another phase
     sck_half = 61300.0;
     read_register(16'h1010, value);
