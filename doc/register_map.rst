@@ -347,8 +347,9 @@ its event and stays set until the host clears it through IRQ_CLEAR.
    * - 4k + 2
      - Frame status: a frame ended with its status set after a frame that
        ended good. A run of bad frames, such as blank frames during a
-       dropout, gives one event. After a reset the frame before counts as
-       good, so the end of the first blank frame is an event
+       dropout, gives one event. After a sys reset or the camera's sys soft
+       reset the frame before counts as good, so the end of the first blank
+       frame is an event
    * - 4k + 3
      - Uncorrectable: the pushed count of uncorrectable codewords changed.
        The first push after a reset, and a count that a dec reset returned to
@@ -480,8 +481,10 @@ that stops is seen within one window wherever in the window it stops.
 
 A crystal tolerance of 100 ppm (an assumed figure) moves the lane count by
 0.015 edges. The window phase and the synchronizer move it by one edge, so a
-good lane clock reads 153 or 154. 100 MHz reads 102 or 103 and a stopped
-clock 0, both far outside the range. The clock monitor testbench reads
+good lane clock reads 153 or 154. The window in which the lane is released
+reads 151 to 153, because the edge-clock synchronization stops the lane
+clock for 24 sys_clk cycles (192 ns, 1.8 counted edges). 100 MHz reads 102
+or 103 and a stopped clock 0, both far outside the range. The clock monitor testbench reads
 150 MHz at nominal and at plus and minus 100 ppm as good, and 100, 140 and
 160 MHz and a stopped clock as bad.
 

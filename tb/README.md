@@ -272,7 +272,7 @@ different sensor phases.
 | `pair_skew` | DR-05: pairs skewed by fractions of a UI, by whole UIs up to 12, and both | Every port exact; taps, slips, deskew, searches and undecided samples printed, also when a camera never comes up | 571 us | 12 s |
 | `pair_skew_first` | DR-05: one or three pairs 12.4 UIs behind the others, pair 0 earliest. Cameras 1 and 3 start at the lane clock phase that needs four lane cycles of deskew, cameras 0 and 2 at the one that needs three | As `pair_skew` | 571 us | 13 s |
 | `pair_skew_last` | As `pair_skew_first`, with pair 0 latest | As `pair_skew` | 571 us | 11 s |
-| `narrow_eye` | A 29-tap eye on every camera (setup and hold 470.833 ps, from the lane budget's setup, hold, jitter and interference), with camera 1's four pairs 0.3 UI (20 taps) late, the phase at which the lane sweep finds no start tap inside the eye (`runs/lane_training_sweep.md`) | Every camera up in STATUS, every port exact and unflagged, and every tap in DELAY_TAPS within 2 taps of the centre of an eye copy that lies whole inside taps 0 to 127. The eye copies come from the bench's own pin timing. `centre_offset=N` moves every expected centre by N taps, so the check must then fail | 1,323 us (camera 1 never comes up on the present aligner); 650 us with camera 1 at 0.36 UI | 36 s; 18 s |
+| `narrow_eye` | A 29-tap eye on every camera (setup and hold 470.833 ps, from the lane budget's setup, hold, jitter and interference), with camera 1's four pairs 0.3 UI (20 taps) late, the phase at which the lane sweep finds no start tap inside the eye (`runs/lane_training_sweep.md`) | Every camera up in STATUS, every port exact and unflagged, and every tap in DELAY_TAPS within 2 taps of the centre of an eye copy that lies whole inside taps 0 to 127. The eye copies come from the bench's own pin timing. `centre_offset=N` moves every expected centre by N taps, so the check must then fail | 650 us | 11 s |
 | `dropout` | DR-02: camera 1 stops for 60 us, starting at the middle byte of a video line | Port 1 correct or flagged, then exact again; ports 0, 2 and 3 identical, cycle for cycle, to a run without the dropout | 2 x 1,541 us | 143 s |
 | `uncorrectable_then_container` | DR-03: a 513-symbol burst makes block n the only uncorrectable one, where block n holds a header and a video container starts in block n + 1; 100 Mb/s of upstream Ethernet | The reference sees one uncorrectable codeword and one hunt, that line leaves exact and unflagged | 1,475 us | 70 s |
 | `clock_monitor` | DR-04: lane clocks at +200 and -200 ppm (two crystals at 100 ppm each, opposite), 100 MHz and stopped | Window counts within one edge of the expected value, clock good, links and blank frames | 649 us | 39 s |
