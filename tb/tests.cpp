@@ -4791,6 +4791,244 @@ void test_searching_in_lane_reset(Context& context) {
   context.account(*env);
 }
 
+// Pushed status after a sys reset
+
+// Register reads queued back to back from the first sys_clk cycle after a
+// sys reset, each one frame of `words` registers
+struct ReadAfterReset {
+  uint16_t address;
+  int words = 1;
+  std::vector<uint32_t> values;
+  uint64_t end = 0;
+};
+
+void reads_after_reset(Environment& env, uint64_t reset_end, std::vector<ReadAfterReset>& reads) {
+  env.check_frame_status = false;
+  size_t done = 0;
+  uint64_t first_start = 0;
+  for (size_t i = 0; i < reads.size(); i++) {
+    env.spi.queue(Registers::read_frame(reads[i].address, reads[i].words),
+                  [&env, &reads, &done, &first_start, i](const std::vector<bool>& in, uint64_t end) {
+                    if (i == 0) first_start = env.spi.last_start();
+                    for (int word = 0; word < reads[i].words; word++) {
+                      uint32_t value = 0;
+                      for (size_t bit = 32 + 32 * size_t(word); bit < 64 + 32 * size_t(word); bit++)
+                        value = value << 1 | uint32_t(in[bit]);
+                      reads[i].values.push_back(value);
+                    }
+                    reads[i].end = end;
+                    done++;
+                  },
+                  i == 0 ? reset_end + 1 : 0);
+  }
+  env.bench.run_while([&] { return done < reads.size(); }, 400 * us, "the reads after the sys reset");
+  env.require(first_start == reset_end + 1, "bench", "the first read after the sys reset did not start at once");
+  env.check_frame_status = true;
+}
+
+double us_after(uint64_t time, uint64_t reset_end) { return (double(time) - double(reset_end)) / 1e6; }
+
+void test_stale_status_reset(Context& context) {
+  const Settings& s = context.settings;
+  uint64_t limit = uint64_t(s.integer("limit_us", 1500)) * us;
+  int stops = int(s.integer("stops", 4));
+  double step = s.real("stop_step_us", 0.8533) * 1e6;
+  const uint64_t period = 260 * us;
+  CheckTamper tamper(s);
+  auto env = context.environment(default_setup(s));
+  env->start();
+  env->run_exact_frames(all_ports, 1, limit);
+
+  // Dec push with every clock running. After a sys reset the lanes wait for
+  // a good clock window (16.4 us) and a matrix then takes 55 us to land, so
+  // no codeword is decoded in the first 70 us and every CODEWORDS read must
+  // show 0, whether it is the reset value or the first push.
+  std::array<uint32_t, cameras> codewords_before{};
+  for (int k = 0; k < cameras; k++) codewords_before[size_t(k)] = read_camera(*env, k, address::codewords);
+  uint64_t end = pulse_reset_n(*env);
+  std::vector<ReadAfterReset> reads;
+  for (int k = 0; k < cameras; k++) reads.push_back({address::camera(k, address::codewords)});
+  for (int k = 0; k < cameras; k++) reads.push_back({address::camera(k, address::camera_status)});
+  reads_after_reset(*env, end, reads);
+  printf("RESET_N pulse with every clock running, sys reset ended at %s\n", time_text(end).c_str());
+  printf("%-6s %12s %12s %9s %10s %9s\n", "camera", "CODEWORDS", "after", "read end", "STATUS", "read end");
+  for (int k = 0; k < cameras; k++) {
+    const auto& codewords_read = reads[size_t(k)];
+    const auto& status_read = reads[size_t(cameras + k)];
+    uint32_t codewords = codewords_read.values[0];
+    if (tamper.hit("codewords_after_reset")) codewords = codewords_before[size_t(k)];
+    uint32_t status = status_read.values[0];
+    printf("%-6d %12u %12u %6.1f us 0x%08x %6.1f us\n", k, codewords_before[size_t(k)], codewords,
+           us_after(codewords_read.end, end), status, us_after(status_read.end, end));
+    if (codewords_before[size_t(k)] == 0) throw TestAbort(format("camera %d decoded nothing before the reset", k));
+    if (codewords_read.end > end + 70 * us) throw TestAbort("the CODEWORDS reads ended too late after the reset");
+    env->require(codewords == 0, "dec push after reset",
+                 format("camera %d CODEWORDS reads %u %.1f us after the sys reset (%u before it), expected 0", k,
+                        codewords, us_after(codewords_read.end, end), codewords_before[size_t(k)]));
+    env->require(!(status & status_bit::dec_stale), "dec push after reset",
+                 format("camera %d STATUS 0x%08x shows the dec stale bit %.1f us after the sys reset, with dec_clk "
+                        "running",
+                        k, status, us_after(status_read.end, end)));
+  }
+  env->write_geometry();
+  recover(*env, all_ports, "RESET_N pulse");
+
+  // Lane push with the clock stopped. Every camera stops `stops` times and
+  // its clock runs 128 lane cycles (half a push interval) between stops, so
+  // the stops fall in both halves of the push toggle's period whatever its
+  // phase. The first stop comes from a linked camera.
+  std::array<std::vector<uint32_t>, cameras> linked{};
+  for (int k = 0; k < cameras; k++) {
+    linked[size_t(k)] = env->registers.read_burst(address::camera(k, 0), 5);
+    if (!(linked[size_t(k)][0] & status_bit::aligned) || linked[size_t(k)][4] == 0)
+      throw TestAbort(format("camera %d is not aligned and counting beats before its stop", k));
+  }
+  uint64_t base = env->bench.now() + 5 * us;
+  std::vector<uint64_t> stop_times, resume_times;
+  for (int j = 0; j < stops; j++) {
+    resume_times.push_back(base + uint64_t(j) * period);
+    stop_times.push_back(j == 0 ? base : resume_times.back() + uint64_t(step));
+  }
+  for (int k = 0; k < cameras; k++) {
+    for (int j = 0; j < stops; j++) {
+      double next = j + 1 < stops ? double(resume_times[size_t(j + 1)]) : double(base) + 1e12;
+      env->camera_pins[size_t(k)]->add_dropout(double(stop_times[size_t(j)]), next - double(stop_times[size_t(j)]));
+    }
+    env->checks[size_t(k)]->expect_break(base, 1000 * ps_per_ms);
+  }
+
+  printf("STATUS linked, stopped for 66 us and after the sys reset, then the other lane fields after the reset\n");
+  printf("%-4s %-6s %10s %10s %10s %10s %10s %11s %10s\n", "stop", "camera", "linked", "stopped", "after",
+         "ALIGNMENT", "DELAY_TAPS", "SLIP_DESKEW", "BEATS");
+  for (int j = 0; j < stops; j++) {
+    env->bench.run_until(stop_times[size_t(j)] + 66 * us);
+    std::array<uint32_t, cameras> stopped{};
+    for (int k = 0; k < cameras; k++) {
+      stopped[size_t(k)] = read_camera(*env, k, address::camera_status);
+      if (!(stopped[size_t(k)] & status_bit::lane_stale))
+        throw TestAbort(format("camera %d shows no lane stale bit 66 us after its clock stopped", k));
+    }
+
+    end = pulse_reset_n(*env);
+    reads.clear();
+    for (int k = 0; k < cameras; k++) reads.push_back({address::camera(k, address::camera_status)});
+    for (int k = 0; k < cameras; k++) reads.push_back({address::camera(k, address::alignment), 4});
+    reads_after_reset(*env, end, reads);
+
+    for (int k = 0; k < cameras; k++) {
+      uint32_t status = reads[size_t(k)].values[0];
+      const auto& fields = reads[size_t(cameras + k)].values;
+      std::string linked_status = j == 0 ? format("0x%08x", linked[size_t(k)][0]) : "-";
+      printf("%-4d %-6d %10s 0x%08x 0x%08x 0x%08x 0x%08x  0x%08x %10u\n", j, k, linked_status.c_str(),
+             stopped[size_t(k)], status, fields[0], fields[1], fields[2], fields[3]);
+      const uint32_t cleared = status_bit::link_up | status_bit::locked | status_bit::aligned |
+                               status_bit::searching | status_bit::clock_good | status_bit::port_live;
+      env->require((status & status_bit::lane_stale) && !(status & cleared), "lane push after reset",
+                   format("stop %d: camera %d STATUS 0x%08x %.1f us after the sys reset, expected bit 4 set and "
+                          "bits 0 to 3, 6 and 7 clear with the clock stopped",
+                          j, k, status, us_after(reads[size_t(k)].end, end)));
+      const char* names[] = {"ALIGNMENT", "DELAY_TAPS", "SLIP_DESKEW", "BEATS"};
+      for (size_t field = 0; field < 4; field++)
+        env->require(fields[field] == 0, "lane push after reset",
+                     format("stop %d: camera %d %s reads 0x%08x after the sys reset with the clock stopped, "
+                            "expected 0",
+                            j, k, names[field], fields[field]));
+    }
+    env->write_geometry();
+    if (j + 1 < stops && env->bench.now() >= resume_times[size_t(j + 1)])
+      throw TestAbort(format("the reads after stop %d ran past the clocks' return", j));
+  }
+  env->print_summary();
+  tamper.finish();
+  context.account(*env);
+}
+
+// Receive counters after a sys reset with RXC stopped. Each round sends four
+// frames and stops RXC. RXC runs a whole number of push toggle periods (512
+// cycles) plus 128 cycles between stops, a quarter period, so the stops fall
+// in both halves of the period whatever its phase. The receive counters go
+// through the same status_push as the lane status, 256 cycles a push.
+void test_stale_rgmii_reset(Context& context) {
+  const Settings& s = context.settings;
+  int stops = int(s.integer("stops", 4));
+  Setup setup = default_setup(s);
+  for (auto& link : setup.links) link.clock.start_ps = 1e15;
+  double rxc_period_ps = 8000.0 / (1.0 + setup.rgmii_ppm * 1e-6);
+  uint64_t run = uint64_t(llround(rxc_period_ps * (24 * 512 + 128)));
+  auto env = context.environment(setup);
+  HostTraffic host(HostTrafficConfig{setup_seed(s) + 29, 64, 1518, 0.0});
+  Vtb_top& top = env->bench.top();
+  env->start();
+
+  // Two good unknown unicast frames (both flooded), one with a bad FCS and a 63-byte runt
+  struct Counts {
+    uint32_t rgmii_rx_frames, mac_rx_frames, mac_rx_errors, mac_rx_drops;
+  };
+  const Counts sent{4, 2, 0x00010001, 0x00020000};
+  auto read_counts = [&env] {
+    uint32_t started = address::low(env->registers.read(address::rgmii_rx_frames));
+    auto mac = env->registers.read_burst(address::mac_rx_frames, 3);
+    return Counts{started, mac[0], mac[1], mac[2]};
+  };
+  auto wait_rxc_low = [&] { env->bench.run_while([&] { return top.rgmii_rxc & 1; }, 1 * us, "RXC low"); };
+
+  printf("RGMII_RX_FRAMES, MAC_RX_FRAMES, MAC_RX_ERRORS and MAC_RX_DROPS before the stop and after the reset\n");
+  printf("%-5s %9s %8s %8s %10s %10s   %8s %8s %10s %10s\n", "round", "RXC ran", "started", "good", "errors",
+         "drops", "started", "good", "errors", "drops");
+  uint64_t resumed = 0;
+  for (int j = 0; j < stops; j++) {
+    env->bench.run_while([&] { return top.rgmii_rx_rst_seen & 1; }, 60 * us, "the receive side to leave reset");
+    env->phy.send(host.make(HostFrameKind::unknown_unicast, 0, 64).bytes);
+    env->phy.send(host.make(HostFrameKind::unknown_unicast, 0, 100).bytes);
+    env->phy.send(host.make(HostFrameKind::broadcast, 0, 64, false).bytes);
+    env->phy.send(odd_frame(63, uint64_t(j)));
+    env->bench.run_while([&] { return env->phy.sending(); }, 20 * us, "the frames to leave the PHY");
+    wait_push(*env);
+    Counts before = read_counts();
+
+    // The first stop takes RXC as it comes, the others after `run`
+    if (j > 0) {
+      if (env->bench.now() >= resumed + run) throw TestAbort(format("round %d ran past its RXC stop", j));
+      env->bench.run_until(resumed + run);
+    }
+    wait_rxc_low();
+    top.hold_rgmii_rxc_low = 1;
+    uint64_t stopped = env->bench.now();
+    env->bench.run_until(stopped + 5 * us);
+
+    uint64_t end = pulse_reset_n(*env);
+    std::vector<ReadAfterReset> reads{{address::rgmii_rx_frames}, {address::mac_rx_frames, 3}};
+    reads_after_reset(*env, end, reads);
+    Counts after{address::low(reads[0].values[0]), reads[1].values[0], reads[1].values[1], reads[1].values[2]};
+    std::string ran = j > 0 ? format("%.3f us", (double(stopped) - double(resumed)) / 1e6) : "-";
+    printf("%-5d %9s %8u %8u 0x%08x 0x%08x   %8u %8u 0x%08x 0x%08x\n", j, ran.c_str(), before.rgmii_rx_frames,
+           before.mac_rx_frames, before.mac_rx_errors, before.mac_rx_drops, after.rgmii_rx_frames,
+           after.mac_rx_frames, after.mac_rx_errors, after.mac_rx_drops);
+
+    // Every round starts from zero, so the counts before the stop are this round's frames
+    env->require(before.rgmii_rx_frames == sent.rgmii_rx_frames && before.mac_rx_frames == sent.mac_rx_frames &&
+                     before.mac_rx_errors == sent.mac_rx_errors && before.mac_rx_drops == sent.mac_rx_drops,
+                 "receive counters",
+                 format("round %d counted %u, %u, 0x%08x and 0x%08x for its frames, expected %u, %u, 0x%08x and "
+                        "0x%08x",
+                        j, before.rgmii_rx_frames, before.mac_rx_frames, before.mac_rx_errors, before.mac_rx_drops,
+                        sent.rgmii_rx_frames, sent.mac_rx_frames, sent.mac_rx_errors, sent.mac_rx_drops));
+    env->require(after.rgmii_rx_frames == 0 && after.mac_rx_frames == 0 && after.mac_rx_errors == 0 &&
+                     after.mac_rx_drops == 0,
+                 "receive counters after reset",
+                 format("round %d: RGMII_RX_FRAMES %u, MAC_RX_FRAMES %u, MAC_RX_ERRORS 0x%08x and MAC_RX_DROPS "
+                        "0x%08x after the sys reset with RXC stopped, expected 0",
+                        j, after.rgmii_rx_frames, after.mac_rx_frames, after.mac_rx_errors, after.mac_rx_drops));
+    env->write_geometry();
+
+    wait_rxc_low();
+    top.hold_rgmii_rxc_low = 0;
+    resumed = env->bench.now();
+  }
+  env->print_summary();
+  context.account(*env);
+}
+
 const std::map<std::string, std::function<void(Context&)>> registry = {
     {"clean", test_clean},
     {"random_errors", test_clean},
@@ -4839,6 +5077,8 @@ const std::map<std::string, std::function<void(Context&)>> registry = {
     {"table_command_values", test_table_command_values},
     {"table_entry_removed", test_table_entry_removed},
     {"searching_in_lane_reset", test_searching_in_lane_reset},
+    {"stale_status_reset", test_stale_status_reset},
+    {"stale_rgmii_reset", test_stale_rgmii_reset},
 };
 
 }  // namespace
