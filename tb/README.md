@@ -307,6 +307,8 @@ different sensor phases.
 | `table_command_values` | Cameras stopped, so nothing is learned. TABLE_COMMAND 6 at the empty entry 481 with a valid entry (0x80010AB4, 0x378821E1) in TABLE_ENTRY_HIGH and LOW. Then at entries 600 to 605 an entry stored with command 2, other values written to the entry registers and TABLE_COMMAND 0, 3, 5, 6, 0x101 and 0x80000002 in turn | Entry 481 reads zero. After each of the other values the entry registers still hold what was written, and command 1 returns the stored entry | 619 us | 13 s |
 | `table_entry_removed` | Cameras stopped. Entry 270 written valid (0x8002B687, 0xE9CB5BED), then written again with TABLE_ENTRY_HIGH 0x0002B687, whose valid bit is clear | Command 1 returns zero in both entry registers | 115 us | 3 s |
 | `searching_in_lane_reset` | Camera 2's lane clock at 160 MHz and then at 140 MHz (a forwarded clock of 320 and 280 MHz), each from power-up. Then a good clock from power-up, which stops for 60 us once the link is up | With the clock out of range, STATUS and ALIGNMENT are read 45, 78 and 111 us after the clock starts. The count must be within one edge of 163.84 or 143.36, with clock good, ALIGNMENT and STATUS bit 3 all clear. With the good clock, STATUS is read from the end of the power-up reset, and again from the clock's return, until the lane is released. Every read that ends while the lane is held in reset must show bit 3 clear, and at least one must end there each time | 583 us | 16 s |
+| `stale_status_reset` | A 1 us RESET_N pulse while every camera is linked and decoding. Then every camera's clock stops four times, first while linked and then after runs of 128 lane cycles (0.853 us, half a lane push interval), and each stop is followed by 66 us with the clock stopped and a 1 us RESET_N pulse | Registers are read back to back from the first sys_clk cycle after each reset. After the first, every camera's CODEWORDS reads 0, because no codeword can be decoded in the first 70 us, and STATUS, read after them, has bit 5 clear. Before each later reset STATUS bit 4 must already be set. After it, STATUS has bit 4 set and bits 0 to 3, 6 and 7 clear, and ALIGNMENT, DELAY_TAPS, SLIP_DESKEW and BEATS read 0 | 1,815 us | 18 s |
+| `stale_rgmii_reset` | Cameras stopped. Four rounds, each of two good unknown unicast frames, one frame with a bad FCS and a 63-byte runt from the PHY, then RXC stopped and a 1 us RESET_N pulse. RXC runs 24 x 512 + 128 cycles between stops, so the stops lie a quarter of the push toggle's period apart | Before each stop the counters hold exactly the round's frames (RGMII_RX_FRAMES 4, MAC_RX_FRAMES 2, MAC_RX_ERRORS 0x00010001, MAC_RX_DROPS 0x00020000), so every round starts from zero. From the first sys_clk cycle after each reset the four registers read 0 | 608 us | 13 s |
 | `lost_lines_latency` | Three lines lost in a row before a line whose header is at offset 232 of block 62 (the worst pixel 0 after lost lines in the specification's search), on every camera in its own matrix (16 to 19), with a 1,518-byte Ethernet frame ahead of each of the four lines before the run. The run's headers are made uncorrectable with twelve symbol errors each (not in CI) | Every port exact, three substitutes on each, the reference's three uncorrectable codewords, and the line after the run within 150 us, printed beside the bounds of 144.7 us (pixel 0) and 148.6 us (any pixel) | 1,595 us | 36 s |
 | `switch_latency` | The first line after the switch from blank frames, headed at offset 186 of block 46 (worst pixel 1,927), on every camera. Every earlier video header is made uncorrectable, and the camera starts so that the line commits `lead_ns` after a blank line's VLV rises. The blank lines run from the sys reset, and a first short run finds them (not in CI) | The placed line is the first the port shows, within 150 us, printed beside the 145.2 us bound with the time from the commit to its pixel 0 | 1,646 us | 67 s |
 | `recovery_worst` | Camera 1 with full blanking (8 active and 64 blank lines) and pairs skewed by 0, 1, 5 and 12 UIs returns so that the last active line of frame 2 is just lost: a first run finds when the aligner finishes after a return, and the second moves the return by whole link frames so that it finishes `margin_us` after the matrix with that line's header starts. 100 Mb/s of Ethernet on every camera (not in CI) | The first real line after the return is line 0 of the next frame, within 2 ms of the clock's return, printed beside the 1.89 ms bound; the other three ports never leave the exact state and flag nothing, and their Ethernet is as in `ethernet_upstream` | 8,464 us | 146 s |
@@ -325,6 +327,9 @@ of it in those three. The rows of `rx_status_reset`,
 come from a run of the CI set with `JOBS=4` in which the 43 tests took 3.6
 minutes and 14.1 minutes of processor time, and those four 45 s of wall time
 between them.
+The rows of `stale_status_reset` and `stale_rgmii_reset` come from a run of
+the CI set with `JOBS=4` in which the 45 tests took 3.7 minutes and 14.6
+minutes of processor time.
 
 In `reset_each` the sys and dec resets come from the PLL lock pins, which the
 wrapper `tb/tb_top.sv` pulls low for 2 us, and the rgmii_rx reset from its
@@ -340,6 +345,25 @@ following in the first cycle of the domain.
 | lane k | SPI read of camera k's STATUS, CS_N falling in the first sys_clk cycle after the sequencer releases | Clock good |
 | dec | SPI read of GLOBAL_STATUS in the first sys_clk cycle after | PLL B locked |
 | sys | SPI read of ID, CS_N falling in the first sys_clk cycle after | 0x45535258, and a write sent during the reset has no effect |
+
+A push toggle cannot be seen from the pins, so `stale_status_reset` and
+`stale_rgmii_reset` stop each source clock at phases that cover both halves
+of the toggle's period. Whatever the phase, every source then leaves its
+toggle at 1 at two of its four stops, or at least one where a stop falls next
+to a push. Against `status_push` as it stood before 2825e6e, with its toggle
+synchronizer and seen flop reset by sys, both tests fail at exactly two stops
+of every source. Camera 0 shows its linked snapshot after stops 0 and 1
+(STATUS 0x00000024 and BEATS 19,776 after stop 0), cameras 1 and 2 show
+STATUS bit 4 clear after stops 1 and 2, and camera 3 after stops 2 and 3. The
+receive counters read 4, 2, 0x00010001 and 0 after rounds 0 and 3.
+
+The CODEWORDS check passes on that design as well. The dec side pushes every
+256 dec_clk cycles (2.84 us), and the first read captures its word no sooner
+than 3.4 us after RESET_N falls (1 us of reset and 24 SCK periods), so a push
+taken after the fall, which carries zeros, always replaces a copied snapshot
+before the read. We see the check fail with
+`--set check_tamper=codewords_after_reset`, which hands it camera 0's count
+from before the reset.
 
 The latency of a pixel runs from the start of the earliest UI that carries
 any of its bits at the lane pins to the rising VCLK edge that presents it at
