@@ -4858,6 +4858,7 @@ void test_stale_status_reset(Context& context) {
     uint32_t codewords = codewords_read.values[0];
     if (tamper.hit("codewords_after_reset")) codewords = codewords_before[size_t(k)];
     uint32_t status = status_read.values[0];
+    if (tamper.hit("dec_stale_after_reset")) status |= status_bit::dec_stale;
     printf("%-6d %12u %12u %6.1f us 0x%08x %6.1f us\n", k, codewords_before[size_t(k)], codewords,
            us_after(codewords_read.end, end), status, us_after(status_read.end, end));
     if (codewords_before[size_t(k)] == 0) throw TestAbort(format("camera %d decoded nothing before the reset", k));
@@ -4951,6 +4952,7 @@ void test_stale_status_reset(Context& context) {
 void test_stale_rgmii_reset(Context& context) {
   const Settings& s = context.settings;
   int stops = int(s.integer("stops", 4));
+  CheckTamper tamper(s);
   Setup setup = default_setup(s);
   for (auto& link : setup.links) link.clock.start_ps = 1e15;
   double rxc_period_ps = 8000.0 / (1.0 + setup.rgmii_ppm * 1e-6);
@@ -4985,6 +4987,7 @@ void test_stale_rgmii_reset(Context& context) {
     env->bench.run_while([&] { return env->phy.sending(); }, 20 * us, "the frames to leave the PHY");
     wait_push(*env);
     Counts before = read_counts();
+    before.rgmii_rx_frames = tamper.value("receive_counts", before.rgmii_rx_frames);
 
     // The first stop takes RXC as it comes, the others after `run`
     if (j > 0) {
@@ -5000,6 +5003,7 @@ void test_stale_rgmii_reset(Context& context) {
     std::vector<ReadAfterReset> reads{{address::rgmii_rx_frames}, {address::mac_rx_frames, 3}};
     reads_after_reset(*env, end, reads);
     Counts after{address::low(reads[0].values[0]), reads[1].values[0], reads[1].values[1], reads[1].values[2]};
+    after.mac_rx_drops = tamper.value("receive_counts_after_reset", after.mac_rx_drops);
     std::string ran = j > 0 ? format("%.3f us", (double(stopped) - double(resumed)) / 1e6) : "-";
     printf("%-5d %9s %8u %8u 0x%08x 0x%08x   %8u %8u 0x%08x 0x%08x\n", j, ran.c_str(), before.rgmii_rx_frames,
            before.mac_rx_frames, before.mac_rx_errors, before.mac_rx_drops, after.rgmii_rx_frames,
@@ -5026,6 +5030,7 @@ void test_stale_rgmii_reset(Context& context) {
     resumed = env->bench.now();
   }
   env->print_summary();
+  tamper.finish();
   context.account(*env);
 }
 

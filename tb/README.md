@@ -363,7 +363,12 @@ than 3.4 us after RESET_N falls (1 us of reset and 24 SCK periods), so a push
 taken after the fall, which carries zeros, always replaces a copied snapshot
 before the read. We see the check fail with
 `--set check_tamper=codewords_after_reset`, which hands it camera 0's count
-from before the reset.
+from before the reset. The other checks that the old design passes, and
+MAC_RX_DROPS, which read 0 after every reset there, take `check_tamper` names
+of their own, and each fails when given it. `dec_stale_after_reset` sets bit
+5 in camera 0's STATUS read after the first reset, `receive_counts` adds one
+to RGMII_RX_FRAMES before the first stop and `receive_counts_after_reset`
+adds one to MAC_RX_DROPS after the first reset.
 
 The latency of a pixel runs from the start of the earliest UI that carries
 any of its bits at the lane pins to the rising VCLK edge that presents it at
