@@ -734,8 +734,9 @@ alone changes neither the count nor what TIME_COUNT_HIGH reads.
 Stale status
 ~~~~~~~~~~~~
 
-At the top level the lane side pushes its status every 256 lane_clk cycles
-and the dec side every 256 dec_clk cycles. The register block keeps the last push, and the
+At the top level the lane side pushes its status every 256 lane_clk cycles,
+the dec side every 256 dec_clk cycles and the RGMII receive side its counters
+every 256 rgmii_rx_clk cycles. The register block keeps the last push, and the
 stale bit of that side rises once no push has arrived for 8,192 sys_clk
 cycles (65.5 us). After a sys reset both stale bits are set and the pushed
 fields read zero until the first push after the reset arrives. A read never

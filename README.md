@@ -291,8 +291,9 @@ with it.
     20,000 cycles). The receive FIFO overflow is provoked only with the
     downstream reads held by the testbench, and a sender that leaves fewer
     than 9 byte times between frames could overflow it in a long burst of
-    maximal frames (R4-16). No top-level test uses the address table's host
-    registers.
+    maximal frames (R4-16). The address table's host registers are used at
+    the top level only by `table_command_values` and `table_entry_removed`,
+    on one entry each.
 14. `control_upstream` drops, and counts, a message that starts in one of the
     first two dec_clk cycles after a dec reset (R4-14), which the
     demultiplexer never sends. `ethernet_overflow` checks the number of
@@ -341,6 +342,21 @@ with it.
     SPI read-ahead rule of the FRAME registers (copies made only when the
     host clocks in the low word) was seen only in a testbench that is not
     committed.
+    The register tests of reset and status values have their own limits. A
+    random power-up (`rx_status_reset`) reaches only some flops, because
+    Verilator zeroes the flops that drive a submodule's output ports after
+    inlining, so it caught the unreset mailbox fields on two of eight
+    seeds. `searching_in_lane_reset` picks the reads it judges from the
+    wrapper's lane reset net, not from the pins. The dec-push check of
+    `stale_status_reset` cannot fail at the pins on the faulty RTL, since a
+    fresh push (every 2.84 us) lands before the first SPI read after a 1 us
+    RESET_N, and is seen to fail only through its `check_tamper` name.
+    The overflow half of MAC_RX_DROPS is never non-zero before the reset of
+    `stale_rgmii_reset`. The
+    `control_upstream` unit bench loses message 1,125 with Verilator seeds 1
+    and 3, on the RTL before and after the RX_STATUS mend, because it sends
+    a message right after a sys reset without marking it optional. The
+    default seed passes.
 22. Two harnesses time the lane logic alone (`flow/ooc_lane_capture.*` and
     `flow/lane_timing.*`), written side by side for the training search and
     for the matrix marks. They wrap the same units on the same pins, and
