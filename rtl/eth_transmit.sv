@@ -54,19 +54,23 @@ module eth_transmit (
   // Camera being read
   logic [1:0] grant, previous;
   logic       reading, started, dropping;
-  logic       in_valid, in_last, in_reset;
   logic [7:0] in_data;
-  logic       take, begin_frame, void_frame, abort, drop_frame;
+  logic [3:0] offered;
+  logic       take, take_last, begin_frame, void_frame, abort, drop_frame;
 
-  assign in_valid = up_valid[grant];
-  assign in_last  = up_last[grant];
-  assign in_reset = up_in_reset[grant];
-  assign in_data  = up_data[grant];
+  assign in_data = up_data[grant];
 
-  assign take        = reading && in_valid && !in_reset;
+  // The granted camera's valid, last and reset are picked by the one-hot
+  // up_read, which is zero when nothing is read, rather than by the grant
+  // index. That keeps the upstream FIFOs' flags, which arrive across the
+  // device, two LUT levels from take instead of three.
+  assign offered   = up_read & up_valid & ~up_in_reset;
+  assign take      = |offered;
+  assign take_last = |(offered & up_last);
+
   assign begin_frame = take && !started;
-  assign void_frame  = reading && !started && in_reset;
-  assign abort       = reading && started && (in_reset || !in_valid);
+  assign void_frame  = !started && |(up_read & up_in_reset);
+  assign abort       = reading && started && !take;
 
   // VLAN_TAG sampled for every camera each cycle. The granted camera's sample
   // of the cycle before its first byte decides both the drop and the tag, so
@@ -88,7 +92,7 @@ module eth_transmit (
     for (int camera = 0; camera < 4; camera++)
       tag_control_sample[camera] <= {vlan_pcp[camera], 1'b0, vlan_vid[camera]};
 
-  assign drop_frame = begin_frame && tag_clash[grant];
+  assign drop_frame = !started && |(offered & tag_clash);
 
   // Round-robin choice
   logic [3:0] eligible;
@@ -129,7 +133,7 @@ module eth_transmit (
     if (rst)
       line_last <= '0;
     else
-      line_last <= {line_last[LINE_BYTES-2:0], take && in_last && !dropping};
+      line_last <= {line_last[LINE_BYTES-2:0], take_last && !dropping};
 
   // Grant and read. A dropped frame is read to its end like any other, so the
   // FIFO moves on, but a reset or a missing byte ends it without a count.
@@ -141,7 +145,7 @@ module eth_transmit (
       started  <= 1'b0;
       dropping <= 1'b0;
       up_read  <= '0;
-    end else if (abort || void_frame || (take && in_last)) begin
+    end else if (abort || void_frame || take_last) begin
       reading  <= 1'b0;
       started  <= 1'b0;
       dropping <= 1'b0;
@@ -158,7 +162,7 @@ module eth_transmit (
 
   always_ff @(posedge clk or posedge rst)
     if (rst) vlan_tag_drop <= '0;
-    else     vlan_tag_drop <= drop_frame ? 4'b0001 << grant : 4'b0000;
+    else     vlan_tag_drop <= started ? 4'b0000 : offered & tag_clash;
 
   // Bytes of the frame in the DATA phase, counted up to the last tag byte
   logic [3:0]  data_count;
