@@ -56,7 +56,7 @@ module eth_transmit (
   logic       reading, started, dropping;
   logic [7:0] in_data;
   logic [3:0] offered;
-  logic       take, take_last, begin_frame, void_frame, abort, drop_frame;
+  logic       take, take_last, void_frame, abort, drop_frame;
 
   assign in_data = up_data[grant];
 
@@ -68,7 +68,6 @@ module eth_transmit (
   assign take      = |offered;
   assign take_last = |(offered & up_last);
 
-  assign begin_frame = take && !started;
   assign void_frame  = !started && |(up_read & up_in_reset);
   assign abort       = reading && started && !take;
 
@@ -113,9 +112,6 @@ module eth_transmit (
 
   // Output sequencing state
   phase_t      phase;
-  logic [2:0]  lead_count;
-  logic [1:0]  check_count;
-  logic [31:0] crc;
   logic [3:0]  gap_count;
   logic        idle;
 
@@ -187,79 +183,125 @@ module eth_transmit (
       data_byte = line_data[LEAD_BYTES-1];
 
   // Transmit byte
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      phase       <= OFF;
-      lead_count  <= '0;
-      check_count <= '0;
-      crc         <= '1;
-      data_count  <= '0;
-      tag_on      <= 1'b0;
-      tag_sent    <= 1'b0;
-      tag_control <= '0;
-      tx_data     <= '0;
-      tx_en       <= 1'b0;
-      tx_er       <= 1'b0;
-      tx_frames   <= '0;
-      tx_aborts   <= '0;
-    end else if (abort && !dropping) begin
-      phase     <= OFF;
-      tx_data   <= '0;
-      tx_en     <= 1'b1;
-      tx_er     <= 1'b1;
-      tx_aborts <= tx_aborts + 1'b1;
+  //
+  // take comes from the upstream FIFOs across the device, so it is kept out
+  // of the sender's next-state logic. Both next states, for a byte taken and
+  // for none, are formed from local flops, and take only picks one of them in
+  // the last LUT before the flops. With a byte taken there is no abort, and
+  // the frame opens unless the granted camera's tag clash drops it.
+  typedef struct packed {
+    phase_t      phase;
+    logic [2:0]  lead_count;
+    logic [1:0]  check_count;
+    logic [31:0] crc;
+    logic [3:0]  data_count;
+    logic        tag_on;
+    logic        tag_sent;
+    logic [15:0] tag_control;
+    logic [7:0]  tx_data;
+    logic        tx_en;
+    logic        tx_er;
+    logic [31:0] tx_frames;
+    logic [15:0] tx_aborts;
+  } sender_t;
+
+  localparam sender_t SENDER_RESET = '{phase: OFF, crc: '1, default: '0};
+
+  function automatic sender_t sender_step(sender_t now, logic cut, logic open_frame, logic wanted,
+                                          logic [15:0] control, logic [7:0] next_byte, logic last_in_line,
+                                          logic tag_now);
+    sender_t next = now;
+
+    if (cut) begin
+      next.phase     = OFF;
+      next.tx_data   = '0;
+      next.tx_en     = 1'b1;
+      next.tx_er     = 1'b1;
+      next.tx_aborts = now.tx_aborts + 1'b1;
     end else begin
-      case (phase)
+      case (now.phase)
         OFF: begin
-          tx_er      <= 1'b0;
-          crc        <= '1;
-          data_count <= '0;
-          tag_sent   <= 1'b0;
-          if (begin_frame && !drop_frame) begin
-            phase       <= LEAD;
-            lead_count  <= 3'd1;
-            tag_on      <= tag_wanted[grant];
-            tag_control <= tag_control_sample[grant];
-            tx_data     <= PREAMBLE;
-            tx_en       <= 1'b1;
+          next.tx_er      = 1'b0;
+          next.crc        = '1;
+          next.data_count = '0;
+          next.tag_sent   = 1'b0;
+          if (open_frame) begin
+            next.phase       = LEAD;
+            next.lead_count  = 3'd1;
+            next.tag_on      = wanted;
+            next.tag_control = control;
+            next.tx_data     = PREAMBLE;
+            next.tx_en       = 1'b1;
           end else begin
-            tx_data <= '0;
-            tx_en   <= 1'b0;
+            next.tx_data = '0;
+            next.tx_en   = 1'b0;
           end
         end
 
         LEAD: begin
-          lead_count <= lead_count + 1'b1;
-          tx_data    <= lead_count == 3'(LEAD_BYTES - 1) ? DELIMITER : PREAMBLE;
-          if (lead_count == 3'(LEAD_BYTES - 1)) phase <= DATA;
+          next.lead_count = now.lead_count + 1'b1;
+          next.tx_data    = now.lead_count == 3'(LEAD_BYTES - 1) ? DELIMITER : PREAMBLE;
+          if (now.lead_count == 3'(LEAD_BYTES - 1)) next.phase = DATA;
         end
 
         // The byte leaving the line is the first of the old FCS when the
         // frame's last byte is three places behind it.
         DATA:
-          if (frame_end) begin
-            phase       <= CHECK;
-            check_count <= 2'd1;
-            tx_data     <= ~crc[7:0];
-            crc         <= crc >> 8;
+          if (last_in_line) begin
+            next.phase       = CHECK;
+            next.check_count = 2'd1;
+            next.tx_data     = ~now.crc[7:0];
+            next.crc         = now.crc >> 8;
           end else begin
-            tx_data <= data_byte;
-            crc     <= crc32_pkg::crc32_byte(crc, data_byte);
-            if (data_count != 4'd15) data_count <= data_count + 1'b1;
-            if (tag_byte && data_count == 4'd15) tag_sent <= 1'b1;
+            next.tx_data = next_byte;
+            next.crc     = crc32_pkg::crc32_byte(now.crc, next_byte);
+            if (now.data_count != 4'd15) next.data_count = now.data_count + 1'b1;
+            if (tag_now && now.data_count == 4'd15) next.tag_sent = 1'b1;
           end
 
         CHECK: begin
-          check_count <= check_count + 1'b1;
-          tx_data     <= ~crc[7:0];
-          crc         <= crc >> 8;
-          if (check_count == 2'd3) begin
-            phase     <= OFF;
-            tx_frames <= tx_frames + 1'b1;
+          next.check_count = now.check_count + 1'b1;
+          next.tx_data     = ~now.crc[7:0];
+          next.crc         = now.crc >> 8;
+          if (now.check_count == 2'd3) begin
+            next.phase     = OFF;
+            next.tx_frames = now.tx_frames + 1'b1;
           end
         end
+
+        default: ;
       endcase
     end
+
+    return next;
+  endfunction
+
+  sender_t sender;
+  (* keep *) sender_t sender_taken;
+  (* keep *) sender_t sender_idle;
+  (* keep *) logic    take_kept;
+
+  assign take_kept = take;
+
+  assign sender_taken = sender_step(sender, 1'b0, !started && !tag_clash[grant], tag_wanted[grant],
+                                    tag_control_sample[grant], data_byte, frame_end, tag_byte);
+  assign sender_idle  = sender_step(sender, reading && started && !dropping, 1'b0, tag_wanted[grant],
+                                    tag_control_sample[grant], data_byte, frame_end, tag_byte);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) sender <= SENDER_RESET;
+    else     sender <= take_kept ? sender_taken : sender_idle;
+
+  assign phase       = sender.phase;
+  assign data_count  = sender.data_count;
+  assign tag_on      = sender.tag_on;
+  assign tag_sent    = sender.tag_sent;
+  assign tag_control = sender.tag_control;
+  assign tx_data     = sender.tx_data;
+  assign tx_en       = sender.tx_en;
+  assign tx_er       = sender.tx_er;
+  assign tx_frames   = sender.tx_frames;
+  assign tx_aborts   = sender.tx_aborts;
 
   // Inter-frame gap, counted in idle bytes on the wire
   //
