@@ -351,9 +351,9 @@ still requires it.
 Results
 ~~~~~~~
 
-On the four seeds of the release run (commit f1630de, ``make full``), the
+On the four seeds of the release run (commit c4dd4ae, ``make full``), the
 model bound is 0.084 ns on every primary clock and zero on the edge clocks,
-and 81,504 register inputs are checked on each seed. Every input meets the
+and 97,240 register inputs are checked on each seed. Every input meets the
 bound, and nextpnr reports no hold violation.
 
 .. list-table::
@@ -364,21 +364,21 @@ bound, and nextpnr reports no hold violation.
      - Largest skew met (ns)
      - Worst input
    * - 1
-     - 0.324
-     - 0.408
-     - ``camera[0].u_dec.u_deinterleaver`` block RAM, ADA3 (dec_clk)
+     - 0.243
+     - 0.327
+     - ``camera[3].u_video.u_buffer`` block RAM, ADB12 (sys_clk)
    * - 2
      - 0.243
      - 0.327
-     - ``camera[1].u_control_up.u_fifo.memory.0.0`` ADB9 (sys_clk)
+     - ``camera[0].u_lane_fifo`` block RAM, ADB12 (dec_clk)
    * - 3
      - 0.243
      - 0.327
-     - ``camera[1].u_control_up.u_fifo.memory.0.0`` ADB12 (sys_clk)
+     - ``camera[2].u_dec.u_deinterleaver`` block RAM, ADB4 (dec_clk)
    * - 4
-     - 0.324
-     - 0.408
-     - ``camera[0].u_dec.u_deinterleaver`` block RAM, ADA3 (dec_clk)
+     - 0.243
+     - 0.327
+     - ``camera[1].u_dec.u_deinterleaver`` block RAM, ADB9 (dec_clk)
 
 The worst inputs are block RAM address pins fed straight from a pointer
 flop, whose hold time in the Trellis database (0.086 ns on ADB, 0.005 ns on

@@ -327,9 +327,17 @@ their return pairs because each sends one bit per sys_clk cycle to its pin.
 As placed in the release run
 ----------------------------
 
-The release run (commit f1630de, ``make full``) placed every seed without
-regions. Every clock met its target on all four seeds, and the report passed
-on each with these rules held and departures listed:
+The release run of 1.1 (commit c4dd4ae, ``make full``) placed every seed
+without regions, met every clock on all four seeds and passed the report on
+each, with 90, 91, 91 and 91 of 100 rules held. On seed 1
+(``runs/placement_c4dd4ae_seed1.png``) the departures are of the same kinds
+as in 1.0: camera 0's deinterleaver and decoder further from the centre than
+its lane capture, camera 3's on the far side, the register block and the
+merge away from their pins, and all four return framers 32 to 79 columns in.
+
+The release run of 1.0 (commit f1630de, ``make full``) placed every seed
+without regions. Every clock met its target on all four seeds, and the
+report passed on each with these rules held and departures listed:
 
 .. list-table::
    :header-rows: 1

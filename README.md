@@ -46,13 +46,9 @@ make ci
 
 `.ci/run` installs what is missing (make, g++, python3, perl, zlib headers
 from Debian), checks that yosys, nextpnr-ecp5, ecppack, Verilator and Icarus
-are in `/usr/local/bin`, and runs `make ci` with `JOBS=8`. On a clean clone of b8d09e4 (release 1.0) with an empty
-HOME, `.ci/run` took 11 min 14 s. With the eye sweep and `narrow_eye`,
-`make ci` of e6803fb took 18 min 11 s with the machine shared by other runs
-(load average above 20). The 1.1 tests add about 2 min of unit tests at
-4 jobs (`runs/unit_tests_timestamps_vlan.md`) and about 2 min of processor
-time to the CI set, and the CI stage of the 1.1 release run passed inside
-its 60 min 48 s.
+are in `/usr/local/bin`, and runs `make ci` with `JOBS=8`. On a clean clone
+of f442a54 with an empty HOME, `.ci/run` took 7 min 13 s with `JOBS=6`,
+beside a place and route run and a coverage run on the same machine.
 Everything is built under `build/`, one folder per stage, and a stage is
 skipped when the hash of its input files, the Makefile, its settings and its
 tools' versions has not changed. `make full` from a clean clone rebuilds every
@@ -91,28 +87,31 @@ buffer's slot record, shorter than the faster clock's period.
 
 ## Status
 
-The later release (1.1) adds per-camera VLAN tags and frame timestamps on
-the pins of 1.0. Its release run has not yet passed as one run: `make full`
-of 84eb8e6 on a clean clone passed CI and met every clock on seeds 2, 3 and
-4, but seed 1, the committed seed, missed sys_clk by 0.76 MHz. The table
-below gives the figures of that commit and of fe91606, which removes the
-failing path, each with its run.
+Release 1.1 adds per-camera VLAN tags and frame timestamps on the pins of
+1.0, with the register and status values mended so that every read matches
+the register map after a reset. Its release run is `make full` of c4dd4ae on
+a clean clone with an empty HOME, and every figure below comes from that run
+unless the row names another.
 
 | What | Result | Commit and run |
 |---|---|---|
-| Release run | `make full` stopped after `pnr` with exit code 2 after 60 min 48 s: CI passed, seeds 2 to 4 met every clock with every check, seed 1 sys_clk 124.24 MHz against 125 | 84eb8e6, `runs/release_84eb8e6.md` |
-| Place and route after the fix | Seeds 1, 2 and 4 meet every clock with hold, crossings, pin plan and floorplan passing: dec_clk 113.31 to 133.19 MHz, sys_clk 132.08 to 145.84 MHz, lane clocks 173.91 to 210.66 MHz, rgmii_rx_clk 164.39 to 171.59 MHz, hold 0.243 ns, 2,709 crossings; seed 3 had not finished routing when the record was written. Seed 1 packs, 2,229,065 bytes, SHA-256 ba3c5828b9502e204fa484aa85533860d0e5240096857e599405fca271ab94d5 (not kept) | fe91606, `runs/pnr_fe91606.md` |
-| Place and route of 84eb8e6 | dec_clk 114.67 to 136.09 MHz, sys_clk 124.24 (seed 1, miss) to 133.44 MHz, lane clocks 172.38 to 233.59 MHz, rgmii_rx_clk 150.20 to 163.88 MHz; hold worst 0.243 ns over 97,219 inputs; 2,709 crossings with routed delays, none failing | 84eb8e6, `runs/release_84eb8e6.md` |
-| Same pins | Every LOCATE and IOBUF line of `constraints/bridge.lpf` as in f1630de (254 lines, `flow/frozen_pins.py` in `make lint`), pin plan check passing | 84eb8e6, `make lint` |
-| Utilization | 60,793 LUT4 sites (73 %) and 130 DP16KD; per unit below | 84eb8e6, `make synth` |
-| Top-level testbench, CI set | 39 of 39 named tests, every frame's timestamp words and VD outside VLV checked on every port in every test; `timestamps` (four cameras at +200, -200, +25 and -80 ppm, 12.4 UIs of pair skew on two, a line 0 at block 63, offset 237 on each, a TIME_COUNT load under video, FRAME register reads), `timestamp_breaks` (a lost line 0, dropouts with the mark toggle at 0 and at 1, a dec reset 2.95 us before a matrix start, 8 bad headers), `vlan` (both directions on four VIDs and PCPs, mixed on and off, padding, 1,522-byte and priority-tagged frames, unknown VIDs, a camera's own tagged frame, floods within a VID, VLAN_TAG writes under traffic) and `narrow_eye` | 84eb8e6, `make ci` in the release run |
-| Timestamp error | Worst +24.7 ns in `timestamps`, -13.1 ns in `timestamp_breaks`, +5.9, -12.6, +0.7 and -11.2 ns over two whole frames in `fulllength`, against 0.1 us | 84eb8e6 |
-| Worst latency, lane pin to port | 127.373 us after each port's first line, 130.965 us for a first line after a switch, with VLAN and timestamps on every camera; after three lost lines 138.408 to 138.422 us (bound 148.6), first line after a switch at its worst phase 144.939 to 144.955 us (bound 145.2), against 150 us | 84eb8e6, `fulllength` and `worstcase` |
-| Port rate and Ethernet | 98.294 to 98.327 Mpixel/s per port; 3,901 frames on RGMII, all tagged, none with TX_ER, 99.937 to 100.033 Mb/s per camera of camera frames, 100.431 to 100.525 Mb/s with tags, 401.9 Mb/s in all | 84eb8e6, `fulllength` |
-| Recovery | `recovery_worst` 1,572.9 us (bound 1.89 ms); `recovery_2ms` 224.9 and 287.9 us | 84eb8e6, `worstcase`; e6803fb |
-| Return pair | 3.000 s at the framer, 35,451 frames and 52,817 messages with none lost, 81.91 % Ethernet | 84eb8e6, `framer-long` |
-| Gate-level and four-state | Gate-level `clean` passes on the synth_ecp5 netlist, 772.4 us in 94.7 s; four-state run with no control output X or Z in 75,055 checks | 84eb8e6 |
-| Line coverage | 95.5 % (3,743 of 3,919 lines) over the 39 CI tests, unreached lines listed | 84eb8e6, `runs/coverage_84eb8e6.md` |
+| Release run | `make full` passes in 73 min 0 s: CI, four seeds placed and routed with every check, bitstream, full-length run, worst-case runs, long framer run and gate-level test | c4dd4ae, `runs/release_c4dd4ae.md` |
+| Place and route, four seeds | Every clock met on all four seeds, each with hold, crossings, pin plan and floorplan checks passing: dec_clk 128.06 to 131.54 MHz (90), sys_clk 132.00 to 146.97 MHz (125), lane clocks 170.79 to 216.83 MHz (150), rgmii_rx_clk 155.59 to 170.39 MHz (125). Static placer, no placement regions | c4dd4ae |
+| Earlier runs of the same mends | de7b715 and 50d94d2 each passed `make full` with seed 2 missing sys_clk (121.04 and 123.73 MHz), on the merge's grant path that c4dd4ae shortens | `runs/release_de7b715.md`, `runs/release_50d94d2.md` |
+| Hold | 97,240 register inputs per seed with the 0.084 ns skew bound, worst slack 0.243 ns; no violation from nextpnr | c4dd4ae |
+| Crossings | 2,709 paths between clocks on every seed, each ending in a synchronizer or FIFO and within the faster clock's period in routed delay, none failing | c4dd4ae |
+| Floorplan | Region table 57 of 57 rules (CI); routed without regions the seeds hold 90, 91, 91 and 91 of 100 rules | c4dd4ae |
+| Bitstream | Seed 1 packs, 2,229,065 bytes, SHA-256 92acd4c1e2b803bbd9ecbc57761510fee48063079a861a3a32c163d9f3d93841 (not kept) | c4dd4ae, `make bitstream` |
+| Same pins | Every LOCATE and IOBUF line of `constraints/bridge.lpf` as in f1630de (254 lines, `flow/frozen_pins.py` in `make lint`), pin plan check passing | c4dd4ae, `make lint` |
+| Utilization | 60,941 LUT4 sites (73 %) and 130 DP16KD; per unit below | c4dd4ae, `make synth` |
+| Top-level testbench, CI set | 45 of 45 named tests, every frame's timestamp words and VD outside VLV checked on every port in every test. Among them `timestamps`, `timestamp_breaks`, `vlan` and `narrow_eye`, and the register tests `rx_status_reset`, `table_command_values`, `table_entry_removed`, `searching_in_lane_reset`, `stale_status_reset` and `stale_rgmii_reset`, each seen to fail on the RTL before its mend | c4dd4ae, `make ci` in the release run; `.ci/run` of f442a54 took 7 min 13 s with `JOBS=6` |
+| Timestamp error | Worst +24.7 ns in `timestamps`, -13.1 ns in `timestamp_breaks` (84eb8e6), +5.9, -12.6, +0.7 and -11.2 ns over two whole frames in `fulllength`, against 0.1 us | c4dd4ae, `fulllength`; 84eb8e6 |
+| Worst latency, lane pin to port | 127.373 us after each port's first line, 130.965 us for a first line after a switch, with VLAN and timestamps on every camera; after three lost lines 138.408 to 138.422 us (bound 148.6), first line after a switch at its worst phase 144.955 us at most (bound 145.2), against 150 us | c4dd4ae, `fulllength` and `worstcase` |
+| Port rate and Ethernet | 98.294 to 98.327 Mpixel/s per port; 3,901 frames on RGMII, all tagged, none with TX_ER, 99.937 to 100.033 Mb/s per camera of camera frames, 100.431 to 100.525 Mb/s with tags, 401.885 Mb/s in all | c4dd4ae, `fulllength` |
+| Recovery | `recovery_worst` 1,572.9 us (bound 1.89 ms); `recovery_2ms` 224.9 and 287.9 us | c4dd4ae, `worstcase`; e6803fb |
+| Return pair | 3.000 s at the framer, 35,451 frames and 52,817 messages with none lost, 81.91 % Ethernet | c4dd4ae, `framer-long` |
+| Gate-level and four-state | Gate-level `clean` passes on the synth_ecp5 netlist, 772.4 us in 89.3 s; four-state run with no control output X or Z in 75,055 checks | c4dd4ae |
+| Line coverage | 96.7 % (3,793 of 3,922 lines) over the 43 CI tests of de7b715, unreached lines listed | de7b715, `runs/coverage_de7b715.md` |
 | Unit testbenches of 1.1 | `tests/sys` `stamp_marks` 65, `video_stamp` 1,321 and `regs_stamp` 106 checks; `tests/eth` `eth_vlan_transmit` 246 and `eth_vlan_receive` 261 checks; `tests/dec` stamp test (27 headers, words 6,505 and 7,727); 0 failures. `make planted` (not in CI) requires 56 planted wrong expectations to fail, and all did on the merged RTL | 84eb8e6, `make unit`; `runs/unit_tests_timestamps_vlan.md` |
 | Units alone | Video port with timestamps 175.47 to 183.52 MHz and the mark table 251.32 to 267.17 MHz at 167 MHz; register block 167.62 to 179.34 MHz; merge and MAC units in `runs/ethernet_ooc.md` (the static placer stalls on some seeds, known issue 23); decoder 182.25 to 191.79 MHz and decode path 142.49 to 152.98 MHz at 120 MHz | `runs/sys_ooc.md`, `runs/spi_regs_mailbox_ooc.md`, `runs/ethernet_ooc.md`, `runs/rs_decoder_ooc.md`, `runs/dec_path_ooc.md` |
 
@@ -152,7 +151,7 @@ row names another commit.
 
 ### Utilization per unit
 
-From `make synth` of f1630de (1.0) and 84eb8e6 (1.1), in LUT4 sites (a carry
+From `make synth` of f1630de (1.0) and c4dd4ae (1.1), in LUT4 sites (a carry
 cell counts two) and DP16KD, against the requirements' estimates. The
 requirements expect each unit that 1.1 grows to grow by a tenth at most;
 known issue 18 gives the reasons where it grew more.
@@ -160,14 +159,14 @@ known issue 18 gives the reasons where it grew more.
 | Unit | Copies | LUT4 1.0 | LUT4 1.1 | Growth | Estimate | DP16KD | Estimate | Flip-flops 1.1 |
 |---|---|---|---|---|---|---|---|---|
 | Lane capture, gearbox, frame aligner, descrambler | 4 | 8,123 | 8,503 | 4.7 % | 7,200 | 4 | 4 | 5,264 |
-| Deinterleaver | 4 | 3,076 | 3,109 | 1.1 % | 2,800 | 64 | 64 | 3,260 |
-| Reed-Solomon decoder | 4 | 14,072 | 14,488 | 3.0 % | 24,000 | 8 | 8 | 4,868 |
-| Container demultiplexer and FIFOs | 4 | 14,799 | 15,373 | 3.9 % | 4,800 | 12 | 12 | 8,860 |
-| Video line buffers and output port | 4 | 4,699 | 7,441 | 58.4 % | 3,600 | 24 | 24 | 5,836 |
-| Ethernet merge and gigabit MAC | 1 | 2,947 | 3,420 | 16.1 % | 3,000 | 13 | 12 | 2,040 |
+| Deinterleaver | 4 | 3,076 | 3,112 | 1.2 % | 2,800 | 64 | 64 | 3,260 |
+| Reed-Solomon decoder | 4 | 14,072 | 14,460 | 2.8 % | 24,000 | 8 | 8 | 4,868 |
+| Container demultiplexer and FIFOs | 4 | 14,799 | 15,499 | 4.7 % | 4,800 | 12 | 12 | 8,860 |
+| Video line buffers and output port | 4 | 4,699 | 7,412 | 57.7 % | 3,600 | 24 | 24 | 5,836 |
+| Ethernet merge and gigabit MAC | 1 | 2,947 | 3,479 | 18.1 % | 3,000 | 13 | 12 | 2,038 |
 | Return-channel framer | 4 | 2,693 | 2,695 | 0.1 % | 2,800 | 4 | 4 | 1,608 |
-| Registers, SPI port, link health, resets | 1 | 5,164 | 5,764 | 11.6 % | 2,500 | 1 | 2 | 8,327 |
-| Total | | 55,573 | 60,793 | 9.4 % | 50,700 | 130 | 130 | 40,063 |
+| Registers, SPI port, link health, resets | 1 | 5,164 | 5,781 | 11.9 % | 2,500 | 1 | 2 | 8,327 |
+| Total | | 55,573 | 60,941 | 9.7 % | 50,700 | 130 | 130 | 40,061 |
 
 The lane capture's growth includes the new eye training search of 1.0's
 open findings (67 LUT4 sites), and the decoder's the wider tag that carries
@@ -186,14 +185,17 @@ MAC_VLAN_DROPS (register map 1.2). It goes in after the open findings of 1.0:
 the eye training search that cannot miss a 29-tap eye, PLL A's even divider
 and the dec_clk margin.
 
-It is not yet released. On 84eb8e6 it meets CI, the same pins, every clock
-on three seeds of four, the stamp bound on every frame checked (worst
+Release 1.1 is commit c4dd4ae, with the bitstream of seed 1 above. Its
+`make full` on a clean clone passes from end to end. It meets CI, the same
+pins as 1.0, every clock on all four seeds with hold and every crossing
+bounded in routed delays, the stamp bound on every frame checked (worst
 24.7 ns against 100 ns), the latency, rate, recovery and Ethernet figures of
-1.0 with both functions on, 95.5 % line coverage and the gate-level and four-state runs. The
-committed seed missed sys_clk by 0.05 ns on a path of 1.0, which fe91606
-removes: on fe91606 seeds 1, 2 and 4 meet every clock with every check, and seed 1's bitstream packs. A `make full` of one commit that passes from end to end
-is still owed, and the video ports, the merge and the register block grow by
-more than a tenth (known issue 18).
+1.0 with both functions on, 96.7 % line coverage (de7b715, the same RTL
+but the merge) and the gate-level and four-state runs. The register values
+that the register tests read after a reset and while a lane is held in
+reset match the register map. The video ports, the merge and the register
+block grow by more than a tenth (known issue 18), and the known issues of
+1.0 stand with it.
 
 ## Release 1.0
 
@@ -218,8 +220,9 @@ with it.
    RAMs missed sys_clk on two seeds of four (124.21 and 119.33 MHz). The
    release therefore places without regions, meets every clock on all four
    seeds, and the report lists where the logic departs from the floorplan
-   (85 to 89 of 100 rules hold, chiefly the return framers, register block
-   and merge in the lower centre and some decoders across the centre).
+   (90 to 91 of 100 rules hold on c4dd4ae, chiefly the return framers,
+   register block and merge away from their pins and some decoders across
+   the centre).
    `runs/floorplan_trials.md` has the eight trials. The limit is the region
    shapes, which cut the sys_clk paths between the register block, merge,
    video ports and framers, and nextpnr's legaliser and refinement, which do
@@ -307,20 +310,22 @@ with it.
 17. `control_upstream`'s margin on sys_clk rests on where the placer puts the
     catch register after its block RAM, because the DP16KD output register
     is not used (R4-20).
-18. Release 1.1 grows the video ports by 58 % (4,699 to 7,441 LUT4 sites),
+18. Release 1.1 grows the video ports by 58 % (4,699 to 7,412 LUT4 sites),
     against the requirements' tenth. Each port now forms a 64-bit stamp
     with one 64-bit add, tests the mark's age with an exact 64-bit compare,
     converts the arrival word to counts (round(5w / 6) by shifts and adds,
     no multiplier), keeps 17 more bits in each of its three slot records,
     multiplexes the timestamp words onto VD and settles stamp and flags in
     the strobe cycle, and its mark table takes about 146 LUT4 sites. The
-    merge and MAC grow by 16 % (2,947 to 3,420) for the upstream tag
+    merge and MAC grow by 18 % (2,947 to 3,479) for the upstream tag
     insertion and tag check, the downstream tag removal with its byte queue,
-    padding, a second CRC-32 and the VID compares. The register block grows
-    by 12 % (5,164 to 5,764) for the 64-bit loadable time counter, the
-    FRAME and VLAN registers of four cameras and their read multiplexer. No
-    function was cut to meet the tenth, and the total stays inside the
-    device (60,793 LUT4 sites, 73 %, and the same 130 block RAMs).
+    padding, a second CRC-32 and the VID compares, and for the sender's two
+    next states that keep the grant off sys_clk's worst path (about 70). The
+    register block grows by 12 % (5,164 to 5,781) for the 64-bit loadable
+    time counter, the FRAME and VLAN registers of four cameras and their
+    read multiplexer. No function was cut to meet the tenth, and the total
+    stays inside the device (60,941 LUT4 sites, 73 %, and the same 130 block
+    RAMs).
 19. D_CAPTURE (11 counts) rests on the lane pipeline of the RTL and on the
     latency of our IDDRX2F simulation model, which has not been compared
     with the device. The top-level tests measure the stamp error against the
@@ -365,9 +370,11 @@ with it.
     the static placer left the block RAMs of `eth_downstream` and
     `eth_receive` unplaced after 1,200 s on some seeds, for 1.0's RTL as for
     1.1's, and the same netlist and seed gave 167.14 and 174.79 MHz in two
-    runs (`runs/ethernet_ooc.md`). In the whole design the merge's grant
-    into its transmit enable and tag drop is now sys_clk's worst path on
-    three seeds of fe91606 (6.86 to 7.57 ns against 8 ns).
+    runs (`runs/ethernet_ooc.md`). In the whole design the merge's grant,
+    from a camera's upstream flags across the device into the transmit
+    enable, is still sys_clk's worst path on seed 1 of c4dd4ae (7.58 ns
+    against 8 ns), with about a 2.3 ns route that only a pipelined read or
+    a merge placed beside the upstream FIFOs would remove.
 24. VLAN details that no test asserts: the downstream byte queue's bound of 8
     bytes is derived and was measured only in a testbench that is not
     committed; a camera's tagged frame dropped upstream holds the merge for
@@ -377,4 +384,3 @@ with it.
     check drops them. Upstream frames leave RGMII 4 dec_clk cycles later
     than in 1.0, because the tag look-ahead holds a frame's first word until
     its fourth arrives.
-25. The release run of 1.1 has not passed as one `make full` (Release 1.1).
