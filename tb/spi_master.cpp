@@ -101,10 +101,14 @@ std::vector<bool> Registers::read_frame(uint16_t address, int words) {
 }
 
 std::vector<bool> Registers::write_frame(uint16_t address, uint32_t value) {
+  return write_frame(address, std::vector<uint32_t>{value});
+}
+
+std::vector<bool> Registers::write_frame(uint16_t address, const std::vector<uint32_t>& values) {
   std::vector<bool> bits;
   append(bits, command_write, 8);
   append(bits, address, 16);
-  append(bits, value, 32);
+  for (uint32_t value : values) append(bits, value, 32);
   return bits;
 }
 
@@ -128,6 +132,10 @@ std::vector<uint32_t> Registers::read_burst(uint16_t address, int words) {
 }
 
 void Registers::write(uint16_t address, uint32_t value) { spi_.transfer(write_frame(address, value)); }
+
+void Registers::write_burst(uint16_t address, const std::vector<uint32_t>& values) {
+  spi_.transfer(write_frame(address, values));
+}
 
 void Registers::read_later(uint16_t address, std::function<void(uint32_t, uint64_t)> done, uint64_t not_before) {
   spi_.queue(read_frame(address), [done](const std::vector<bool>& in, uint64_t end) { done(read_value(in), end); },

@@ -59,6 +59,8 @@ class Registers {
   // Words from consecutive registers in one frame
   std::vector<uint32_t> read_burst(uint16_t address, int words);
   void write(uint16_t address, uint32_t value);
+  // Words to consecutive registers in one frame
+  void write_burst(uint16_t address, const std::vector<uint32_t>& values);
   void read_later(uint16_t address, std::function<void(uint32_t value, uint64_t end_time)> done,
                   uint64_t not_before = 0);
   void write_later(uint16_t address, uint32_t value, uint64_t not_before = 0,
@@ -66,6 +68,7 @@ class Registers {
 
   static std::vector<bool> read_frame(uint16_t address, int words = 1);
   static std::vector<bool> write_frame(uint16_t address, uint32_t value);
+  static std::vector<bool> write_frame(uint16_t address, const std::vector<uint32_t>& values);
   static uint32_t read_value(const std::vector<bool>& in);
 
  private:

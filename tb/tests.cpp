@@ -6,6 +6,7 @@
 #include <cmath>
 #include <functional>
 #include <map>
+#include <optional>
 #include <set>
 
 
@@ -2052,22 +2053,11 @@ class Delivery : public Observer {
     auto writes = Mailbox::send_writes(camera, kind, payload);
     std::vector<uint32_t> words;
     for (size_t i = 0; i + 1 < writes.size(); i++) words.push_back(writes[i].second);
-    write_burst(writes.front().first, words);
+    env_.registers.write_burst(writes.front().first, words);
     uint64_t end = 0;
     env_.registers.write_later(writes.back().first, writes.back().second, 0, [&end](uint64_t time) { end = time; });
     env_.bench.run_while([&] { return end == 0; }, 50 * us, "the TX_CONTROL write");
     return end;
-  }
-
-  void write_burst(uint16_t address, const std::vector<uint32_t>& values) {
-    std::vector<bool> bits;
-    auto append = [&bits](uint64_t value, int count) {
-      for (int i = count - 1; i >= 0; i--) bits.push_back(value >> i & 1);
-    };
-    append(Registers::command_write, 8);
-    append(address, 16);
-    for (uint32_t value : values) append(value, 32);
-    env_.spi.transfer(bits);
   }
 
   // Camera k's FIFO was reset: what it held is gone, and counted in DOWN_FRAMES already
@@ -4637,8 +4627,9 @@ TableEntry read_table_entry(Environment& env) {
   return read_entry_registers(env);
 }
 
-// The table needs no camera, so every camera stays stopped and nothing is learned
-std::unique_ptr<Environment> table_environment(Context& context) {
+// For register tests that need no camera. Every camera stays stopped, so
+// nothing is learned and no control message arrives.
+std::unique_ptr<Environment> stopped_environment(Context& context) {
   Setup setup = default_setup(context.settings);
   for (auto& link : setup.links) link.clock.start_ps = 1e15;
   auto env = context.environment(setup);
@@ -4647,7 +4638,7 @@ std::unique_ptr<Environment> table_environment(Context& context) {
 }
 
 void test_table_command_values(Context& context) {
-  auto env = table_environment(context);
+  auto env = stopped_environment(context);
 
   // A valid entry written to the registers, then command 6 at an empty index
   const TableEntry written{0x378821E1, 0x80010AB4};
@@ -4691,7 +4682,7 @@ void test_table_command_values(Context& context) {
 }
 
 void test_table_entry_removed(Context& context) {
-  auto env = table_environment(context);
+  auto env = stopped_environment(context);
 
   // Written valid, then written again with the valid bit clear
   env->registers.write(address::table_index, 270);
@@ -4703,6 +4694,168 @@ void test_table_entry_removed(Context& context) {
   printf("entry 270 after a write with the valid bit clear: %s\n", entry_text(entry).c_str());
   env->require(entry == TableEntry{}, "removed entry",
                format("entry 270 reads %s after its removal, expected zero", entry_text(entry).c_str()));
+  context.account(*env);
+}
+
+// Mailbox registers read back per camera, with different contents in each
+
+std::string mailbox_register(uint16_t offset) {
+  switch (offset) {
+    case address::tx_control: return "TX_CONTROL";
+    case address::tx_status: return "TX_STATUS";
+    case address::rx_status: return "RX_STATUS";
+    case address::rx_control: return "RX_CONTROL";
+    default: break;
+  }
+  if (offset >= address::tx_data && offset < address::rx_data)
+    return format("TX_DATA word %d", (offset - address::tx_data) / 4);
+  return format("offset 0x%02x", offset);
+}
+
+// What each offset of one camera's mailbox block must read. RX_DATA is not
+// judged, because its words mean nothing while no message waits.
+struct MailboxContents {
+  uint32_t control = 0;
+  uint32_t status = 0x200;
+  std::array<uint32_t, 16> data{};
+  bool data_written = false;
+
+  std::optional<uint32_t> expected(uint16_t offset) const {
+    if (offset == address::tx_control) return control & ~(1u << 31);
+    if (offset == address::tx_status) return status;
+    if (offset >= address::tx_data && offset < address::rx_data) {
+      if (!data_written) return std::nullopt;
+      return data[size_t(offset - address::tx_data) / 4];
+    }
+    if (offset >= address::rx_data && offset < 0xC0) return std::nullopt;
+    return 0u;
+  }
+};
+
+struct MailboxRead {
+  int camera;
+  uint16_t first;
+  std::vector<uint32_t> values;
+
+  std::optional<uint32_t> at(uint16_t offset) const {
+    if (offset < first || size_t(offset) >= first + 4 * values.size()) return std::nullopt;
+    return values[size_t(offset - first) / 4];
+  }
+};
+
+MailboxRead read_mailbox(Environment& env, int camera, uint16_t first, int words) {
+  if (words == 1) return {camera, first, {env.registers.read(address::mailbox(camera, first))}};
+  return {camera, first, env.registers.read_burst(address::mailbox(camera, first), words)};
+}
+
+void check_mailbox_reads(Environment& env, const std::vector<MailboxRead>& reads,
+                         const std::array<MailboxContents, cameras>& contents, const std::string& check) {
+  for (const auto& read : reads) {
+    std::string how = read.values.size() == 1 ? "single read" : format("burst from 0x%02x", read.first);
+    for (size_t i = 0; i < read.values.size(); i++) {
+      uint16_t offset = uint16_t(read.first + 4 * i);
+      std::optional<uint32_t> expected = contents[size_t(read.camera)].expected(offset);
+      if (expected)
+        env.require(read.values[i] == *expected, check,
+                    format("camera %d %s reads 0x%08x in a %s, expected 0x%08x", read.camera,
+                           mailbox_register(offset).c_str(), read.values[i], how.c_str(), *expected));
+    }
+  }
+}
+
+std::string word_text(std::optional<uint32_t> value) { return value ? format("0x%08x", *value) : "-"; }
+
+void test_mailbox_registers(Context& context) {
+  auto env = stopped_environment(context);
+  std::array<MailboxContents, cameras> contents{};
+
+  // Reset values
+  std::vector<MailboxRead> reset;
+  for (int k = 0; k < cameras; k++) reset.push_back(read_mailbox(*env, k, 0, 4));
+  check_mailbox_reads(*env, reset, contents, "mailbox reset");
+
+  // Every field is one-hot per camera, so a read that takes in any other
+  // camera's register sets a bit that the own value lacks. Bit 31 stays clear
+  // and nothing is sent.
+  for (int k = 0; k < cameras; k++) {
+    auto& mailbox = contents[size_t(k)];
+    mailbox.control = (4u << k) << 16 | 0x11u << k;
+    for (uint32_t word = 0; word < mailbox.data.size(); word++)
+      mailbox.data[word] = 0x11111100u << k | uint32_t(k) << 4 | word;
+    mailbox.data_written = true;
+    env->registers.write_burst(address::mailbox(k, address::tx_data),
+                               std::vector<uint32_t>(mailbox.data.begin(), mailbox.data.end()));
+    env->registers.write(address::mailbox(k, address::tx_control), mailbox.control);
+  }
+
+  // Single reads, then a burst over the block up to the last TX_DATA word and
+  // one over four of the zero words above RX_DATA
+  std::vector<MailboxRead> singles, bursts;
+  for (int k = 0; k < cameras; k++) {
+    const uint16_t offsets[] = {address::tx_control,
+                                address::tx_status,
+                                address::rx_status,
+                                address::rx_control,
+                                uint16_t(address::tx_data + 4 * ((5 * k + 3) % 16)),
+                                uint16_t(0x14 + 0x0C * k),
+                                uint16_t(0xFC - 0x10 * k)};
+    for (uint16_t offset : offsets) singles.push_back(read_mailbox(*env, k, offset, 1));
+  }
+  for (int k = 0; k < cameras; k++) {
+    bursts.push_back(read_mailbox(*env, k, 0, 32));
+    bursts.push_back(read_mailbox(*env, k, uint16_t(0xC0 + 0x10 * k), 4));
+  }
+
+  printf("%-6s %-10s %-10s %-10s %-10s %-10s %-10s %-10s\n", "camera", "TX_CONTROL", "single", "burst",
+         "TX_DATA 0", "burst", "TX_DATA 15", "burst");
+  for (int k = 0; k < cameras; k++) {
+    const auto& mailbox = contents[size_t(k)];
+    const auto& block = bursts[size_t(2 * k)];
+    printf("%-6d 0x%08x %-10s %-10s 0x%08x %-10s 0x%08x %-10s\n", k, mailbox.control,
+           word_text(singles[size_t(7 * k)].at(address::tx_control)).c_str(),
+           word_text(block.at(address::tx_control)).c_str(), mailbox.data[0],
+           word_text(block.at(address::tx_data)).c_str(), mailbox.data[15],
+           word_text(block.at(uint16_t(address::tx_data + 60))).c_str());
+  }
+  check_mailbox_reads(*env, singles, contents, "mailbox read back");
+  check_mailbox_reads(*env, bursts, contents, "mailbox read back");
+
+  // Refused sends, k + 1 for camera k, each with an illegal length. The
+  // last kind and length of a camera again equal neither another camera's nor
+  // the OR of the other three.
+  const uint32_t lengths[] = {2, 6, 66, 127};
+  for (int k = 0; k < cameras; k++) {
+    uint32_t kind = ~(0x11u << k) & 0xFF;
+    for (int send = 0; send <= k; send++) {
+      uint32_t control = 1u << 31 | lengths[send] << 16 | kind;
+      env->registers.write(address::mailbox(k, address::tx_control), control);
+      contents[size_t(k)].control = control;
+    }
+    contents[size_t(k)].status = 1u << 31 | uint32_t(k + 1) << 16 | 0x200;
+  }
+  std::vector<MailboxRead> refused;
+  for (int k = 0; k < cameras; k++) {
+    refused.push_back(read_mailbox(*env, k, address::tx_control, 1));
+    refused.push_back(read_mailbox(*env, k, address::tx_status, 1));
+  }
+  auto refused_contents = contents;
+
+  // Clearing one camera's sticky bit must leave the others set
+  const int cleared = 1;
+  env->registers.write(address::mailbox(cleared, address::tx_status), 1u << 31);
+  contents[size_t(cleared)].status &= ~(1u << 31);
+  std::vector<MailboxRead> after;
+  for (int k = 0; k < cameras; k++) after.push_back(read_mailbox(*env, k, 0, 4));
+
+  printf("%-6s %5s %-10s %-10s %-10s %-10s %-10s %-10s\n", "camera", "sends", "TX_CONTROL", "read", "TX_STATUS",
+         "expected", format("cleared %d", cleared).c_str(), "expected");
+  for (int k = 0; k < cameras; k++)
+    printf("%-6d %5d 0x%08x %-10s %-10s 0x%08x %-10s 0x%08x\n", k, k + 1, contents[size_t(k)].control,
+           word_text(refused[size_t(2 * k)].at(address::tx_control)).c_str(),
+           word_text(refused[size_t(2 * k + 1)].at(address::tx_status)).c_str(), refused_contents[size_t(k)].status,
+           word_text(after[size_t(k)].at(address::tx_status)).c_str(), contents[size_t(k)].status);
+  check_mailbox_reads(*env, refused, refused_contents, "mailbox refusals");
+  check_mailbox_reads(*env, after, contents, "mailbox clear");
   context.account(*env);
 }
 
@@ -5081,6 +5234,7 @@ const std::map<std::string, std::function<void(Context&)>> registry = {
     {"rx_status_reset", test_rx_status_reset},
     {"table_command_values", test_table_command_values},
     {"table_entry_removed", test_table_entry_removed},
+    {"mailbox_registers", test_mailbox_registers},
     {"searching_in_lane_reset", test_searching_in_lane_reset},
     {"stale_status_reset", test_stale_status_reset},
     {"stale_rgmii_reset", test_stale_rgmii_reset},

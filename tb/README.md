@@ -306,6 +306,7 @@ different sensor phases.
 | `rx_status_reset` | Camera 2 sends one control message of kind 0x45 with 56 bytes, the host reads RX_STATUS and leaves the message waiting, and RESET_N is held low for 1 us. Once the link is up again a second such message is read and released through RX_CONTROL before the same reset. Then eight power-ups from random flop and memory values (`random_starts`, seeds 1 to 8) with the cameras stopped | RX_STATUS reads 0x80380045 with each message waiting and 0 in the first read after each sys reset. After each random power-up, RX_STATUS of all four mailboxes reads 0, read back to back from the first sys_clk cycle after the reset | 937 us | 14 s |
 | `table_command_values` | Cameras stopped, so nothing is learned. TABLE_COMMAND 6 at the empty entry 481 with a valid entry (0x80010AB4, 0x378821E1) in TABLE_ENTRY_HIGH and LOW. Then at entries 600 to 605 an entry stored with command 2, other values written to the entry registers and TABLE_COMMAND 0, 3, 5, 6, 0x101 and 0x80000002 in turn | Entry 481 reads zero. After each of the other values the entry registers still hold what was written, and command 1 returns the stored entry | 619 us | 13 s |
 | `table_entry_removed` | Cameras stopped. Entry 270 written valid (0x8002B687, 0xE9CB5BED), then written again with TABLE_ENTRY_HIGH 0x0002B687, whose valid bit is clear | Command 1 returns zero in both entry registers | 115 us | 3 s |
+| `mailbox_registers` | Cameras stopped, so no message arrives. Every camera's TX_CONTROL (bit 31 clear) and its sixteen TX_DATA words are written with values of its own, one-hot per camera in each field (TX_CONTROL 0x00040011, 0x00080022, 0x00100044 and 0x00200088). Then camera k gets k + 1 refused sends with illegal lengths (the last of 2, 6, 66 and 127 bytes), and camera 1's TX_STATUS bit 31 is cleared | Before the writes, TX_CONTROL, TX_STATUS (0x00000200), RX_STATUS and RX_CONTROL read their reset values. After them every camera reads back its own TX_CONTROL and TX_DATA, singly and in a burst from offset 0x00 to 0x7C, with RX_STATUS, RX_CONTROL and a sample of offsets 0x10 to 0x3C and 0xC0 to 0xFC reading 0. After the refusals TX_CONTROL reads the last write with bit 31 clear and TX_STATUS bit 31 and the camera's own count, and after the clear only camera 1's bit 31 is clear. No value equals another camera's or the OR of the other three, so a read that selects the wrong camera fails. RX_STATUS reads 0 in every camera here, so a wrong camera's RX_STATUS is not seen | 1,199 us | 27 s |
 | `searching_in_lane_reset` | Camera 2's lane clock at 160 MHz and then at 140 MHz (a forwarded clock of 320 and 280 MHz), each from power-up. Then a good clock from power-up, which stops for 60 us once the link is up | With the clock out of range, STATUS and ALIGNMENT are read 45, 78 and 111 us after the clock starts. The count must be within one edge of 163.84 or 143.36, with clock good, ALIGNMENT and STATUS bit 3 all clear. With the good clock, STATUS is read from the end of the power-up reset, and again from the clock's return, until the lane is released. Every read that ends while the lane is held in reset must show bit 3 clear, and at least one must end there each time | 583 us | 16 s |
 | `stale_status_reset` | A 1 us RESET_N pulse while every camera is linked and decoding. Then every camera's clock stops four times, first while linked and then after runs of 128 lane cycles (0.853 us, half a lane push interval), and each stop is followed by 66 us with the clock stopped and a 1 us RESET_N pulse | Registers are read back to back from the first sys_clk cycle after each reset. After the first, every camera's CODEWORDS reads 0, because no codeword can be decoded in the first 70 us, and STATUS, read after them, has bit 5 clear. Before each later reset STATUS bit 4 must already be set. After it, STATUS has bit 4 set and bits 0 to 3, 6 and 7 clear, and ALIGNMENT, DELAY_TAPS, SLIP_DESKEW and BEATS read 0 | 1,815 us | 18 s |
 | `stale_rgmii_reset` | Cameras stopped. Four rounds, each of two good unknown unicast frames, one frame with a bad FCS and a 63-byte runt from the PHY, then RXC stopped and a 1 us RESET_N pulse. RXC runs 24 x 512 + 128 cycles between stops, so the stops lie a quarter of the push toggle's period apart | Before each stop the counters hold exactly the round's frames (RGMII_RX_FRAMES 4, MAC_RX_FRAMES 2, MAC_RX_ERRORS 0x00010001, MAC_RX_DROPS 0x00020000), so every round starts from zero. From the first sys_clk cycle after each reset the four registers read 0 | 608 us | 13 s |
@@ -330,6 +331,9 @@ between them.
 The rows of `stale_status_reset` and `stale_rgmii_reset` come from a run of
 the CI set with `JOBS=4` in which the 45 tests took 3.7 minutes and 14.6
 minutes of processor time.
+The row of `mailbox_registers` comes from a run of that test alone. Nearly
+all of its time is SPI frames at 3.2 us a word, and a third of it goes to
+writing and reading back the 64 TX_DATA words.
 
 In `reset_each` the sys and dec resets come from the PLL lock pins, which the
 wrapper `tb/tb_top.sv` pulls low for 2 us, and the rgmii_rx reset from its
