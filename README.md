@@ -47,8 +47,8 @@ make ci
 `.ci/run` installs what is missing (make, g++, python3, perl, zlib headers
 from Debian), checks that yosys, nextpnr-ecp5, ecppack, Verilator and Icarus
 are in `/usr/local/bin`, and runs `make ci` with `JOBS=8`. On a clean clone
-of f442a54 with an empty HOME, `.ci/run` took 7 min 13 s with `JOBS=6`,
-beside a place and route run and a coverage run on the same machine.
+of eb1278d with an empty HOME, `.ci/run` took 7 min 18 s with 46 of 46
+top-level tests passing and every planted bug caught.
 Everything is built under `build/`, one folder per stage, and a stage is
 skipped when the hash of its input files, the Makefile, its settings and its
 tools' versions has not changed. `make full` from a clean clone rebuilds every
@@ -105,7 +105,7 @@ unless the row names another.
 | Same pins | Every LOCATE and IOBUF line of `constraints/bridge.lpf` as in f1630de (254 lines, `flow/frozen_pins.py` in `make lint`), pin plan check passing | c4dd4ae, `make lint` |
 | Utilization | 60,941 LUT4 sites (73 %) and 130 DP16KD; per unit below | c4dd4ae, `make synth` |
 | Top-level testbench, CI set | 45 of 45 named tests, every frame's timestamp words and VD outside VLV checked on every port in every test. Among them `timestamps`, `timestamp_breaks`, `vlan` and `narrow_eye`, and the register tests `rx_status_reset`, `table_command_values`, `table_entry_removed`, `searching_in_lane_reset`, `stale_status_reset` and `stale_rgmii_reset`, each seen to fail on the RTL before its mend | c4dd4ae, `make ci` in the release run; `.ci/run` of f442a54 took 7 min 13 s with `JOBS=6` |
-| Mailbox registers per camera | `mailbox_registers` added to the CI set after the release, 46 of 46 tests passing. It fails on a copy whose TX_CONTROL or TX_STATUS read select takes the other three cameras, and the same fault on RX_STATUS fails `rx_status_reset`, `control_upstream` and `control_drops` (`runs/mailbox_read_select.md`) | 0d9fe97, `make -f tb/Makefile run` |
+| Mailbox registers per camera | `mailbox_registers` added to the CI set after the release, 46 of 46 tests passing. It fails on a copy whose TX_CONTROL or TX_STATUS read select takes the other three cameras, and the same fault on RX_STATUS fails `rx_status_reset`, `control_upstream` and `control_drops` (`runs/mailbox_read_select.md`) | 0d9fe97, `make -f tb/Makefile run`; eb1278d, `.ci/run` |
 | Timestamp error | Worst +24.7 ns in `timestamps`, -13.1 ns in `timestamp_breaks` (84eb8e6), +5.9, -12.6, +0.7 and -11.2 ns over two whole frames in `fulllength`, against 0.1 us | c4dd4ae, `fulllength`; 84eb8e6 |
 | Worst latency, lane pin to port | 127.373 us after each port's first line, 130.965 us for a first line after a switch, with VLAN and timestamps on every camera; after three lost lines 138.408 to 138.422 us (bound 148.6), first line after a switch at its worst phase 144.955 us at most (bound 145.2), against 150 us | c4dd4ae, `fulllength` and `worstcase` |
 | Port rate and Ethernet | 98.294 to 98.327 Mpixel/s per port; 3,901 frames on RGMII, all tagged, none with TX_ER, 99.937 to 100.033 Mb/s per camera of camera frames, 100.431 to 100.525 Mb/s with tags, 401.885 Mb/s in all | c4dd4ae, `fulllength` |
